@@ -1,0 +1,188 @@
+=========================
+Jember-WARP design review
+=========================
+
+Before design work, the plan was reviewed by engineers who had no part in it and who
+had only the requirements and the plan. They worked concrete cases through it and
+reported each fault with a case that fails. Every finding changed the plan, and the
+specification carries the result. R14 and R15 come from a second reading of the plan.
+The last column names the testbench run (``+test=NAME``) or the flow check that
+covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R1
+     - serious
+     - Power-up with ENABLE = 0. The root clock gate stays closed through
+       ``rst_px_n``, so no flop below it is reset, and ``m_axis_tvalid``,
+       ``fetch_req_valid`` and ``fetch_rsp_ready`` keep their power-up values. The
+       ``pclk`` storage gates never open, so ``presetn`` cannot clear ENABLE. In
+       Icarus an unknown gated clock still counts as an edge and can hide this.
+     - The root gate and every gate in front of registers with a reset are forced
+       open while the reset is active, and the minimum reset lengths count the gate.
+     - * ``+test=resets`` from a random start with the gate closed at time 0, the three
+         outputs low within the reset.
+       * The four-state Icarus reset run.
+       * An assertion that the root gate is open while ``rst`` is active.
+   * - R2
+     - serious
+     - A COMMIT in mid-frame that changes BORDER, the table or SRC_BASE. The copy
+       and tag clear hit while the old frame's last pixels are in C1 to C8 and fills
+       for the next frame, stepped from the old source, are in flight. The last beats
+       of frame N use the settings of frame N+1, and frame N+1 hits on stale tiles.
+     - The predictor stops at the frame's last pixel. A frame boundary waits for the
+       last issue, an empty request queue and in-flight table and an empty pipeline,
+       and then copies, clears the tags and restarts both walkers.
+     - * ``+test=switch``: a commit every frame that alternates SRC_BASE between two images
+         and changes BORDER and the table, bit-exact around each boundary.
+       * An assertion that no fill requested before a tag clear lands after it.
+   * - R3
+     - serious
+     - ``presetn`` one ``clk_px`` cycle before a frame boundary with a commit
+       pending. Resetting the shadow set lets ``clk_px`` copy a mix of old, reset
+       and new bits and run a whole frame on it.
+     - ``presetn`` resets only the APB interface, ENABLE, the commit request and
+       status. The settings and the table have no reset.
+     - * ``+test=resets``: ``presetn`` swept from 4 cycles before to 2 after the boundary
+         with a commit pending.
+       * The next frame matches the model for the old or the new set in full.
+   * - R4
+     - serious
+     - A fixed slot ``{ty[2:0], tx[3:0]}`` maps only 256x32 source pixels. A
+       192x192 window gives 0.74 pixels a cycle at 60 degrees and 0.2 at 90, and a
+       512-wide window 0.55 at 0 degrees, because the predictor evicts tiles that
+       the stepper still needs.
+     - A slot split set per frame (CACHE_SPLIT, 64x2 to 2x64 tiles) with an 11-bit
+       tag and the parity sub-arrays kept. The specification gives the envelope and
+       the split for each window. A full-panel window stays fetch-bound.
+     - * ``+test=angles``: 192x192 at 0, 30, 45, 60 and 90 degrees with the listed split,
+         each at least 0.85, fills per pixel against the model.
+       * ``+test=wide``: 512 wide at 0 degrees, and 1920 wide measured and listed.
+   * - R5
+     - serious
+     - With y0 taken as the top luma row, chroma used rows y0 and y0+1, so an
+       identity transform returned chroma one row up (ys = 10.25 gave row 9.25). A
+       model written from the same text repeats the error.
+     - x0 = floor(xs) and y0 = floor(ys) are defined once. Luma uses rows y0-1 to
+       y0+2, chroma rows y0 and y0+1, and pair b holds row
+       y0-1 + ((b - y0 + 1) mod 4).
+     - * ``+test=geometry``: identity returns the source in luma and chroma.
+       * Vertical Y and C ramps at fractional ys over all four values of y0 mod 4.
+   * - R6
+     - serious
+     - Source edge at ys = 0.25. The taps clamp to rows 0, 0, 1 and 2, but pair 3
+       can deliver only rows 3 mod 4, so it multiplies the wrong row by w0 (about 10
+       codes off) or misses on tile row -1 and fetches below the source base.
+     - The weight stage folds clamped taps into the pair that holds the clamped row
+       and gives a row outside the source weight 0 without a tag check. Vertical
+       weights are 11 bits. No fetch address leaves the source.
+     - * ``+test=geometry``: sample rows in [0, 1) and [H-2, H-1] and both column edges at
+         every phase, with a table whose outer taps are nonzero at phase 0.
+       * An assertion that every fetch address lies inside the source.
+   * - R7
+     - serious
+     - Both walkers start a frame at pixel 0. The stepper's demand holds the
+       predictor, the two then move in step, and every fill is a demand: 0.40 pixels
+       a cycle.
+     - The stepper holds at frame start until the predictor leads by PREDICT_DIST or
+       has passed the frame's last pixel. A demand protects only the demanded slot,
+       and the predictor keeps running.
+     - * ``+test=workload``: at least 850 pixels per 1000 cycles and the demand count, zero
+         after the first line.
+       * The two protocol models (``make model``) check deadlock and data with these rules.
+   * - R8
+     - serious
+     - The predictor searched the tags and the in-flight table but not its own
+       queue. During the first line a tile was queued up to 16 times, and a copy
+       still queued at the frame end landed after the tag clear with the old frame's
+       data.
+     - A tile is pending from entering the request queue until it lands, and both
+       checks search queue and in-flight table. Tags clear only with the fill engine
+       empty (R2).
+     - * An assertion that no tile is requested while pending.
+       * ``+test=switch``.
+   * - R9
+     - serious
+     - A 100 um channel holding the bank pair's flops, rotated weights, the C4
+       products, ties and hold cells is about 90% full without a halo and over 100%
+       with a 10 um halo. Capture flops are pushed away from the ``A_DOUT`` pins on
+       a path with 1.3 ns to spare.
+     - Channels of 130 um at no more than 70% density, C4 in the spine, a 10 um halo
+       on pin edges, a hard blockage in the 30 um back-to-back gap.
+     - * The floorplan check in CI: placed density of each channel after global placement,
+         and the halos.
+       * Placed timing of the C2 capture paths.
+   * - R10
+     - serious
+     - Every flop of the kit has an asynchronous reset pin to tie off, and each SRAM
+       has about 206 constant pins. One tie cell per pin adds about 9,450 cells and
+       68,600 um2, which takes utilization to 56% and placed cells to about 41,000.
+     - Tie cells shared up to a fanout of 8 (about 1,200). Area and outline are
+       derived with them.
+     - The floorplan check: tie count, utilization against 54%, placed cells against
+       the unit budget.
+   * - R11
+     - moderate
+     - SRAM inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at the
+       fast one against a launch of 0.17 to 0.37 ns. About 600 inputs need delay,
+       which is about 1,200 cells outside the budget.
+     - SRAM clocks run about 0.5 ns ahead of their channel's flops, which also helps
+       the read path, and the remaining hold cells (about 600) are budgeted in the
+       channels.
+     - * Hold after clock tree synthesis at the slow and fast corners on the SRAM input
+         pins.
+       * The hold-cell count against the budget.
+   * - R12
+     - moderate
+     - ENABLE cleared in mid-frame with ``m_axis_tready`` low. Closing the gate when
+       the fills have drained loses pipeline pixels and freezes the register slice
+       with ``m_axis_tvalid`` high, to be repeated later. Waiting for the last beat
+       never ends while ``m_axis_tready`` stays low.
+     - The drain ends when the ``m_axis_tlast`` beat is taken and queue, in-flight
+       table, pipeline, FIFO and slice are empty. The interface obliges the blender
+       to take the rest of the frame.
+     - * ``+test=drain``: ENABLE cleared with ``m_axis_tready`` low for 10,000 cycles, then
+         released, with no beat lost or repeated.
+       * ``+test=random_ready``.
+       * An assertion that the gate closes only when all is empty.
+       * ``+test=idle`` starts after that point.
+   * - R13
+     - moderate
+     - ``rst_px_n`` alone between frames with ENABLE = 1. The window restarts from
+       reset values (a zero transform and table) while APB still reads the committed
+       settings.
+     - LOADED is cleared by ``rst_px_n`` and set by a completed copy. Frames and the
+       root gate need it, STATUS shows it, and the window stays off until the next
+       COMMIT.
+     - * ``+test=resets``: ``rst_px_n`` at its minimum length in mid-frame, no beat until
+         COMMIT and STATUS.LOADED = 0.
+       * The first frame after the COMMIT has ``m_axis_tuser`` and matches the model.
+   * - R14
+     - serious
+     - Edge clamping mixed Cb and Cr in the first and last source columns. With flat
+       Cb = 100 and Cr = 200, an even output pixel at xs = 1918.5 of a 1920-wide
+       source clamped its right tap to column 1919 (Cr) and gave 125 instead of 100.
+     - Each chroma tap is clamped to the nearest column of its own type,
+       clamp(c, tc, W-2+tc).
+     - The ``chroma_edge`` case (``+test=geometry``).
+   * - R15
+     - serious
+     - The next frame's first tiles are fetched right after the frame boundary, long
+       before the blender takes that frame. A source buffer switched by the
+       frame-buffer controller during the wait gives a torn window, made of two
+       images.
+     - The source changes only through a COMMIT, and the frame-buffer controller
+       keeps the old buffer unchanged until that COMMIT is acknowledged.
+     - ``+test=switch``, including a switch during the wait for
+       ``m_axis_tready``.
+
+Two budget figures were also corrected: the fetch port keeps about 3.2 ns inside the
+macro rather than 3.4 ns, and the SRAM read stage leaves about 1.3 ns rather than
+1.8 ns.

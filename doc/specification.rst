@@ -1,0 +1,956 @@
+==========================
+Jember-WARP specification
+==========================
+
+Jember-WARP resamples one window of a video wall. It walks the output window in
+raster order, maps every output pixel through a signed 16.16 affine transform into
+the source frame, and filters the source neighborhood around that point: bicubic on
+luma over 4x4 pixels, bilinear on the chroma sample of the pixel's own type. The
+source comes from the frame-buffer controller in tiles of 16x4 pixels, which are
+held in a direct-mapped cache of 128 tiles in eight 256x64 SRAMs. A second walker,
+the predictor, runs a programmed distance ahead on the same transform and requests
+missing tiles, so that the main walker, the stepper, normally finds every tile
+present and issues one pixel a cycle. The result leaves as 8-bit 4:2:2 YCbCr on an
+AXI4-Stream port.
+
+The block is one flat macro on IHP SG13G2. The data path runs on ``clk_px`` at
+133 MHz (7.52 ns). The register block runs on ``pclk`` at 50 MHz, asynchronous to
+``clk_px``, and hands a complete setting to the data path only at a frame boundary.
+The ports and registers are specified in the interface document (Jember-WARP
+interface), and this document refers to registers by name.
+
+The weight table size is set by the parameter ``PHASES`` (16, 32 or 64, a power of
+two, planned 32). We write PB = log2(PHASES) and NP = PHASES/2 + 1, the number of
+stored phases. Throughput does not depend on ``PHASES``.
+
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Module
+     - Clock
+     - Job
+   * - ``jw_apb_regs``
+     - pclk
+     - APB4 slave, CTRL, COMMIT and STATUS, shadow copies of the settings and the
+       weight table
+   * - ``jw_config_cdc``
+     - both
+     - Commit handshake, copy of the shadow set into the active set, LOADED
+   * - ``jw_clock_ctrl``
+     - clk_px, ungated
+     - Reset registers, ENABLE and request synchronizers, run and drain state,
+       frame boundaries, root clock gate
+   * - ``jw_stepper``, ``jw_predictor``, ``jw_affine_walk``
+     - clk_px
+     - The two walkers over the shared affine walk, tag checks, issue
+   * - ``jw_tag_array``
+     - clk_px
+     - 128 tags of 11 bits with valid, in four sub-arrays by tile parity
+   * - ``jw_fill_engine``
+     - clk_px
+     - Request queue, up to eight fills in flight, beat distribution, landing
+   * - ``jw_bank_pair`` (4)
+     - clk_px
+     - Two SRAMs of one source row mod 4, address and capture registers, staging
+       words, column select
+   * - ``jw_weights``, ``jw_filter``
+     - clk_px
+     - Phase read and mirroring, weight folding, vertical and horizontal stages,
+       rounding and clamp
+   * - ``jw_output``
+     - clk_px
+     - Border substitution, 4:2:2 packing, output FIFO of 16 entries, register slice
+
+SRAMs, clock gates and synchronizers appear only inside ``jw_sram``,
+``jw_clock_gate`` and ``jw_sync``. The SRAM is ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+with ``A_DLY`` at 1, every BIST pin at 0 and ``A_BM`` all ones.
+
+
+Pixel format and arithmetic
+===========================
+
+The results below are exact. Every sum and product is an exact integer, and the
+widths in the table at the end of this section hold every value that can occur.
+
+Pixels and 4:2:2 order
+----------------------
+
+A pixel is 16 bits with Y in [7:0] and C in [15:8], in the source frame buffer and on
+``m_axis_tdata`` alike. In the source, even columns carry Cb and odd columns carry Cr,
+and the source width W is even. At the output, the pixel in column i of the window
+(i counts from 0 at the window's left edge on every line) carries Cb when i is even
+and Cr when i is odd. We write tc = i & 1 for the chroma type of an output pixel
+(0 Cb, 1 Cr).
+
+Sample position
+---------------
+
+The sample point of output pixel (i, j) is (xs, ys), two 32-bit two's complement
+values in 16.16 format, built by addition only:
+
+- line start: xl(0) = ORIGIN_X and xl(j+1) = xl(j) + STEP_LN_X, modulo 2^32,
+- along the line: xs(0, j) = xl(j) and xs(i+1, j) = xs(i, j) + STEP_PX_X, modulo 2^32,
+
+and the same for ys with ORIGIN_Y, STEP_LN_Y and STEP_PX_Y. The integer parts are
+x0 = xs >> 16 and y0 = ys >> 16 (arithmetic shifts, so x0 and y0 are signed 16-bit
+values) and the fractions are fx = xs[15:0] and fy = ys[15:0].
+
+The sample is inside the source when 0 <= x0 <= W-1 and 0 <= y0 <= H-1. An output
+pixel whose sample is not inside gets the border color without filtering: Y is
+BORDER.Y and C is BORDER.Cb for even i or BORDER.Cr for odd i. The border color is
+sent as programmed and is not clamped.
+
+Phases and weights
+------------------
+
+The horizontal phase is px = fx >> (16 - PB) and the vertical phase is
+py = fy >> (16 - PB). Each phase has four taps, t = 0 to 3, at offsets -1, 0, +1
+and +2 from x0 (or y0). The table stores phases 0 to PHASES/2, and the others are
+read mirrored:
+
+- p <= PHASES/2: w[t] = WEIGHT[p][t],
+- p > PHASES/2: w[t] = WEIGHT[PHASES-p][3-t].
+
+A weight is a signed 10-bit value with 8 fraction bits, and the four weights of
+every stored phase must sum to exactly 256. The horizontal weights wh[k] are those of
+px and the vertical weights wv[t] those of py.
+
+Luma
+----
+
+Luma columns are clamped: column k (0 to 3) is ck = clamp(x0-1+k, 0, W-1). Luma rows
+are clamped in the same way: tap t reads row clamp(y0-1+t, 0, H-1).
+
+The hardware does not move rows between bank pairs. It folds the weights instead,
+and the folded form below defines the result. For a table whose phases sum to 256 it
+gives the same value as the clamped rows. Bank pair b = (y0-1+t) mod 4 holds the row
+of tap t. The valid taps form the range [tlo, thi], with tlo = 1 when y0 = 0 and 0
+otherwise, and thi = 3 when y0+2 <= H-1, 2 when only y0+1 <= H-1, and 1 otherwise.
+The folded weight of the pair holding tap t, for t in the range, is the sum of
+wv[t'] over every t' with clamp(t', tlo, thi) = t. A pair that holds a tap outside
+the range gets weight 0. A folded weight is an 11-bit signed value. For a table
+whose phases sum to 256 it never leaves -1024 to 1023. For a table that breaks that
+rule the folded weight is the sum modulo 2^11 (two's complement), and the reference
+model does the same.
+
+With Y(r, c) the luma of source row r and column c:
+
+- V[k] = sum over the four pairs of (folded weight) * Y(row of that pair, ck),
+- S = sum over k of wh[k] * V[k],
+- Yout = clamp(floor((S + 32768) / 65536), 16, 235).
+
+This rounds half up (an exact half goes toward plus infinity) and clamps to the
+BT.709 limited range for luma.
+
+Chroma
+------
+
+Chroma is bilinear between the two nearest source samples of the pixel's own type,
+which lie two columns apart:
+
+- c0 = x0 when (x0 & 1) == tc, else x0 - 1, and c1 = c0 + 2,
+- d = xs - (c0 << 16), so 0 <= d < 2^17, and fx8 = d[16:9],
+- c0' = clamp(c0, tc, W-2+tc) and c1' = clamp(c1, tc, W-2+tc).
+
+The clamp keeps each tap on a column of type tc, so Cb and Cr never mix at the left
+and right source edges. Rows are y0 and y1 = min(y0+1, H-1), with fy8 = fy >> 8.
+With C(r, c) the chroma byte of the source pixel:
+
+- CV0 = (256-fy8) * C(y0, c0') + fy8 * C(y1, c0'),
+- CV1 = (256-fy8) * C(y0, c1') + fy8 * C(y1, c1'),
+- Cs = (256-fx8) * CV0 + fx8 * CV1,
+- Cout = clamp(floor((Cs + 32768) / 65536), 16, 240).
+
+For example, take a 1920-wide source with flat Cb = 100 and Cr = 200, and an even
+output pixel at xs = 1918.5. Then x0 = 1918, c0 = 1918, c1 = 1920 and fx8 = 64. Both
+taps clamp to column 1918 and Cout = 100. Clamping c1 to W-1 instead would read the
+Cr column 1919 and give 125.
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Quantity
+     - Range
+     - Width
+   * - xs, ys
+     - 16.16, modulo 2^32
+     - signed 32
+   * - x0, y0
+     - -32768 to 32767
+     - signed 16
+   * - px, py
+     - 0 to PHASES-1
+     - PB
+   * - Stored weight
+     - -512 to 511
+     - signed 10
+   * - Folded vertical weight
+     - -1024 to 1023
+     - signed 11
+   * - V[k]
+     - at most 4 * 1024 * 255 = 1,044,480 in magnitude
+     - signed 21
+   * - wh[k] * V[k]
+     - at most 512 * 1,044,480 = 534,773,760 in magnitude
+     - signed 30
+   * - S
+     - at most 2,139,095,040 in magnitude
+     - signed 32
+   * - (S + 32768) >> 16, before the clamp
+     - -32,608 to 32,640
+     - signed 16
+   * - fx8, fy8
+     - 0 to 255
+     - 8
+   * - CV0, CV1
+     - 0 to 256 * 255 = 65,280
+     - 16
+   * - Cs + 32768
+     - at most 16,744,448
+     - 24
+
+The luma bounds hold for any table content, because folding wraps at 11 bits. With a
+table that sums to 256, V stays within -195,330 and 260,610.
+
+An identity transform (origin on an even column and a whole row, unit steps along x
+and y) with a phase 0 of (0, 256, 0, 0) returns the source unchanged, apart from the
+clamps to 16 to 235 and 16 to 240.
+
+
+Tile cache and fetch
+====================
+
+Tiles and slots
+---------------
+
+A tile is 16x4 source pixels: tile (tx, ty) holds columns 16tx to 16tx+15 and rows
+4ty to 4ty+3. The source is at most 4096 x 4096 pixels, so tx has 8 bits and ty has
+10. The memory layout of a tile and its address are given in the interface document
+(Jember-WARP interface, Source image in memory).
+
+The cache has 128 slots. Software chooses a slot split per frame with CACHE_SPLIT,
+and the hardware uses k = clamp(CACHE_SPLIT, 1, 6):
+
+- slot = {ty[6-k:0], tx[k-1:0]} (7 bits),
+- tag = {ty[9:7-k], tx[7:k]} (11 bits).
+
+The slot map therefore repeats every 2^k tile columns and 2^(7-k) tile rows, from
+64x2 tiles at k = 6 to 2x64 tiles at k = 1. Because tx[0] and ty[0] are in the slot
+for every k, the four tag sub-arrays (one per parity of tx and ty) each hold one of
+the up to four tiles of a neighborhood. Tags and their valid bits are flops and are
+cleared at every frame start.
+
+Bank pair r holds source row r of every tile. Its even SRAM holds words 0 and 2 of
+that row and its odd SRAM words 1 and 3, where word w holds pixels 4w to 4w+3. The
+SRAM address is {slot, w[1]}. Eight SRAMs of 256 words by 64 bits give the
+131,072 bits of 128 tiles.
+
+Tiles of a pixel
+----------------
+
+A pixel inside the source needs columns cl = clamp(x0-1, 0, W-1) to
+cr = clamp(x0+2, 0, W-1) and rows rt = clamp(y0-1, 0, H-1) to rb = clamp(y0+2, 0,
+H-1), so tile columns cl>>4 to cr>>4 and tile rows rt>>2 to rb>>2, at most 2x2 tiles.
+A border pixel needs no tile, and no request ever addresses a tile outside the
+source. Each pair reads word wl = cl>>2 and word wl+1, one from each of its SRAMs.
+When cr>>2 = wl the second word is not used, and the stepper addresses a word of a
+present tile in its place.
+
+Fill and landing
+----------------
+
+The fill engine sends the tile address, keeps up to eight fills in flight, and
+receives 16 beats per tile in request order. Every beat goes to all four bank pairs,
+and the pair of its row keeps it in its staging words. A tile lands in two cycles.
+When its last beat is accepted at the edge that ends cycle B:
+
+- all eight SRAMs write words 0 and 1 at the edge that ends cycle B+2,
+- all eight SRAMs write words 2 and 3 at the edge that ends cycle B+3,
+- the tag is valid for checks from cycle B+3,
+- the stepper issues nothing in cycles B+1 and B+2, because their reads would meet
+  these writes, and a stepper that waits only for this tile issues in cycle B+3.
+
+The landing time is therefore 3 cycles. Beats of the next tile can arrive in every
+one of these cycles, and the port accepts one beat a cycle without a pause.
+
+Pending tiles and the two walkers
+---------------------------------
+
+A tile is pending from the cycle it enters the request queue until its tag is valid
+in cycle B+3. It stays pending through the landing cycles B+1 and B+2, after its
+in-flight entry has retired, so it never has a cycle in which it is neither pending
+nor present. At most one fill is pending per slot, and the slot takes a new request
+from cycle B+3 on. Both tag checks see present and pending tiles, so a tile is
+requested once. A slot keeps its old tile readable until the new one lands. The tag
+is written with words 0 and 1, at the end of cycle B+2.
+
+The stepper issues one pixel a cycle when all tiles of the pixel are present, the
+output FIFO has room (see Pipeline and latency) and no landing blocks it. When a
+needed tile is neither present nor pending, the stepper makes a demand request as
+soon as the slot has no pending fill, and stalls. The demanded slot is protected,
+taking no other fill, from the cycle the demand enters the queue until the stepper
+issues the pixel that demanded it. All protections belong to that pixel, so they are
+released together, and at most four slots are protected, one per parity sub-array.
+Border pixels also wait out cycles B+1 and B+2, because every issue takes the SRAM
+ports. The stepper makes no demand during the frame-start hold.
+
+The predictor walks the same pixels up to PREDICT_DIST pixels (in raster index)
+ahead of the stepper and stops after the frame's last pixel. It checks one pixel a
+cycle and queues at most one tile a cycle, the first tile of the pixel that is
+neither present nor pending, in sub-array order. When that tile's slot has a pending
+fill or is protected, or the queue is full, the predictor waits at the pixel. It
+moves on in the cycle in which it queues the last missing tile of the pixel. The
+request queue takes one request a cycle, and when a demand and a predictor request
+come in the same cycle the demand is written. The queue keeps its order. Its depth
+is not visible at the ports, and the estimates in Throughput assume 4 entries.
+
+At a frame start the stepper holds until the predictor leads by PREDICT_DIST pixels
+or has passed the frame's last pixel, which is what gives the predictor its lead.
+The predictor never falls behind the stepper, because whatever stops the predictor
+at a pixel also stalls the stepper there. These rules are checked by two protocol
+models at the smallest size at which requests collide (Tile cache protocol models).
+
+
+Frames and configuration
+========================
+
+Frames
+------
+
+The window runs while the synchronized ENABLE and LOADED are both 1. It produces
+frames back to back, each in raster order: lines j = 0 to Hw-1, columns i = 0 to
+Ww-1, where Ww and Hw come from WIN_SIZE. ``m_axis_tuser`` is 1 on pixel (0, 0) of
+every frame and ``m_axis_tlast`` on column Ww-1 of every line. A frame runs on one
+active set from its first pixel to its last.
+
+A frame boundary happens only when the stepper has issued the frame's last pixel,
+the request queue, the in-flight table and the landing stage are empty, and the
+filter pipeline holds no pixel of the frame. The output FIFO and register slice may
+still hold some. At the boundary the active set is copied if a commit is pending,
+every tag is cleared, and both walkers restart at pixel 0 if the window still runs.
+The boundary costs about a dozen cycles, mostly the nine pipeline stages draining.
+
+COMMIT and LOADED
+-----------------
+
+Software writes the shadowed registers and then COMMIT. The write raises a four-phase
+request in ``pclk``, which ``clk_px`` sees through a two-flop synchronizer. When
+``clk_px`` sees the request and has no acknowledge up, it waits for the next frame
+boundary, or acts at once when no frame is in progress (the window is off, or
+draining after its last frame), and then copies every shadowed
+setting and the whole table into the active set, sets LOADED and raises the
+acknowledge. ``pclk`` clears the request when it sees the acknowledge, and ``clk_px``
+drops the acknowledge when it sees the request low. ``clk_px`` acts on the level of
+the synchronized request at the boundary. STATUS.COMMIT_PENDING is the request or
+the synchronized acknowledge, so when it reads 0 the copy is done and the handshake
+is idle.
+
+While COMMIT_PENDING is 1, a write to a shadowed register or to COMMIT returns
+PSLVERR and has no effect, so the data under a visible request never changes. LOADED
+is set by a completed copy and cleared only by ``rst_px_n``.
+
+ENABLE and drain
+----------------
+
+Clearing ENABLE takes effect at the end of the current frame: at the next boundary
+no new frame starts. The window is then draining. It is off once the beat with
+``m_axis_tlast`` of the frame's last line has been accepted and the request queue,
+in-flight table, pipeline, output FIFO and register slice are all empty. Only then
+does the root clock gate close and STATUS.ACTIVE fall. A drain with
+``m_axis_tready`` held low lasts as long as the blender holds it. Setting ENABLE
+again starts a new frame at pixel 0, after the current frame if one is still
+running.
+
+Source change
+-------------
+
+The source frame changes only through a COMMIT, normally one that writes SRC_BASE.
+The frame-buffer controller must keep the old buffer unchanged until that COMMIT is
+acknowledged (STATUS.COMMIT_PENDING back to 0). The reason is the prefetch. A window
+that waits for the blender already holds tiles of its next frame, fetched long before
+the frame is shown, and a buffer switched during that wait would give a frame made
+of two source images. With the rule, every frame comes from one buffer, and the
+switch takes effect at the first frame boundary after the COMMIT.
+
+
+Pipeline and latency
+====================
+
+The filter pipeline never stalls. Only the stepper waits: on misses, landings,
+frame boundaries and output credits. The stepper issues only while fewer than 16
+pixels are issued and not yet moved into the register slice, which is the depth of
+the output FIFO, so every issued pixel has a FIFO entry.
+
+The period leaves 7.52 - 0.23 = 7.29 ns after setup uncertainty. A register to
+register stage of scan flops (clock to output about 0.45 ns, setup about 0.35 ns at
+the slow corner) keeps about 6.5 ns, or 6.2 ns after 5% OCV, for logic and wire.
+We plan about 0.6 ns per mm of buffered wire, and no stage except C9 crosses more
+than about 1 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 22 24
+
+   * - Cycle
+     - Work
+     - Place
+     - Longest wire
+   * - C0
+     - Issue decision (tags, landing block, credit), issue registers loaded at its
+       end
+     - south band
+     - 1 mm to the far channel
+   * - C1
+     - SRAM address at the pins and sampled at its end, phase weights read
+     - channels, spine
+     - short
+   * - C2
+     - SRAM read, ``A_DOUT`` captured at its end
+     - channels
+     - at the pins
+   * - C3
+     - Column select, folded weights registered once per pair
+     - channels, spine
+     - 0.8 mm
+   * - C4
+     - Vertical products (16 luma, chroma lerps)
+     - spine
+     - short
+   * - C5
+     - Vertical sums
+     - spine
+     - short
+   * - C6, C7
+     - Horizontal products and their sum
+     - spine
+     - short
+   * - C8
+     - Rounding, clamp, border, packing
+     - spine, south end
+     - short
+   * - C9
+     - Transport to the east edge
+     - south band
+     - 1.1 mm
+   * - C10
+     - Output FIFO head
+     - east edge
+     - short
+   * - C11
+     - Beat on ``m_axis`` (register slice output)
+     - east edge
+     - to the pins
+
+The SRAM read stage is the tight one. Clock to ``A_DOUT`` is about 5.4 ns at the slow
+corner with the load of the capture flop and its wire, or 5.66 ns with 5% OCV. That
+leaves 7.29 - 5.66 - 0.35 = 1.28 ns for wire and clock skew, so the capture flops sit
+at the pins and nothing else is in C2. The SRAM clocks run about 0.5 ns ahead of
+their channel's flops, which raises this to about 1.8 ns and also eases the SRAM
+input hold (see Clocking).
+
+At the ports, the fetch inputs and outputs keep 7.52 - 4.1 - 0.23 = 3.19 ns inside
+the macro, the stream ports 7.52 - 3.0 - 0.23 = 4.29 ns and the APB ports
+20 - 9 - 0.6 = 10.4 ns. Every port is registered next to its pins, and
+``m_axis_tready`` feeds only the register slice.
+
+Hit latency
+-----------
+
+The hit latency is exactly 11 cycles: a pixel issued in cycle t (C0) is presented on
+``m_axis`` in cycle t+11, when ``m_axis_tready`` is high and the FIFO holds no
+earlier pixel. The requirement allows 12, which leaves one cycle for a wire stage
+that placement may call for.
+
+At the ports, this is seen from the fetch port. For a pixel that waits only for one
+tile whose last beat is accepted at the edge that ends cycle B, the beat is presented
+in cycle B + 3 + 11 = B + 14. The testbench prints the hit latency as the beat's cycle
+minus B minus 3, which is 11.
+
+
+Throughput
+==========
+
+The workload
+------------
+
+The throughput target is set on a 192x192 window rotated by 30 degrees at unity
+scale (36,864 pixels), with the bench frame buffer answering 64 cycles after a
+request and then giving one beat a cycle, PREDICT_DIST = 256 and CACHE_SPLIT = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Per frame
+   * - Tiles touched (window centred on the source)
+     - 674 (668 to 700 over all angles)
+   * - Beats, 16 per tile
+     - 10,784 (0.29 per pixel)
+   * - Tiles of the first line
+     - 48
+   * - Issue cycles
+     - 36,864
+   * - Landing cycles, 2 per tile
+     - 1,348
+   * - Start, until the first tiles land and the predictor leads
+     - about 550
+   * - Frame boundary
+     - about 12
+   * - Total (planned estimate)
+     - about 38,770
+   * - Throughput (planned estimate)
+     - 0.95 pixels a cycle
+   * - Fetch port load (planned estimate)
+     - 28% of its beats
+
+Tags are cleared at every frame start, so every frame pays the start and refetches its
+tiles, and the sustained figure equals the per-frame one. The estimates come from a
+cycle model of the rules in Tile cache and fetch. With PREDICT_DIST = 0 the same
+model gives 0.41, because every fill is then a demand. The requirement is 0.85. The
+measured figure comes from the testbench's workload run.
+
+Envelope
+--------
+
+Throughput depends on whether the tiles that one output line and the predictor's
+lead need at the same time map to different slots. The slot map repeats every
+16 * 2^k source columns and 4 * 2^(7-k) source rows. When one of these repeat
+offsets lies along an output line, within a tile's reach across it and within the
+window's width along it, the stepper and the predictor evict each other's tiles and
+throughput falls to between 0.02 and 0.5. A wide window also runs out of slots,
+since one line of it needs more tiles than the cache holds.
+
+The table lists the split to use. The angle is the rotation folded into 0 to 90
+degrees (a rotation by a, -a, 180-a or 180+a degrees behaves alike). The figures are
+planned estimates from the cycle model above, in steps of 5 degrees, with
+PREDICT_DIST = 256, a request queue of 4 entries, unity scale and the window inside
+the source. Up to 512 pixels wide, the cases not listed stay below 0.85 with every
+split. Wider windows are listed on the axis only. A few degrees off the axis some of
+them reach 0.85 with another split, and from 15 degrees on none does. The block still
+produces correct frames outside the envelope, only slower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 18 36
+
+   * - Window width
+     - Angle (degrees)
+     - CACHE_SPLIT
+     - Pixels a cycle (estimate)
+   * - up to 192
+     - 0 to 45
+     - 4
+     - 0.93 to 0.96
+   * - up to 192
+     - 45 to 89
+     - 1
+     - 0.92 to 0.95
+   * - up to 192
+     - 90
+     - 1
+     - 0.83 to 0.87, see below
+   * - 256
+     - 0 to 25
+     - 5
+     - 0.94 to 0.95
+   * - 256
+     - 30 to 75
+     - 1
+     - 0.92 to 0.93
+   * - 256
+     - 80
+     - 2
+     - 0.91
+   * - 384
+     - 0 to 25
+     - 5
+     - 0.94 to 0.96
+   * - 384
+     - 30 to 40
+     - 1
+     - 0.94
+   * - 512
+     - 0
+     - 6
+     - 0.96
+   * - 512
+     - 5 to 25
+     - 5
+     - 0.86 to 0.95
+   * - 512
+     - 30
+     - 4
+     - 0.87
+   * - 640 to 960
+     - 0
+     - 6
+     - 0.96
+   * - 1024
+     - 0
+     - 6
+     - 0.86
+   * - 1280
+     - 0
+     - 6
+     - 0.76
+   * - 1920
+     - 0
+     - 6
+     - 0.58, fetch-bound
+
+A quarter turn is the one weak case inside the small windows. At exactly 90 degrees
+every line that enters a new tile column needs the whole column of tiles at once,
+about 49 for a 192-wide window. The predictor waits for queue room there, and since
+it moves at most one pixel a cycle, like the stepper, the lead it loses comes back
+only while the stepper stalls. With 4 queue entries the figure is 0.83 for a 192-wide
+window at any PREDICT_DIST. An 8-entry queue gives 0.85, and a 16-entry queue with
+PREDICT_DIST = 512 gives 0.88. Two degrees off the axis it is 0.94 again.
+
+A full-panel window is fetch-bound under every split. A 1920-wide line at 0 degrees
+needs 122 tile columns in one or two tile rows, 213 tiles on average, while the cache
+holds 128. Nearly every line therefore fetches its tiles again, about 1.7 beats per
+pixel, and the port's one beat a cycle caps the window at about 0.57 to 0.58 pixels a
+cycle, below the 0.78 of 1080p50. This follows from the cache size in the
+requirements, and the testbench measures it and lists it.
+
+
+Resets
+======
+
+Each reset clears its own domain only, and both resets are synchronous to their own
+clock. The clocks must run while a reset is asserted.
+
+``rst_px_n`` is sampled by a reset input register on the ungated clock, which holds
+``rst_px_q = !rst_px_n``. One distribution stage of replicated ungated flops then
+gives the active-high ``rst`` of the units. The root clock gate is forced open while
+``rst_px_q`` or the distribution stage is 1, and every fine gate of a register with a
+reset opens while ``rst`` is 1. ``fetch_req_valid``, ``fetch_rsp_ready`` and
+``m_axis_tvalid`` are gated with ``!rst_px_q``, so they are low in every cycle after
+an edge that sampled ``rst_px_n`` low, and no port accepts a transfer until the
+logic behind it is out of reset. ``rst_px_n`` clears LOADED, the acknowledge, the run
+and drain state, the tags, the request queue and in-flight table, the pipeline valid
+bits, the output FIFO and the register slice. The window then stays off, and
+STATUS.LOADED reads 0, until the next COMMIT completes. A commit whose request is
+still up in ``pclk`` completes after the reset, with the same data, since the shadow
+registers cannot change under it. A frame cut short by the reset is not finished.
+The frame-buffer controller drops this port's outstanding responses on the same
+reset.
+
+``presetn`` resets the APB interface, ENABLE and the commit request. The settings and
+the table have no reset, so the data under a visible request never changes, and the
+four-phase handshake survives a reset on either side. ``apb_pready`` is low in every
+cycle after an edge that sampled ``presetn`` low, up to and including the cycle after
+the first edge that samples it high. A commit whose request is dropped by ``presetn``
+before ``clk_px`` has acted on it is lost, and the active set stays as it was. If
+``clk_px`` has already copied, the handshake completes and COMMIT_PENDING reads 1
+until the acknowledge has dropped. STATUS holds no state of its own in ``pclk``.
+After ``presetn`` it shows LOADED and ACTIVE of ``clk_px`` and any acknowledge still
+up, none of which ``presetn`` clears. Because ENABLE is cleared, a running window
+stops at the end of its frame as in ENABLE and drain.
+
+When both resets overlap, each domain clears as above. Afterwards ENABLE, the request
+and the acknowledge are 0. LOADED is 0, unless ``clk_px`` left its reset while a
+commit request was still visible, in which case that commit completed with the
+unchanged shadow set. The window stays off until software sets ENABLE, and in the
+first case also completes a COMMIT.
+
+Minimum lengths
+---------------
+
+The synchronizers have no reset. They sample on the ungated clocks during a reset as
+at any other time, so they hold the true level of the other domain two edges after
+the reset starts, and no stale request, acknowledge or ENABLE is acted on when it
+ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Edges needed
+     - clk_px
+     - pclk
+   * - Reset input register samples the reset
+     - 1
+     - 1
+   * - Distribution stage
+     - 1
+     -
+   * - First gated edge with the reset active, the gates being forced open by the
+       reset input register
+     - 1
+     - 1
+   * - Synchronizers flushed, in parallel with the rows above
+     - (2)
+     - (2)
+   * - Margin
+     - 5
+     - 2
+   * - Minimum length in cycles
+     - 8
+     - 4
+
+``rst_px_n`` must be low for at least 8 ``clk_px`` cycles and ``presetn`` for at
+least 4 ``pclk`` cycles, from any start state, a closed root gate at power up
+included. The margin covers a further distribution stage that placement may add and,
+on ``rst_px_n``, the frame-buffer controller, which drops this port's outstanding
+responses on the same reset.
+
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+The outline is a rectangle of 1.6:1, sized for 54% utilization counted as standard
+cells and SRAMs over the core. The cell figures are the budget of the units (about
+7,800 flops and 32,100 logic cells after synthesis, without buffers and ties). They
+are a planned estimate until the first synthesis, and the outline is fixed from the
+synthesized netlist at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 18 22
+
+   * - Item
+     - Count
+     - um2 each
+     - um2
+   * - Scan flops (``sg13g2_sdfrbpq_1``, 16.80 x 3.78 um)
+     - 7,800
+     - 63.5
+     - 495,300
+   * - Other logic cells
+     - 24,300
+     - about 11
+     - 267,300
+   * - Tie cells, shared up to a fanout of 8
+     - 1,200
+     - 7.26
+     - 8,700
+   * - Hold cells (``sg13g2_dlygate4sd3_1``)
+     - 600
+     - 16.3
+     - 9,800
+   * - Standard cells
+     -
+     -
+     - 781,100
+   * - SRAMs, 784.48 x 118.78 um
+     - 8
+     - 93,180
+     - 745,400
+   * - Cells and SRAMs
+     -
+     -
+     - 1,526,500
+
+The tie count covers the tied-off asynchronous reset pin of every flop
+(7,800 / 8 = 975 ties) and the 206 constant pins of each SRAM (BIST inputs, mask
+and delay select, 8 * 206 / 8 = 206 ties). At 54% the core needs
+1,526,500 / 0.54 = 2,826,900 um2. The core sits 10 um inside the outline on every
+side, and the outline is 1.6:1. Solving (1.6h - 20)(h - 20) = 2,826,900 and
+rounding to whole rows of 3.78 um and sites of 0.48 um gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Planned size
+     - Width x height (um)
+     - Area
+   * - Outline
+     - 2,155 x 1,347 (1.60:1)
+     - 2.90 mm2
+   * - Core, 351 rows
+     - 2,135 x 1,327
+     - 2.83 mm2, 53.9% used
+
+Placement
+---------
+
+::
+
+                                     2,135 um
+    north +-------------------------------------------------------------------+
+          | SRAM 0E (N)               |             | SRAM 1E (N)               |
+          |   channel, bank pair 0    |    spine    |   channel, bank pair 1    |
+          | SRAM 0O (FS)              |             | SRAM 1O (FS)              |
+          |   30 um gap, blockage     |   weights,  |   30 um gap, blockage     |
+          | SRAM 2E (N)               |   vertical  | SRAM 3E (N)               |
+          |   channel, bank pair 2    |   and       |   channel, bank pair 3    |
+          | SRAM 2O (FS)              |  horizontal | SRAM 3O (FS)              |
+    west  +-------------------------------------------------------------------+ east
+    fetch | fill engine  predictor  tags  stepper   clock, APB, config  output |m_axis
+          +-------------------------------------------------------------------+
+                        south: APB, clk_px, pclk, resets, scan
+
+Each column of SRAMs is 784.48 um wide and stands at the west or east edge of the
+core, which leaves a spine of 2,135 - 2 * 784.48 = 566 um. The two SRAMs of a pair
+face each other with their pin edges across a channel of 130 um. A 10 um halo on each
+pin edge leaves 110 um of placement rows. Pairs stack back to back with a 30 um gap
+under a hard placement blockage. A column is 4 * 118.78 + 2 * 130 + 30 = 765 um high
+and starts at the north edge of the core, so the south band is 1,327 - 765 = 562 um
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Region
+     - Contents
+     - Cell area (um2, estimate)
+     - Density (estimate)
+   * - Channel (each of 4)
+     - Address and capture registers, staging words, column select, ties, 150 hold
+       cells
+     - 39,200 of 86,300
+     - 45% (limit 70%)
+   * - Spine
+     - Weight read and folding, filter
+     - 194,800 of 433,000
+     - 45%
+   * - South band
+     - Control units west to east along the data flow, APB, configuration crossing,
+       output
+     - 429,400 of 1,200,000
+     - 36%
+
+The south band keeps room for the clock tree and for buffers that placement adds.
+SRAMs block Metal1 to Metal4, so every vertical route runs through the spine or
+outside the columns, and horizontal routes may cross the SRAMs on Metal5. The issue
+bundle travels from the stepper in the south band up the spine and along the
+channels, about 1 mm to the farthest address register.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - West
+     - Fetch port, beside the fill engine in the south band
+     - 100
+     - Metal3
+   * - East
+     - Output stream, beside the output FIFO in the south band
+     - 20
+     - Metal3
+   * - South
+     - APB with ``pclk`` and ``presetn`` (90), ``clk_px`` and ``rst_px_n`` (2),
+       scan (17)
+     - 109
+     - Metal2
+
+Signals are routed on Metal1 to Metal5. TopMetal2 stays with the chip.
+
+Power grid
+----------
+
+The grid has Metal1 rails on the cell rows and vertical TopMetal1 stripes (2.2 um
+wide, every 75.6 um), which are the macro's supply pins, VDD and VSS. The rails join
+the TopMetal1 stripes through via stacks. The SRAMs bring their supplies upright on
+Metal4: VDD and VSS straps in the 38.8 um next to the pin edge, four full-height
+straps, and the array supply ``VDDARRAY!`` over the rest of the height, which
+connects to VDD. Horizontal Metal5 stripes every 19 um over each SRAM cross all of
+these straps and join them to TopMetal1. Metal5 is not striped over the standard
+cells, where it would block the via stacks of the rails. The static drop from the
+TopMetal1 pins to any cell or SRAM supply pin must stay within 3% of the supply on
+each rail.
+
+
+Clocking
+========
+
+Root gate
+---------
+
+One ``sg13g2_slgcp_1`` sits right after the ``clk_px`` pin, inside
+``jw_clock_gate``, with its test enable on ``scan_en``. Only the clock control, the
+synchronizers and the reset registers are ahead of it. It opens while any of these
+holds:
+
+- ENABLE (synchronized) and LOADED, the window runs,
+- a commit request is seen and not yet acknowledged,
+- the window is draining,
+- ``rst_px_q`` or the distribution stage is 1.
+
+With the window off, the whole ``clk_px`` tree below this gate stops while the APB
+side stays live.
+
+Fine gates and SRAM clocks
+--------------------------
+
+Synthesis inserts the fine clock gates, all ``sg13g2_slgcp_1`` with the test enable
+on ``scan_en``. A gate whose registers have a reset also opens while that reset is
+active. In ``pclk`` the setting and table registers sit behind gates that open only
+on a write to them.
+
+The clock tree reaches the SRAM clock pins about 0.5 ns ahead of their channel's
+flops. The SRAM inputs need up to about 1.0 ns of hold at the slow corner and 0.4 ns
+at the fast one, against a launch of 0.17 to 0.37 ns. The early SRAM clock covers
+half of that, the hold cells budgeted in the channels cover the rest, and the read
+path gains the same 0.5 ns.
+
+Crossings
+---------
+
+``pclk`` and ``clk_px`` are asynchronous. Only single-bit levels cross through
+``jw_sync`` (two flops): ENABLE and the commit request into ``clk_px``, and the
+acknowledge, LOADED and ACTIVE into ``pclk``. The shadow settings and table reach the
+active set as data held stable by the handshake. They are stable for at least the two
+synchronizer cycles before the copy, so every path between the two clocks, in either
+direction, is bounded to one ``clk_px`` period of delay instead of being timed as a
+synchronous path, and no bit lands later than the request that qualifies it.
+
+Scan and modes
+--------------
+
+The design has full scan with eight chains, each in one clock domain, on
+``scan_in[7:0]`` and ``scan_out[7:0]``. With about 1,100 flops in ``pclk`` and about
+6,700 in ``clk_px``, one chain is planned in ``pclk`` and seven in ``clk_px``, about
+960 to 1,100 flops each. No chain ends on the first stage of a synchronizer. The
+resets are synchronous and there are no clock multiplexers, so ``scan_en`` alone sets
+shift mode, and it opens every clock gate through the test enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``clk_px``
+     - ``pclk``
+     - Use
+   * - func
+     - 7.52 ns
+     - 20 ns
+     - Operation, ``scan_en`` low
+   * - shift
+     - 40 ns
+     - 40 ns
+     - Scan shift at 25 MHz, ``scan_en`` high
+
+Idle power
+----------
+
+With the window off and both clocks running, only the clock control, the
+synchronizers and the reset registers are clocked in ``clk_px`` (about 35 flops), and
+only the APB interface and the status synchronizers in ``pclk`` (about 15 flops at
+50 MHz). Against about 6,700 ``clk_px`` flops and the filter's switching under the
+workload, this and leakage give about 2% of the workload's standard-cell power
+(planned estimate). The requirement allows 15%.
