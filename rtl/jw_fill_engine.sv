@@ -1,0 +1,360 @@
+// Fill engine: queues at most one request a cycle (a demand before a prefetch), turns the
+// oldest into a tile address and keeps up to eight fills in order until they land. Beats
+// are copied to the bank pairs a cycle after acceptance, and the sixteenth starts the
+// two-cycle landing, whose first cycle also writes the tag. The predictor's tiles are
+// compared with every queued and in-flight fill to tell whether they are pending.
+module jw_fill_engine (
+  input  logic        clk,
+  input  logic        rst,
+
+  // active settings
+  input  logic [31:7] cfg_src_base,
+  input  logic [31:7] cfg_src_stride,
+  input  logic [11:0] cfg_src_w_m1,
+  input  logic [11:0] cfg_src_h_m1,
+  input  logic [2:0]  cfg_split,
+
+  // requests
+  input  logic        demand_valid,
+  input  logic [6:0]  demand_key,
+  input  logic [10:0] demand_tag,
+  input  logic        predict_valid,
+  input  logic [6:0]  predict_key,
+  input  logic [10:0] predict_tag,
+  output logic        request_valid,
+  output logic        request_demand,
+  output logic [6:0]  request_key,
+  output logic [10:0] request_tag,
+
+  // predictor lookup of pending tiles
+  input  logic [19:0] predict_lookup_index,
+  input  logic [43:0] predict_lookup_tag,
+  output logic [3:0]  predict_pending,
+
+  // fetch port
+  output logic        fetch_req_valid,
+  input  logic        fetch_req_ready,
+  output logic [31:0] fetch_req_addr,
+  input  logic        fetch_rsp_valid,
+  output logic        fetch_rsp_ready,
+  input  logic [63:0] fetch_rsp_data,
+
+  // beats and landing
+  output logic        fill_beat_valid,
+  output logic [1:0]  fill_beat_row,
+  output logic [1:0]  fill_beat_word,
+  output logic [63:0] fill_beat_data,
+  output logic        land_valid,
+  output logic        land_half,
+  output logic [6:0]  land_slot,
+  output logic [6:0]  land_key,
+  output logic [10:0] land_tag,
+  output logic        land_hold,
+
+  // front end status
+  input  logic        step_done,
+  input  logic        predict_done,
+  output logic        fe_idle
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int TABLE_DEPTH = 8;
+
+  typedef struct packed {
+    logic [6:0]  key;
+    logic [10:0] tag;
+  } entry_t;
+
+  function automatic logic [6:0] slot_of_key(input logic [6:0] key, input logic [2:0] k);
+    logic [6:0] low_mask;
+    logic [6:0] tx_low;
+    logic [6:0] ty_low;
+    low_mask = ~(7'h7f << k);
+    tx_low = {1'b0, key[4:0], key[5]};
+    ty_low = {1'b0, key[4:0] >> (k - 3'd1), key[6]};
+    return ((ty_low << k) & ~low_mask) | (tx_low & low_mask);
+  endfunction
+
+  function automatic logic [7:0] tx_of(input entry_t entry, input logic [2:0] k);
+    return (entry.tag[7:0] << k) | ({2'b00, entry.key[4:0], entry.key[5]} & ~(8'hff << k));
+  endfunction
+
+  function automatic logic [9:0] ty_of(input entry_t entry, input logic [2:0] k);
+    logic [10:0] high;
+    high = entry.tag >> (4'd8 - 4'(k));
+    return 10'(high << (3'd7 - k)) | {4'b0000, entry.key[4:0] >> (k - 3'd1), entry.key[6]};
+  endfunction
+
+  // request register
+  logic [2:0] demand_count;
+  logic [2:0] predict_count;
+  logic       demand_room;
+  logic       predict_room;
+
+  // Room is counted before this cycle's launch, with the request still to be queued.
+  assign demand_room = {1'b0, demand_count} + 4'(request_valid && request_demand) < 4'(QUEUE_DEPTH);
+  assign predict_room = {1'b0, predict_count} + 4'(request_valid && !request_demand) < 4'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= (demand_valid && demand_room) || (predict_valid && predict_room);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (demand_valid && demand_room) begin
+      request_demand <= 1'b1;
+      request_key <= demand_key;
+      request_tag <= demand_tag;
+    end else begin
+      request_demand <= 1'b0;
+      request_key <= predict_key;
+      request_tag <= predict_tag;
+    end
+  end
+
+  // queues
+  entry_t     demand_queue [QUEUE_DEPTH];
+  entry_t     predict_queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] demand_used;
+  logic [QUEUE_DEPTH-1:0] predict_used;
+  logic [1:0] demand_write;
+  logic [1:0] demand_read;
+  logic [1:0] predict_write;
+  logic [1:0] predict_read;
+  logic       launch;
+  logic       launch_demand;
+  entry_t     launch_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      demand_write <= 2'd0;
+      demand_read <= 2'd0;
+      demand_count <= 3'd0;
+      demand_used <= '0;
+      predict_write <= 2'd0;
+      predict_read <= 2'd0;
+      predict_count <= 3'd0;
+      predict_used <= '0;
+    end else begin
+      if (request_valid && request_demand) begin
+        demand_write <= demand_write + 2'd1;
+        demand_used[demand_write] <= 1'b1;
+      end
+      if (launch && launch_demand) begin
+        demand_read <= demand_read + 2'd1;
+        demand_used[demand_read] <= 1'b0;
+      end
+      demand_count <= demand_count + 3'(request_valid && request_demand) - 3'(launch && launch_demand);
+      if (request_valid && !request_demand) begin
+        predict_write <= predict_write + 2'd1;
+        predict_used[predict_write] <= 1'b1;
+      end
+      if (launch && !launch_demand) begin
+        predict_read <= predict_read + 2'd1;
+        predict_used[predict_read] <= 1'b0;
+      end
+      predict_count <= predict_count + 3'(request_valid && !request_demand) - 3'(launch && !launch_demand);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid && request_demand) begin
+      demand_queue[demand_write] <= '{key: request_key, tag: request_tag};
+    end
+    if (request_valid && !request_demand) begin
+      predict_queue[predict_write] <= '{key: request_key, tag: request_tag};
+    end
+  end
+
+  // launch
+  logic       a0_valid;
+  logic       a1_valid;
+  logic       spare_valid;
+  logic [3:0] table_count;
+  logic [7:0] a0_tx;
+  logic [9:0] a0_ty;
+
+  // At most two requests between the launch and the port, so the output pair never overflows.
+  assign launch_demand = demand_count != 3'd0;
+  assign launch = (launch_demand || predict_count != 3'd0)
+               && table_count < 4'(TABLE_DEPTH)
+               && 2'(a0_valid) + 2'(a1_valid) + 2'(fetch_req_valid) + 2'(spare_valid) < 2'd2;
+  assign launch_entry = launch_demand ? demand_queue[demand_read] : predict_queue[predict_read];
+
+  // tile coordinates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a0_valid <= 1'b0;
+    end else begin
+      a0_valid <= launch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      a0_tx <= tx_of(launch_entry, cfg_split);
+      a0_ty <= ty_of(launch_entry, cfg_split);
+    end
+  end
+
+  // address: SRC_BASE + ty * SRC_STRIDE + tx * 128, in 128-byte units
+  logic [24:0] a1_base;
+  logic [24:0] a1_low;
+  logic [19:0] a1_high;
+  logic [24:0] address;
+  logic [24:0] spare_address;
+  logic [24:0] head_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a1_valid <= 1'b0;
+    end else begin
+      a1_valid <= a0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a0_valid) begin
+      a1_base <= cfg_src_base + 25'(a0_tx);
+      a1_low <= 25'(a0_ty[4:0] * cfg_src_stride);
+      a1_high <= 20'(a0_ty[9:5] * cfg_src_stride[26:7]);
+    end
+  end
+
+  assign address = a1_base + a1_low + {a1_high, 5'b00000};
+
+  // port register with one spare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_req_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!fetch_req_valid || fetch_req_ready) begin
+      fetch_req_valid <= spare_valid || a1_valid;
+      spare_valid <= spare_valid && a1_valid;
+    end else if (a1_valid) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fetch_req_valid || fetch_req_ready) begin
+      head_address <= spare_valid ? spare_address : address;
+    end
+    if (a1_valid) begin
+      spare_address <= address;
+    end
+  end
+
+  assign fetch_req_addr = {head_address, 7'd0};
+
+  // fills in flight, from launch to the second landing cycle
+  entry_t     table_entry [TABLE_DEPTH];
+  logic [TABLE_DEPTH-1:0] table_used;
+  logic [2:0] table_write;
+  logic [2:0] table_read;
+  logic       table_pop;
+
+  assign table_pop = land_valid && land_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_write <= 3'd0;
+      table_read <= 3'd0;
+      table_count <= 4'd0;
+      table_used <= '0;
+    end else begin
+      if (launch) begin
+        table_write <= table_write + 3'd1;
+        table_used[table_write] <= 1'b1;
+      end
+      if (table_pop) begin
+        table_read <= table_read + 3'd1;
+        table_used[table_read] <= 1'b0;
+      end
+      table_count <= table_count + 4'(launch) - 4'(table_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      table_entry[table_write] <= launch_entry;
+    end
+  end
+
+  // response beats
+  logic       accept;
+  logic       last_accept;
+  logic [3:0] beat_count;
+  logic [3:0] flight_count;
+  logic [3:0] flight_next;
+  logic       staged_last;
+
+  assign accept = fetch_rsp_valid && fetch_rsp_ready;
+  assign last_accept = accept && beat_count == 4'd15;
+  assign flight_next = flight_count + 4'(fetch_req_valid && fetch_req_ready) - 4'(last_accept);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_count <= 4'd0;
+      fetch_rsp_ready <= 1'b0;
+      beat_count <= 4'd0;
+      fill_beat_valid <= 1'b0;
+      staged_last <= 1'b0;
+      land_hold <= 1'b0;
+      land_valid <= 1'b0;
+      land_half <= 1'b0;
+    end else begin
+      flight_count <= flight_next;
+      fetch_rsp_ready <= flight_next != 4'd0;
+      beat_count <= beat_count + 4'(accept);
+      fill_beat_valid <= accept;
+      staged_last <= last_accept;
+      land_hold <= last_accept || staged_last;
+      land_valid <= staged_last || (land_valid && !land_half);
+      land_half <= land_valid && !land_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fill_beat_row <= beat_count[3:2];
+      fill_beat_word <= beat_count[1:0];
+      fill_beat_data <= fetch_rsp_data;
+    end
+    if (staged_last) begin
+      land_key <= table_entry[table_read].key;
+      land_tag <= table_entry[table_read].tag;
+      land_slot <= slot_of_key(table_entry[table_read].key, cfg_split);
+    end
+  end
+
+  // pending tiles of the predictor's pixel
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      entry_t lookup;
+      lookup = '{key: {2'(p), predict_lookup_index[5*p +: 5]}, tag: predict_lookup_tag[11*p +: 11]};
+      predict_pending[p] = request_valid && request_key == lookup.key && request_tag == lookup.tag;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if ((demand_used[e] && demand_queue[e] == lookup) || (predict_used[e] && predict_queue[e] == lookup)) begin
+          predict_pending[p] = 1'b1;
+        end
+      end
+      for (int e = 0; e < TABLE_DEPTH; e++) begin
+        if (table_used[e] && table_entry[e] == lookup) begin
+          predict_pending[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign fe_idle = step_done && predict_done && !request_valid
+                && demand_count == 3'd0 && predict_count == 3'd0 && table_count == 4'd0;
+
+  // every fetch address lies inside the source
+  a_fetch_inside: assert property (@(posedge clk) disable iff (rst)
+    !(a0_valid && ({a0_tx, 4'd0} > cfg_src_w_m1 || {a0_ty, 2'd0} > cfg_src_h_m1)));
+
+endmodule

@@ -1,0 +1,129 @@
+// Tags of the 128 cache slots in flops, as four sub-arrays of 32 chosen by the tile's x and
+// y parity, so the tiles of one neighborhood never share a sub-array. A slot is busy from
+// the cycle its request enters the queue until its first landing cycle writes the new tag,
+// and the request register is compared too because its pending bit is not yet written.
+// A demand protects its slot until the stepper issues.
+module jw_tag_array (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        frame_start,
+
+  // stepper lookup
+  input  logic [19:0] step_lookup_index,
+  input  logic [43:0] step_lookup_tag,
+  output logic [3:0]  step_hit,
+  output logic [3:0]  step_busy,
+
+  // predictor lookup
+  input  logic [19:0] predict_lookup_index,
+  input  logic [43:0] predict_lookup_tag,
+  output logic [3:0]  predict_hit,
+  output logic [3:0]  predict_blocked,
+
+  // request accepted into the queue
+  input  logic        request_valid,
+  input  logic        request_demand,
+  input  logic [6:0]  request_key,
+
+  // stepper issue releases protection
+  input  logic        iss_valid,
+
+  // landing
+  input  logic        land_valid,
+  input  logic        land_half,
+  input  logic [6:0]  land_key,
+  input  logic [10:0] land_tag
+);
+
+  logic [127:0] valid_q;
+  logic [127:0] pending_q;
+  logic [10:0]  tag_q [128];
+  logic [3:0]   protect_valid_q;
+  logic [4:0]   protect_index_q [4];
+
+  logic         land_write;
+
+  assign land_write = land_valid && !land_half;
+
+  // lookups
+  for (genvar p = 0; p < 4; p++) begin : g_lookup
+    logic [6:0]  step_entry;
+    logic [10:0] step_tag;
+    logic        step_request_match;
+    logic [6:0]  predict_entry;
+    logic [10:0] predict_tag;
+    logic        predict_request_match;
+    logic        predict_protected;
+
+    assign step_entry = {2'(p), step_lookup_index[5*p +: 5]};
+    assign step_tag = step_lookup_tag[11*p +: 11];
+    assign step_request_match = request_valid && request_key == step_entry;
+    assign step_hit[p] = valid_q[step_entry] && tag_q[step_entry] == step_tag;
+    assign step_busy[p] = pending_q[step_entry] || step_request_match;
+
+    assign predict_entry = {2'(p), predict_lookup_index[5*p +: 5]};
+    assign predict_tag = predict_lookup_tag[11*p +: 11];
+    assign predict_request_match = request_valid && request_key == predict_entry;
+    assign predict_protected = protect_valid_q[p] && protect_index_q[p] == predict_entry[4:0];
+    assign predict_hit[p] = valid_q[predict_entry] && tag_q[predict_entry] == predict_tag;
+    assign predict_blocked[p] = pending_q[predict_entry] || predict_request_match || predict_protected;
+  end
+
+  // valid bits
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      valid_q <= '0;
+    end else if (land_write) begin
+      valid_q[land_key] <= 1'b1;
+    end
+  end
+
+  // pending fills
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= '0;
+    end else begin
+      for (int e = 0; e < 128; e++) begin
+        if (request_valid && request_key == 7'(e)) begin
+          pending_q[e] <= 1'b1;
+        end else if (land_write && land_key == 7'(e)) begin
+          pending_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_write) begin
+      tag_q[land_key] <= land_tag;
+    end
+  end
+
+  // demand protection
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      protect_valid_q <= '0;
+    end else begin
+      if (iss_valid) begin
+        protect_valid_q <= '0;
+      end
+      if (request_valid && request_demand) begin
+        protect_valid_q[request_key[6:5]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid && request_demand) begin
+      protect_index_q[request_key[6:5]] <= request_key[4:0];
+    end
+  end
+
+  // protocol checks
+  a_request_not_pending: assert property (@(posedge clk) disable iff (rst)
+    !(request_valid && pending_q[request_key]));
+
+  a_land_pending: assert property (@(posedge clk) disable iff (rst)
+    !(land_write && !pending_q[land_key]));
+
+endmodule
