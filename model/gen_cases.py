@@ -69,8 +69,8 @@ def cache(split, distance=256):
     return [(jw.PREDICT, distance), (jw.CACHE_SPLIT, split)]
 
 
-def full_set(geometry_writes, image, split=4, table=CATMULL_ROM, border_color=(16, 128, 128)):
-    return geometry_writes + source(image) + border(*border_color) + cache(split) + jw.table_writes(table)
+def full_set(geometry_writes, image, split=4, table=CATMULL_ROM, border_color=(16, 128, 128), distance=256):
+    return geometry_writes + source(image) + border(*border_color) + cache(split, distance) + jw.table_writes(table)
 
 
 def noise_image(base, width, height, seed):
@@ -79,11 +79,11 @@ def noise_image(base, width, height, seed):
 
 # cases
 
-def case_rotated(angle, split, frames=1):
+def case_rotated(angle, split, frames=1, distance=256):
     image = noise_image(0x00400000, 512, 512, 1)
-    writes = full_set(rotation(angle, (192, 192), (255.8, 255.7)), image, split)
+    writes = full_set(rotation(angle, (192, 192), (255.8, 255.7)), image, split, distance=distance)
     return Case(
-        f"192x192 window at {angle} degrees, unity scale, split {split}",
+        f"192x192 window at {angle} degrees, unity scale, split {split}, PREDICT_DIST {distance}",
         [image],
         [writes] + [[]] * (frames - 1),
     )
@@ -202,8 +202,8 @@ CASES = {
     "workload": lambda: case_rotated(30, 4, frames=2),
     "angle0": lambda: case_rotated(0, 4),
     "angle45": lambda: case_rotated(45, 4),
-    "angle60": lambda: case_rotated(60, 1),
-    "angle90": lambda: case_rotated(90, 1),
+    "angle60": lambda: case_rotated(60, 1, distance=512),
+    "angle90": lambda: case_rotated(90, 1, distance=512),
     "wide512": lambda: case_wide(512, 16, 640, 6),
     "wide1920": lambda: case_wide(1920, 8, 2048, 6),
     "identity": case_identity,

@@ -131,7 +131,6 @@ module jember_warp #(
     logic        request_valid;
     logic        request_demand;
     logic [6:0]  request_key;
-    logic [10:0] request_tag;
     logic        step_done;
     logic        predict_done;
     logic        predict_lead_ok;
@@ -428,7 +427,6 @@ module jember_warp #(
         .request_valid        (request_valid),
         .request_demand       (request_demand),
         .request_key          (request_key),
-        .request_tag          (request_tag),
         .predict_lookup_index (predict_lookup_index),
         .predict_lookup_tag   (predict_lookup_tag),
         .predict_pending      (predict_pending),

@@ -92,9 +92,13 @@ module jw_apb_regs #(
     );
 
     logic request_q;
+    logic [1:0] settle_q;
     logic commit_pending;
 
-    assign commit_pending = request_q || ack_sync;
+    // Pending stays up two cycles after the request falls. A clk_px reset can cut the
+    // acknowledge to one cycle, and clk_px may then copy once more before it sees the
+    // request low, so no setting may change until that has settled.
+    assign commit_pending = request_q || ack_sync || settle_q[0];
 
     // Address decode
     logic [9:0] word;
@@ -210,6 +214,16 @@ module jw_apb_regs #(
             request_q <= 1'b0;
         end else if (lane[0] && word == WORD_COMMIT && apb_pwdata[0]) begin
             request_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (!presetn) begin
+            settle_q <= 2'b00;
+        end else if (request_q && ack_sync) begin
+            settle_q <= 2'b11;
+        end else begin
+            settle_q <= {1'b0, settle_q[1]};
         end
     end
 

@@ -24,7 +24,6 @@ module jw_fill_engine (
   output logic        request_valid,
   output logic        request_demand,
   output logic [6:0]  request_key,
-  output logic [10:0] request_tag,
 
   // predictor lookup of pending tiles
   input  logic [19:0] predict_lookup_index,
@@ -86,6 +85,7 @@ module jw_fill_engine (
   endfunction
 
   // request register
+  logic [10:0] request_tag;
   logic [2:0] demand_count;
   logic [2:0] predict_count;
   logic       demand_room;

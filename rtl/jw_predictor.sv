@@ -1,7 +1,8 @@
 // Miss predictor: the stepper's walk, run up to PREDICT_DIST pixels ahead of the last issue.
-// It queues a fill for each tile of its pixel that is neither present nor pending, and
-// waits while that slot has a pending fill or is protected by a demand. Once the stepper
-// has caught up with it, it skips pixels without requests.
+// Each cycle it checks pixel i together with pixel i+1 of the same line when their tiles fit in
+// 2 x 2, and steps over both, so it regains its lead after a burst of fills; otherwise it checks
+// pixel i alone. It queues a fill for a tile that is neither present nor pending, and waits while
+// that slot has a pending fill or is protected by a demand. Behind the stepper it skips pixels.
 module jw_predictor (
   input  logic        clk,
   input  logic        rst,
@@ -42,59 +43,136 @@ module jw_predictor (
   input  logic        iss_valid
 );
 
-  // split sample point (first stage)
+  localparam int QUEUE_DEPTH = 6;
+
+  // tile range of one pixel, the right column and bottom row as one more or not
   typedef struct packed {
     logic       border;
+    logic       eol;
     logic       last;
-    logic [7:0] tx_left;
-    logic [7:0] tx_right;
-    logic [9:0] ty_top;
-    logic [9:0] ty_bottom;
-  } split_t;
+    logic [7:0] tx;
+    logic       wide;
+    logic [9:0] ty;
+    logic       tall;
+  } pixel_t;
 
-  // pixel at the check
+  // window at the check
   typedef struct packed {
+    logic        pair;
     logic        last;
     logic [3:0]  need;
+    logic [3:0]  need_first;
     logic [19:0] index;
     logic [43:0] tag;
   } head_t;
 
-  // tile coordinates without their parity bits
+  // The slot index and tag are spelled out per split rather than built with shifts, so that
+  // synthesis cannot share one shifter between the two windows behind the step decision.
   function automatic logic [4:0] index_of(input logic [4:0] tx_half, input logic [4:0] ty_half, input logic [2:0] k);
-    logic [4:0] low_mask;
-    low_mask = ~(5'h1f << (k - 3'd1));
-    return ((ty_half << (k - 3'd1)) & ~low_mask) | (tx_half & low_mask);
+    case (k)
+      3'd2: return {ty_half[3:0], tx_half[0]};
+      3'd3: return {ty_half[2:0], tx_half[1:0]};
+      3'd4: return {ty_half[1:0], tx_half[2:0]};
+      3'd5: return {ty_half[0], tx_half[3:0]};
+      3'd6: return tx_half;
+      default: return ty_half;
+    endcase
   endfunction
 
-  function automatic logic [10:0] tag_of(input logic [7:0] tx, input logic [9:0] ty, input logic [2:0] k);
-    logic [10:0] high;
-    high = 11'(ty >> (3'd7 - k));
-    return (high << (4'd8 - 4'(k))) | 11'(tx >> k);
+  function automatic logic [10:0] tag_of(input logic [6:0] tx_half, input logic [8:0] ty_half, input logic [2:0] k);
+    case (k)
+      3'd2: return {ty_half[8:4], tx_half[6:1]};
+      3'd3: return {ty_half[8:3], tx_half[6:2]};
+      3'd4: return {ty_half[8:2], tx_half[6:3]};
+      3'd5: return {ty_half[8:1], tx_half[6:4]};
+      3'd6: return {ty_half[8:0], tx_half[6:5]};
+      default: return {ty_half[8:5], tx_half[6:0]};
+    endcase
   endfunction
 
+  // verilator lint_off UNUSEDSIGNAL
+  // Window of pixel a and the next pixel b. The pair is taken when a does not end its line and
+  // the union of their tiles spans at most two tile columns and two tile rows, so one tile per
+  // parity sub-array covers it. Border pixels need no tile and fit any pair.
+  function automatic head_t window_of(input pixel_t a, input pixel_t b, input logic [2:0] k);
+    logic [8:0]  a_right;
+    logic [8:0]  b_right;
+    logic [10:0] a_below;
+    logic [10:0] b_below;
+    logic        columns_fit;
+    logic        rows_fit;
+    logic        from_b;
+    logic        left_from_b;
+    logic        top_from_b;
+    logic [7:0]  tx_left;
+    logic [7:0]  tx_right;
+    logic        wide;
+    logic [9:0]  ty_top;
+    logic [9:0]  ty_bottom;
+    logic        tall;
+    logic        in_source;
+    head_t       window;
+
+    a_right = {1'b0, a.tx} + 9'd1;
+    b_right = {1'b0, b.tx} + 9'd1;
+    a_below = {1'b0, a.ty} + 11'd1;
+    b_below = {1'b0, b.ty} + 11'd1;
+    columns_fit = a.tx == b.tx || ({1'b0, b.tx} == a_right && !b.wide) || ({1'b0, a.tx} == b_right && !a.wide);
+    rows_fit = a.ty == b.ty || ({1'b0, b.ty} == a_below && !b.tall) || ({1'b0, a.ty} == b_below && !a.tall);
+    window.pair = !a.eol && (a.border || b.border || (columns_fit && rows_fit));
+    window.last = window.pair ? b.last : a.last;
+
+    // union of the two ranges
+    from_b = window.pair && a.border;
+    left_from_b = from_b || (window.pair && !b.border && {1'b0, a.tx} == b_right);
+    top_from_b = from_b || (window.pair && !b.border && {1'b0, a.ty} == b_below);
+    tx_left = left_from_b ? b.tx : a.tx;
+    tx_right = left_from_b ? b_right[7:0] : a_right[7:0];
+    ty_top = top_from_b ? b.ty : a.ty;
+    ty_bottom = top_from_b ? b_below[9:0] : a_below[9:0];
+    if (from_b) begin
+      wide = b.wide;
+      tall = b.tall;
+    end else if (window.pair && !b.border) begin
+      wide = a.wide || b.wide || a.tx != b.tx;
+      tall = a.tall || b.tall || a.ty != b.ty;
+    end else begin
+      wide = a.wide;
+      tall = a.tall;
+    end
+    in_source = !a.border || (window.pair && !b.border);
+
+    // one tile per parity sub-array {ty[0], tx[0]}
+    for (int p = 0; p < 4; p++) begin
+      logic       use_left;
+      logic       use_top;
+      logic [7:0] tx;
+      logic [9:0] ty;
+      use_left = tx_left[0] == p[0];
+      use_top = ty_top[0] == p[1];
+      tx = use_left ? tx_left : tx_right;
+      ty = use_top ? ty_top : ty_bottom;
+      window.need[p] = in_source && (use_left || wide) && (use_top || tall);
+      window.need_first[p] = !a.border && (a.tx[0] == p[0] || a.wide) && (a.ty[0] == p[1] || a.tall);
+      window.index[5*p +: 5] = index_of(tx[5:1], ty[5:1], k);
+      window.tag[11*p +: 11] = tag_of(tx[7:1], ty[9:1], k);
+    end
+    return window;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // The walk steps two pixels at a time over half as many columns. The second pixel of the
+  // last step of a line exists only when the window width is even.
   logic        walk_valid;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] walk_x;
   logic [31:0] walk_y;
   logic        walk_first;
   logic        walk_odd;
-  logic        walk_eol;
   // verilator lint_on UNUSEDSIGNAL
+  logic        walk_eol;
   logic        walk_last;
-
   logic        advance;
-  logic        s1_valid;
-  split_t      s1;
-  logic        skid_valid;
-  split_t      skid;
-  logic        head_valid;
-  head_t       head;
-  logic        step;
-  logic        take;
-
-  // The walk and the first stage move only while the skid is empty.
-  assign advance = !skid_valid;
 
   jw_affine_walk u_walk (
     .clk           (clk),
@@ -103,11 +181,11 @@ module jw_predictor (
     .advance       (advance),
     .cfg_origin_x  (cfg_origin_x),
     .cfg_origin_y  (cfg_origin_y),
-    .cfg_step_px_x (cfg_step_px_x),
-    .cfg_step_px_y (cfg_step_px_y),
+    .cfg_step_px_x ({cfg_step_px_x[30:0], 1'b0}),
+    .cfg_step_px_y ({cfg_step_px_y[30:0], 1'b0}),
     .cfg_step_ln_x (cfg_step_ln_x),
     .cfg_step_ln_y (cfg_step_ln_y),
-    .cfg_win_w_m1  (cfg_win_w_m1),
+    .cfg_win_w_m1  ({1'b0, cfg_win_w_m1[11:1]}),
     .cfg_win_h_m1  (cfg_win_h_m1),
     .pix_valid     (walk_valid),
     .pix_x         (walk_x),
@@ -118,34 +196,57 @@ module jw_predictor (
     .pix_last      (walk_last)
   );
 
-  // first stage: clamped tile range
-  logic [15:0] x_int;
-  logic [15:0] y_int;
-  logic [11:0] xu;
-  logic [11:0] yu;
-  logic [12:0] x_plus2;
-  logic [12:0] y_plus2;
-  logic [7:0]  tx_left;
-  logic [9:0]  ty_top;
-  split_t      split;
+  // first stage: clamped tile range of both pixels
+  logic        second;
+  logic [31:0] lane_x [2];
+  logic [31:0] lane_y [2];
+  logic        lane_eol [2];
+  logic        lane_last [2];
+  pixel_t      split [2];
 
-  assign x_int = walk_x[31:16];
-  assign y_int = walk_y[31:16];
-  assign xu = x_int[11:0];
-  assign yu = y_int[11:0];
-  assign x_plus2 = {1'b0, xu} + 13'd2;
-  assign y_plus2 = {1'b0, yu} + 13'd2;
-  assign tx_left = (xu == 12'd0) ? 8'd0 : 8'((xu - 12'd1) >> 4);
-  assign ty_top = (yu == 12'd0) ? 10'd0 : 10'((yu - 12'd1) >> 2);
+  assign second = !walk_eol || cfg_win_w_m1[0];
+  assign lane_x[0] = walk_x;
+  assign lane_y[0] = walk_y;
+  assign lane_eol[0] = walk_eol && !second;
+  assign lane_last[0] = walk_last && !second;
+  assign lane_x[1] = walk_x + cfg_step_px_x;
+  assign lane_y[1] = walk_y + cfg_step_px_y;
+  assign lane_eol[1] = walk_eol;
+  assign lane_last[1] = walk_last;
 
-  always_comb begin
-    split.border = !(x_int[15:12] == 4'd0 && xu <= cfg_src_w_m1 && y_int[15:12] == 4'd0 && yu <= cfg_src_h_m1);
-    split.last = walk_last;
-    split.tx_left = tx_left;
-    split.tx_right = (x_plus2 > {1'b0, cfg_src_w_m1}) ? cfg_src_w_m1[11:4] : x_plus2[11:4];
-    split.ty_top = ty_top;
-    split.ty_bottom = (y_plus2 > {1'b0, cfg_src_h_m1}) ? cfg_src_h_m1[11:2] : y_plus2[11:2];
+  for (genvar n = 0; n < 2; n++) begin : g_split
+    logic [15:0] x_int;
+    logic [15:0] y_int;
+    logic [11:0] xu;
+    logic [11:0] yu;
+    logic [12:0] x_plus2;
+    logic [12:0] y_plus2;
+    logic [7:0]  tx_right;
+    logic [9:0]  ty_bottom;
+
+    assign x_int = lane_x[n][31:16];
+    assign y_int = lane_y[n][31:16];
+    assign xu = x_int[11:0];
+    assign yu = y_int[11:0];
+    assign x_plus2 = {1'b0, xu} + 13'd2;
+    assign y_plus2 = {1'b0, yu} + 13'd2;
+    assign tx_right = (x_plus2 > {1'b0, cfg_src_w_m1}) ? cfg_src_w_m1[11:4] : x_plus2[11:4];
+    assign ty_bottom = (y_plus2 > {1'b0, cfg_src_h_m1}) ? cfg_src_h_m1[11:2] : y_plus2[11:2];
+
+    always_comb begin
+      split[n].border = !(x_int[15:12] == 4'd0 && xu <= cfg_src_w_m1 && y_int[15:12] == 4'd0 && yu <= cfg_src_h_m1);
+      split[n].eol = lane_eol[n];
+      split[n].last = lane_last[n];
+      split[n].tx = (xu == 12'd0) ? 8'd0 : 8'((xu - 12'd1) >> 4);
+      split[n].ty = (yu == 12'd0) ? 10'd0 : 10'((yu - 12'd1) >> 2);
+      split[n].wide = tx_right != split[n].tx;
+      split[n].tall = ty_bottom != split[n].ty;
+    end
   end
+
+  logic   s1_valid;
+  logic   s1_second;
+  pixel_t s1 [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,69 +258,106 @@ module jw_predictor (
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      s1_second <= second;
       s1 <= split;
     end
   end
 
-  // skid
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b0;
-    end else if (advance && s1_valid) begin
-      skid_valid <= 1'b1;
-    end
-  end
+  // Pixel queue from pixel i+1 on, pixel i being the head's first. Every entry is addressed
+  // with a constant index, so the two windows get their own read multiplexers (a shared
+  // read port would put the step decision in front of the window logic). The walk and the
+  // first stage move while the queue has room for a whole step, counted before this cycle's
+  // reads.
+  pixel_t     queue [QUEUE_DEPTH];
+  logic [2:0] queue_read;
+  logic [2:0] queue_write;
+  logic [2:0] queue_count;
+  logic [1:0] queue_in;
+  logic [1:0] queue_out;
+  pixel_t     q0;
+  pixel_t     q1;
+  pixel_t     q2;
 
-  // The skid copies every pixel that arrives, so its load does not wait for the issue decision.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      skid <= s1;
-    end
-  end
+  function automatic logic [2:0] queue_after(input logic [2:0] position, input logic [1:0] offset);
+    logic [3:0] sum;
+    sum = 4'(position) + 4'(offset);
+    return (sum >= 4'(QUEUE_DEPTH)) ? 3'(sum - 4'(QUEUE_DEPTH)) : sum[2:0];
+  endfunction
 
-  // second stage: tiles and tags
-  split_t source;
-  head_t  next_head;
-  logic   two_columns;
-  logic   two_rows;
-
-  assign source = skid_valid ? skid : s1;
-  assign two_columns = source.tx_right != source.tx_left;
-  assign two_rows = source.ty_bottom != source.ty_top;
+  assign advance = queue_count <= 3'(QUEUE_DEPTH - 2);
+  assign queue_in = (advance && s1_valid) ? 2'd1 + 2'(s1_second) : 2'd0;
 
   always_comb begin
-    next_head.last = source.last;
-    for (int p = 0; p < 4; p++) begin
-      logic       use_left;
-      logic       use_top;
-      logic [7:0] tx;
-      logic [9:0] ty;
-      use_left = source.tx_left[0] == p[0];
-      use_top = source.ty_top[0] == p[1];
-      tx = use_left ? source.tx_left : source.tx_right;
-      ty = use_top ? source.ty_top : source.ty_bottom;
-      next_head.need[p] = !source.border && (use_left || two_columns) && (use_top || two_rows);
-      next_head.index[5*p +: 5] = index_of(tx[5:1], ty[5:1], cfg_split);
-      next_head.tag[11*p +: 11] = tag_of(tx, ty, cfg_split);
+    q0 = queue[0];
+    q1 = queue[1];
+    q2 = queue[2];
+    for (int e = 1; e < QUEUE_DEPTH; e++) begin
+      if (queue_read == 3'(e)) begin
+        q0 = queue[e];
+        q1 = queue[(e + 1) % QUEUE_DEPTH];
+        q2 = queue[(e + 2) % QUEUE_DEPTH];
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (advance && s1_valid && queue_write == 3'(e)) begin
+        queue[e] <= s1[0];
+      end
+      if (advance && s1_valid && s1_second && queue_after(queue_write, 2'd1) == 3'(e)) begin
+        queue[e] <= s1[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 3'd0;
+    end else begin
+      queue_read <= queue_after(queue_read, queue_out);
+      queue_write <= queue_after(queue_write, queue_in);
+      queue_count <= queue_count + 3'(queue_in) - 3'(queue_out);
+    end
+  end
+
+  // second stage: the two windows the head can move to
+  head_t  window_next;
+  head_t  window_after;
+  logic   next_ready;
+  logic   after_ready;
+
+  assign window_next = window_of(q0, q1, cfg_split);
+  assign window_after = window_of(q1, q2, cfg_split);
+  assign next_ready = queue_count >= 3'd2 || (queue_count == 3'd1 && q0.eol);
+  assign after_ready = queue_count >= 3'd3 || (queue_count == 3'd2 && q1.eol);
+
   // head
-  assign take = step || !head_valid;
+  logic  head_valid;
+  head_t head;
+  logic  step_one;
+  logic  step_two;
+  logic  take;
+  logic  load;
+
+  // A double step has used q0 already, so the next window starts at q1.
+  assign take = step_one || step_two || !head_valid;
+  assign load = take && (step_two ? after_ready : next_ready);
+  assign queue_out = 2'(step_two) + 2'(load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
     end else if (take) begin
-      head_valid <= skid_valid || (advance && s1_valid);
+      head_valid <= load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      head <= next_head;
+      head <= step_two ? window_after : window_next;
     end
   end
 
@@ -227,14 +365,24 @@ module jw_predictor (
   logic signed [11:0] lead_q;
   logic               behind;
   logic               room;
+  logic               room_two;
+  logic               use_pair;
+  logic [3:0]         check;
+  logic               ready;
   logic [3:0]         miss;
 
+  // The pair is checked only while the double step keeps the lead within PREDICT_DIST.
   assign predict_lookup_index = head.index;
   assign predict_lookup_tag = head.tag;
   assign behind = lead_q < 12'sd0;
   assign room = lead_q < $signed({2'b00, cfg_predict_dist});
-  assign step = head_valid && (behind || (room && (head.need & ~predict_hit & ~predict_pending) == 4'd0));
-  assign miss = head.need & ~predict_hit & ~predict_pending & ~predict_blocked;
+  assign room_two = lead_q < $signed({2'b00, cfg_predict_dist}) - 12'sd1;
+  assign use_pair = head.pair && room_two && !behind;
+  assign check = use_pair ? head.need : head.need_first;
+  assign ready = (check & ~predict_hit & ~predict_pending) == 4'd0;
+  assign step_one = head_valid && (behind || (room && ready && !use_pair));
+  assign step_two = head_valid && use_pair && ready;
+  assign miss = check & ~predict_hit & ~predict_pending & ~predict_blocked;
 
   // request for the first missing tile with a free slot
   always_comb begin
@@ -255,7 +403,7 @@ module jw_predictor (
     if (rst || (frame_start && run)) begin
       lead_q <= 12'sd0;
     end else begin
-      lead_q <= lead_q + 12'(step) - 12'(iss_valid);
+      lead_q <= lead_q + 12'(step_one) + {10'd0, step_two, 1'b0} - 12'(iss_valid);
     end
   end
 
@@ -267,7 +415,7 @@ module jw_predictor (
       predict_done <= 1'b0;
       predict_lead_ok <= 1'b0;
     end else begin
-      if (step && head.last) begin
+      if (head.last && (step_two || (step_one && !head.pair))) begin
         predict_done <= 1'b1;
       end
       predict_lead_ok <= predict_done || lead_q >= $signed({2'b00, cfg_predict_dist});

@@ -120,10 +120,22 @@ module jw_tag_array (
   end
 
   // protocol checks
-  a_request_not_pending: assert property (@(posedge clk) disable iff (rst)
+  // The checks start at the first reset, because until then the flops hold power-up values.
+  // The flag exists for the checks only and has no load in the netlist.
+  // verilator lint_off PROCASSINIT
+  logic checked = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  a_request_not_pending: assert property (@(posedge clk) disable iff (rst || !checked)
     !(request_valid && pending_q[request_key]));
 
-  a_land_pending: assert property (@(posedge clk) disable iff (rst)
+  a_land_pending: assert property (@(posedge clk) disable iff (rst || !checked)
     !(land_write && !pending_q[land_key]));
 
 endmodule
