@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/jember_warp.toml
 include tb/bench.mk
 include flow/flow.mk
 include murphi/model.mk
+include scripts/checks.mk
 
 .PHONY: test lint model-test cases signoff-ci signoff-early signoff
 
