@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/jember_warp/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/jember_warp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jember_warp/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -27,3 +27,39 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis; sc
 
 [power]
 workload = "test=workload"
+
+# Ports the specification gives no budget. rst_px_n feeds one register at the pin, so the
+# reset controller may take half the period; the tester reaches the scan pins through the
+# chip's test multiplexers and gets a quarter of the chain's clock period on each side.
+[[timing.port]]
+name = "rst_px_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "fetch_*"
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 9.0]

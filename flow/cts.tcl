@@ -1,0 +1,188 @@
+# Clock tree, SRAM clock taps and timing repair at both corners
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage [stage_file 3_place.odb]
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Root gate at the clk_px pin
+# The root gate is the only cell that clk_px itself drives besides the few ungated registers of
+# the clock control, so it is moved to the pin and the whole gated tree starts there.
+set clock_port [$block findBTerm clk_px]
+set root_gate ""
+foreach iterm [[$clock_port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { set root_gate [$iterm getInst] }
+}
+if {$root_gate eq ""} { error "no clock gate on the clk_px net" }
+lassign [$clock_port getFirstPinLocation] - pin_x pin_y
+set core [$block getCoreArea]
+set gate_width [[$root_gate getMaster] getWidth]
+$root_gate setLocation [expr {$pin_x - $gate_width / 2}] [$core yMin]
+$root_gate setPlacementStatus PLACED
+detailed_placement
+lassign [$root_gate getLocation] gate_x gate_y
+puts [format "root gate %s at %.1f %.1f um, %.1f um from the clk_px pin" [$root_gate getName] \
+    [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] \
+    [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
+$root_gate setPlacementStatus FIRM
+
+# SRAM clock pins off the tree
+# They are taken off the gated clock before the tree is built and hung on an early tap afterwards.
+set gated_clock [[$root_gate findITerm GCLK] getNet]
+set sram_clock_pins {}
+foreach iterm [$gated_clock getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_clock_pins $iterm }
+}
+if {[llength $sram_clock_pins] != 8} {
+    error "expected eight SRAM clock pins on [$gated_clock getName], found [llength $sram_clock_pins]"
+}
+foreach iterm $sram_clock_pins { $iterm disconnect }
+
+# Tree
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -tree_buf sg13g2_buf_8 \
+    -sink_clustering_enable \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -repair_clock_nets \
+    -apply_ndr none
+report_cts
+estimate_parasitics -placement
+detailed_placement
+write_db [stage_file 4_1_tree.odb]
+
+# Constraints with the built tree
+# Port budgets follow the tree through the mean register arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# SRAM clock taps
+# Each SRAM is clocked about 0.5 ns ahead of its channel's registers, which gives its inputs the
+# hold they need and its read path more time. A buffer in front of each clock pin is fed from
+# the tap of the register tree whose arrival comes closest to that, found by trying the nearest.
+set sram_lead 0.5
+set tap_nets [list $gated_clock]
+set queue [list $gated_clock]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL"} continue
+        lappend tap_nets [$output getNet]
+        lappend queue [$output getNet]
+    }
+}
+puts "taps in the register tree: [llength $tap_nets]"
+
+# Clock arrival at a pin in ns, slow corner, midway between early and late
+proc clock_arrival {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk_px slow]} { return "" }
+    return [expr {1e9 * [dict get $arrivals clk_px slow]}]
+}
+
+proc mean_clock_arrival_ns {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} { error "no clocked pin among [llength $pins]" }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [sta::dbITerm_to_pin $iterm] }
+    }
+    return ""
+}
+
+foreach iterm $sram_clock_pins {
+    set sram [$iterm getInst]
+    regexp {g_pair\\?\[(\d+)\\?\]} [$sram getName] -> pair
+    set channel_pins [get_pins -quiet "g_pair\\\[$pair\\\].u_bank_pair.*/CLK"]
+    set channel_arrival [mean_clock_arrival_ns $channel_pins]
+    set target [expr {$channel_arrival - $sram_lead}]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set facing [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
+    set buffer_x $pin_x
+    set buffer_y [expr {$pin_y + $facing * 14 * $dbu}]
+
+    # Candidate taps: about a buffer and its wire ahead of the target
+    set ranked {}
+    foreach net $tap_nets {
+        set driver [driver_pin $net]
+        if {$driver eq ""} continue
+        set arrival [clock_arrival $driver]
+        if {$arrival eq ""} continue
+        set box [$net getTermBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $buffer_x) + abs(([$box yMin] + [$box yMax]) / 2 - $buffer_y)) / double($dbu)}]
+        set estimate [expr {$arrival + 0.15 + 0.0004 * $distance}]
+        lappend ranked [list [expr {abs($estimate - $target)}] $net]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+
+    set buffer_name "sram_clock_buffer_${pair}_[expr {$facing > 0 ? "odd" : "even"}]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "${buffer_name}_clk"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm X] connect $sram_net
+    $iterm connect $sram_net
+    set sram_pin [sta::dbITerm_to_pin $iterm]
+    set best ""
+    foreach candidate [lrange $ranked 0 3] {
+        set net [lindex $candidate 1]
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [clock_arrival $sram_pin]
+        if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < [lindex $best 0])} {
+            set best [list [expr {abs($arrival - $target)}] $net $arrival]
+        }
+        [$buffer findITerm A] disconnect
+    }
+    if {$best eq ""} { error "no tap reaches [$sram getName]" }
+    lassign $best error net arrival
+    [$buffer findITerm A] connect $net
+    puts [format "%s: channel %.3f ns, SRAM clock %.3f ns, lead %.3f ns, tap %s" [$sram getName] \
+        $channel_arrival $arrival [expr {$channel_arrival - $arrival}] [$net getName]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair at both corners
+# Setup is repaired to zero margin and hold with 50 ps to spare, since extraction after routing
+# moves the short paths by a few tens of picoseconds.
+repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+write_db [stage_file 4_cts.odb]
+write_sdc [stage_file 4_cts.sdc]

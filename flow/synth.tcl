@@ -1,0 +1,23 @@
+# Yosys synthesis: the stock ORFS script with clock gating added
+
+yosys -import
+
+# The stock script has no hook between flop inference and flop mapping, so the clock gates are
+# inserted by a wrapper around dfflibmap. The kit marks sg13g2_slgcp_1 dont_use, which keeps ABC
+# and the resizer from choosing it by themselves; here we name it on purpose and tie its test
+# enable to scan_en. Synchronous resets are folded into the data first, so that a register's gate
+# also opens while its reset is asserted.
+rename dfflibmap map_flops
+
+proc dfflibmap {args} {
+    dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01
+    clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+    yosys cd $::env(DESIGN_NAME)
+    foreach gate [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL)] {
+        connect -port [lindex [split $gate /] end] SCE scan_en
+    }
+    yosys cd
+    map_flops {*}$args
+}
+
+source $::env(SCRIPTS_DIR)/synth.tcl
