@@ -6,8 +6,9 @@ Before design work, the plan was reviewed by engineers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it and
 reported each fault with a case that fails. Every finding changed the plan, and the
 specification carries the result. R14 and R15 come from a second reading of the plan.
-The last column names the testbench run (``+test=NAME``) or the flow check that
-covers the row.
+R16 was found by the testbench's angles run after the RTL was written, and R17 by
+reasoning about the commit handshake while the RTL was written. The last column names
+the testbench run (``+test=NAME``) or the flow check that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +63,10 @@ covers the row.
      - A slot split set per frame (CACHE_SPLIT, 64x2 to 2x64 tiles) with an 11-bit
        tag and the parity sub-arrays kept. The specification gives the envelope and
        the split for each window. A full-panel window stays fetch-bound.
-     - * ``+test=angles``: 192x192 at 0, 30, 45, 60 and 90 degrees with the listed split,
-         each at least 0.85, fills per pixel against the model.
+     - * ``+test=angles``: 192x192 at 0, 45, 60 and 90 degrees with the split and
+         PREDICT_DIST of the envelope, each at least 850 pixels per 1000 cycles, with
+         the fill count.
+       * ``+test=workload`` at 30 degrees.
        * ``+test=wide``: 512 wide at 0 degrees, and 1920 wide measured and listed.
    * - R5
      - serious
@@ -182,6 +185,35 @@ covers the row.
        keeps the old buffer unchanged until that COMMIT is acknowledged.
      - ``+test=switch``, including a switch during the wait for
        ``m_axis_tready``.
+   * - R16
+     - moderate
+     - A 192x192 window at 90 degrees gave 832 pixels per 1000 cycles. Every line
+       that enters a new tile column needs the whole column of tiles at once, and the
+       predictor waits there for queue room. Moving one pixel a cycle like the
+       stepper, it regains the lead it loses only while the stepper stalls.
+     - The predictor advances by two pixels in a cycle when pixels i and i+1 need at
+       most two tile columns and two tile rows together and the double step keeps
+       its lead within PREDICT_DIST. Above 45 degrees PREDICT_DIST is 512 (846 at
+       256, 908 at 512).
+     - ``+test=angles``: 90 degrees with CACHE_SPLIT = 1 and PREDICT_DIST = 512.
+   * - R17
+     - serious
+     - ``rst_px_n`` while the commit request and acknowledge are both up. The reset
+       cuts the acknowledge short, ``pclk`` sees it for one cycle and drops the
+       request, and COMMIT_PENDING, then the request or the synchronized
+       acknowledge, falls. ``clk_px`` still sees the request high after its reset
+       and copies once more, so a setting written right after COMMIT_PENDING falls
+       can reach the active set torn.
+     - COMMIT_PENDING stays 1 for two ``pclk`` cycles after the request falls, until
+       ``clk_px`` has seen the request low.
+     - ``+test=resets``: ``rst_px_n``, alone and with ``presetn``, in each cycle of
+       the commit handshake.
+
+R16 changes only how the predictor steps, not the protocol's rules (one request a
+cycle, no request while a tile is pending, at most one fill pending per slot, and a
+wait while a slot is pending or protected), and it was checked against them by the
+testbench runs and the RTL's pending assertions, not by a new run of the protocol
+models, which abstract pixels and were not rerun.
 
 Two budget figures were also corrected: the fetch port keeps about 3.2 ns inside the
 macro rather than 3.4 ns, and the SRAM read stage leaves about 1.3 ns rather than

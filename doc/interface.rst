@@ -167,7 +167,8 @@ Ports
      - Scan chain outputs
 
 The scan chains are stitched by the flow. Chain 0 is planned on ``pclk`` and chains 1
-to 7 on ``clk_px``. Scan ports carry no meaning while ``scan_en`` is 0.
+to 7 on ``clk_px``. ``scan_out`` is 0 while ``scan_en`` is 0, because the flow gates
+the output of each chain with ``scan_en``.
 
 
 Output stream
@@ -257,11 +258,11 @@ Registers
 APB access
 ----------
 
-Registers are 32 bits at byte addresses. ``apb_paddr[1:0]`` and ``apb_pprot`` are
-ignored. Every access completes in its first access cycle, except after ``presetn``:
-``apb_pready`` is low in every cycle after an edge that samples ``presetn`` low, up to
-and including the cycle after the first edge that samples it high again. An access
-whose completing edge samples ``presetn`` low has no effect.
+Registers are 32 bits at byte addresses, and ``apb_pprot`` is ignored. Every access
+completes in its first access cycle, except around ``presetn``. ``apb_pready`` is two
+registers from ``presetn``, so it is low in every cycle after an edge that samples
+``presetn`` low, up to and including the cycle after the first edge that samples it
+high again. An access whose completing edge samples ``presetn`` low has no effect.
 
 A write changes the byte lanes selected by ``apb_pstrb`` and leaves the others. A
 register with no selected lane in its fields is unchanged, without an error. Unused
@@ -269,7 +270,8 @@ bits read 0, and a shadowed register reads the last value written to it, not the
 active set. The access returns ``apb_pslverr`` with no effect, and ``apb_prdata`` 0
 on a read, for:
 
-- an address that is not in the table below, read or write,
+- an address that is not in the table below, or whose ``apb_paddr[1:0]`` is not 0,
+  read or write,
 - a write to STATUS,
 - a write to a shadowed register or to COMMIT while COMMIT_PENDING is 1.
 
@@ -384,7 +386,7 @@ Shadowed registers have no reset and reach the active set only through a COMMIT
      - [2:0] k
      - RW shadowed
      - none
-     - Slot map of 2^k tile columns, used as clamp(k, 1, 6)
+     - Slot map of 2^k tile columns, reads back as written
    * - 0x400 + 4 * (4p + t)
      - WEIGHT[p][t]
      - [9:0] signed, 8 fraction bits
@@ -398,11 +400,11 @@ of every stored phase must sum to 256 (Jember-WARP specification, Phases and
 weights).
 
 COMMIT_PENDING reads 1 from the cycle after a COMMIT write completes until the
-handshake is idle again. LOADED and ACTIVE are ``clk_px`` state, brought into
-``pclk`` by a two-flop synchronizer, so STATUS shows a change of them within three
-``pclk`` cycles. ``presetn`` clears none of them. After
-``presetn``, STATUS shows the ``clk_px`` state, and COMMIT_PENDING shows an
-acknowledge that is still up.
+handshake has settled (Jember-WARP specification, COMMIT and LOADED). LOADED and
+ACTIVE are ``clk_px`` state, brought into ``pclk`` by a two-flop synchronizer, so
+STATUS shows a change of them within three ``pclk`` cycles. ``presetn`` clears none
+of them. After ``presetn``, STATUS shows the ``clk_px`` state, and COMMIT_PENDING
+shows an acknowledge that is still up.
 
 
 Meeting requests
@@ -430,8 +432,9 @@ resource. B is the cycle at whose end the last beat of a tile is taken.
    * - Two requests for one tile
      - The second finds the tile present or pending and is not made.
    * - A demand and a predictor request in one cycle
-     - The demand is written to the request queue, and the predictor's request
-       follows in a later cycle. The queue keeps its order.
+     - The demand enters the request register, and the predictor presents its
+       request again in a later cycle. Queued demands are sent before queued
+       prefetches, and each queue keeps its order.
    * - A response beat and a request in one cycle
      - Independent. Both are taken.
    * - COMMIT while a commit is pending
@@ -441,7 +444,7 @@ resource. B is the cycle at whose end the last beat of a tile is taken.
    * - A write to a setting or the table while the window runs, no commit pending
      - Allowed. It changes the shadow copy only. The running frame and later frames
        keep the active set until the frame boundary after the next COMMIT.
-   * - COMMIT while no frame is in progress
+   * - COMMIT while no frame is in progress (the window off or draining)
      - The copy is made at once, and LOADED is set. With the window running, it is
        made at the next frame boundary.
    * - A write to CTRL while a commit is pending
@@ -474,8 +477,8 @@ resource. B is the cycle at whose end the last beat of a tile is taken.
    * - Both resets at once
      - As in the specification (Jember-WARP specification, Resets).
    * - An APB access in the first cycle after ``presetn``
-     - An access whose access cycle is the first cycle after the first edge that
-       samples ``presetn`` high gets one wait state. Later accesses get none.
+     - It waits while ``apb_pready`` is low (APB access) and then completes as
+       usual.
    * - An APB access during or right after ``rst_px_n``
      - Unaffected, since ``pclk`` is not reset. A COMMIT written then stays pending
        until ``clk_px`` is out of reset and completes. LOADED is cleared at the third

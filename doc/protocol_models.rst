@@ -205,10 +205,10 @@ Findings
 --------
 
 * With these rules both models are free of errors and deadlocks at this size.
-* The predictor never falls behind the stepper: whatever stops the predictor
-  at a pixel (a missing tile whose slot is busy, a full queue) also stalls the
-  stepper at that pixel. The boundary therefore needs no condition on the
-  predictor.
+* In the models the predictor never falls behind the stepper: whatever stops
+  the predictor at a pixel (a missing tile whose slot is busy, a full queue)
+  also stalls the stepper at that pixel. The boundary therefore needs no
+  condition on the predictor.
 * A full queue is reached in both models, with at most three fills
   outstanding. Queue and in-flight table are never full together at this
   size, so the stall of a full in-flight table behind a full queue is not
@@ -246,3 +246,10 @@ of a neighborhood. A tile has four beats instead of sixteen, so landings are
 at least four cycles apart instead of sixteen. The message model does not
 model cycles, so it does not see the landing stall or the read-write
 collision.
+
+The models step the predictor one pixel a cycle and keep a single request
+queue. The RTL steps the predictor over two pixels when their tiles allow,
+requests the first missing tile whose slot is free, and passes every request
+through a request register into a demand queue and a prefetch queue
+(Jember-WARP specification, Requests and pending tiles, and The predictor).
+The models were not rerun for these changes.

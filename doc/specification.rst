@@ -50,10 +50,12 @@ Structure
      - The two walkers over the shared affine walk, tag checks, issue
    * - ``jw_tag_array``
      - clk_px
-     - 128 tags of 11 bits with valid, in four sub-arrays by tile parity
+     - 128 tags of 11 bits with valid and pending bits, in four sub-arrays by tile
+       parity, demand protection
    * - ``jw_fill_engine``
      - clk_px
-     - Request queue, up to eight fills in flight, beat distribution, landing
+     - Request register, demand and prefetch queues, in-flight table of eight fills,
+       beat distribution, landing
    * - ``jw_bank_pair`` (4)
      - clk_px
      - Two SRAMs of one source row mod 4, address and capture registers, staging
@@ -238,7 +240,8 @@ A tile is 16x4 source pixels: tile (tx, ty) holds columns 16tx to 16tx+15 and ro
 (Jember-WARP interface, Source image in memory).
 
 The cache has 128 slots. Software chooses a slot split per frame with CACHE_SPLIT,
-and the hardware uses k = clamp(CACHE_SPLIT, 1, 6):
+and the hardware uses k = clamp(CACHE_SPLIT, 1, 6), clamped when the active set is
+copied:
 
 - slot = {ty[6-k:0], tx[k-1:0]} (7 bits),
 - tag = {ty[9:7-k], tx[7:k]} (11 bits).
@@ -282,42 +285,74 @@ When its last beat is accepted at the edge that ends cycle B:
 The landing time is therefore 3 cycles. Beats of the next tile can arrive in every
 one of these cycles, and the port accepts one beat a cycle without a pause.
 
-Pending tiles and the two walkers
----------------------------------
+Requests and pending tiles
+--------------------------
 
-A tile is pending from the cycle it enters the request queue until its tag is valid
-in cycle B+3. It stays pending through the landing cycles B+1 and B+2, after its
-in-flight entry has retired, so it never has a cycle in which it is neither pending
-nor present. At most one fill is pending per slot, and the slot takes a new request
-from cycle B+3 on. Both tag checks see present and pending tiles, so a tile is
-requested once. A slot keeps its old tile readable until the new one lands. The tag
-is written with words 0 and 1, at the end of cycle B+2.
+Both walkers request tiles through one request register, which takes one request a
+cycle, a demand before a prefetch. From there a demand goes into the demand queue and
+a prefetch into the prefetch queue, 4 entries each. The fill engine sends the oldest
+demand first and otherwise the oldest prefetch, as long as fewer than eight fills are
+in its in-flight table. The request register takes a request only when its queue has
+room, counted before this cycle's send, and a walker whose request was not taken
+presents it again.
+
+A tile is pending from the cycle it sits in the request register until its tag is
+valid in cycle B+3. Its in-flight entry retires only after the second landing cycle,
+so the tile stays pending through the landing cycles B+1 and B+2 and never has a
+cycle in which it is neither pending nor present. The tag array keeps a pending bit
+per slot, but not the tag of the pending tile. The bit is set from the request
+register and cleared when the tag is written with words 0 and 1 at the end of cycle
+B+2, so a slot has at most one pending fill and takes a new request from cycle B+3
+on. To tell a pending tile from a slot that is busy with another one, the fill engine
+compares the tiles of the predictor's check with the request register and every
+queued and in-flight fill. Both walkers see present and pending tiles, so a tile is
+requested once. A slot keeps its old tile readable until the new one lands.
+
+The stepper
+-----------
 
 The stepper issues one pixel a cycle when all tiles of the pixel are present, the
-output FIFO has room (see Pipeline and latency) and no landing blocks it. When a
-needed tile is neither present nor pending, the stepper makes a demand request as
-soon as the slot has no pending fill, and stalls. The demanded slot is protected,
-taking no other fill, from the cycle the demand enters the queue until the stepper
-issues the pixel that demanded it. All protections belong to that pixel, so they are
-released together, and at most four slots are protected, one per parity sub-array.
-Border pixels also wait out cycles B+1 and B+2, because every issue takes the SRAM
-ports. The stepper makes no demand during the frame-start hold.
-
-The predictor walks the same pixels up to PREDICT_DIST pixels (in raster index)
-ahead of the stepper and stops after the frame's last pixel. It checks one pixel a
-cycle and queues at most one tile a cycle, the first tile of the pixel that is
-neither present nor pending, in sub-array order. When that tile's slot has a pending
-fill or is protected, or the queue is full, the predictor waits at the pixel. It
-moves on in the cycle in which it queues the last missing tile of the pixel. The
-request queue takes one request a cycle, and when a demand and a predictor request
-come in the same cycle the demand is written. The queue keeps its order. Its depth
-is not visible at the ports, and the estimates in Throughput assume 4 entries.
+output FIFO has room (see Pipeline and latency) and no landing blocks it. Border
+pixels also wait out cycles B+1 and B+2, because every issue takes the SRAM ports.
+When a needed tile is neither present nor pending, the stepper makes a demand request
+as soon as the slot has no pending fill, and stalls. The demanded slot is protected,
+taking no other fill, from the cycle the demand enters the request register until
+the stepper issues the pixel that demanded it. All protections belong to that pixel,
+so they are released together, and at most four slots are protected, one per parity
+sub-array.
 
 At a frame start the stepper holds until the predictor leads by PREDICT_DIST pixels
-or has passed the frame's last pixel, which is what gives the predictor its lead.
-The predictor never falls behind the stepper, because whatever stops the predictor
-at a pixel also stalls the stepper there. These rules are checked by two protocol
-models at the smallest size at which requests collide (Tile cache protocol models).
+or has passed the frame's last pixel, which is what gives the predictor its lead. The
+stepper makes no demand during this hold.
+
+The predictor
+-------------
+
+The predictor walks the same pixels up to PREDICT_DIST pixels (in raster index)
+ahead of the stepper and stops after the frame's last pixel. Each cycle it looks at
+its pixel i and, unless i ends its line, at pixel i+1. It treats the two as a pair
+when the union of their tile ranges spans at most two tile columns and two tile rows
+(a border pixel adds nothing to the union) and a double step keeps its lead within
+PREDICT_DIST, that is lead + 2 <= PREDICT_DIST. It then checks the tiles of the
+union, at most one per parity sub-array, and advances by two once all of them are
+present or pending. Otherwise it checks pixel i alone and advances by one, while its
+lead is below PREDICT_DIST. No tile is ever skipped, since every tile of pixel i+1
+lies in the union.
+
+The predictor requests at most one tile a cycle: the first tile of its check, in
+sub-array order, that is neither present nor pending and whose slot has no pending
+fill and is not protected. It does not move on while a tile of its check is missing,
+so it waits as a whole while that tile's slot is pending or protected. A requested
+tile counts as pending from the next cycle, when it sits in the request register, and
+the predictor advances then at the earliest.
+
+The predictor can fall behind the stepper, with PREDICT_DIST = 0 or when the stepper
+issues pixel i while the predictor waits on a tile of pixel i+1. It then skips one
+pixel a cycle, without checks or requests, until it is level again.
+
+These rules are a protocol between the walkers, the fill engine and the landing. Its
+one-pixel form was checked by two protocol models at the smallest size at which
+requests collide (Tile cache protocol models).
 
 
 Frames and configuration
@@ -332,12 +367,13 @@ Ww-1, where Ww and Hw come from WIN_SIZE. ``m_axis_tuser`` is 1 on pixel (0, 0) 
 every frame and ``m_axis_tlast`` on column Ww-1 of every line. A frame runs on one
 active set from its first pixel to its last.
 
-A frame boundary happens only when the stepper has issued the frame's last pixel,
-the request queue, the in-flight table and the landing stage are empty, and the
-filter pipeline holds no pixel of the frame. The output FIFO and register slice may
-still hold some. At the boundary the active set is copied if a commit is pending,
-every tag is cleared, and both walkers restart at pixel 0 if the window still runs.
-The boundary costs about a dozen cycles, mostly the nine pipeline stages draining.
+A frame boundary happens only when the stepper has issued the frame's last pixel, the
+request register, both queues, the in-flight table and the landing stage are empty,
+and the filter pipeline holds no pixel of the frame. The output FIFO and register
+slice may still hold some. At the boundary the active set is copied if a commit is
+pending, every tag is cleared, and both walkers restart at pixel 0 if the window
+still runs. The boundary costs about a dozen cycles, mostly the nine pipeline stages
+draining.
 
 COMMIT and LOADED
 -----------------
@@ -350,9 +386,14 @@ draining after its last frame), and then copies every shadowed
 setting and the whole table into the active set, sets LOADED and raises the
 acknowledge. ``pclk`` clears the request when it sees the acknowledge, and ``clk_px``
 drops the acknowledge when it sees the request low. ``clk_px`` acts on the level of
-the synchronized request at the boundary. STATUS.COMMIT_PENDING is the request or
-the synchronized acknowledge, so when it reads 0 the copy is done and the handshake
-is idle.
+the synchronized request at the boundary.
+
+STATUS.COMMIT_PENDING is 1 while the request is up, while the synchronized
+acknowledge is up, and in the two ``pclk`` cycles after the request falls. When it
+reads 0 the copy is done and the handshake is idle. The two extra cycles are needed
+because a ``rst_px_n`` can cut the acknowledge to one cycle, and ``clk_px`` may then
+copy once more before it sees the request low, so no setting may change until that
+has settled.
 
 While COMMIT_PENDING is 1, a write to a shadowed register or to COMMIT returns
 PSLVERR and has no effect, so the data under a visible request never changes. LOADED
@@ -361,14 +402,15 @@ is set by a completed copy and cleared only by ``rst_px_n``.
 ENABLE and drain
 ----------------
 
-Clearing ENABLE takes effect at the end of the current frame: at the next boundary
-no new frame starts. The window is then draining. It is off once the beat with
-``m_axis_tlast`` of the frame's last line has been accepted and the request queue,
-in-flight table, pipeline, output FIFO and register slice are all empty. Only then
-does the root clock gate close and STATUS.ACTIVE fall. A drain with
+Clearing ENABLE takes effect at the end of the current frame: at the next boundary no
+new frame starts. The window is then draining. It is off once the beat with
+``m_axis_tlast`` of the frame's last line has been accepted and the request register
+and queues, the in-flight table, the pipeline, output FIFO and register slice are all
+empty. Only then does the root clock gate close and STATUS.ACTIVE fall. A drain with
 ``m_axis_tready`` held low lasts as long as the blender holds it. Setting ENABLE
-again starts a new frame at pixel 0, after the current frame if one is still
-running.
+again starts a new frame at pixel 0, after the current frame if one is still running.
+During a drain it starts the new frame at once, without waiting for the output to
+empty.
 
 Source change
 -------------
@@ -485,39 +527,48 @@ The workload
 The throughput target is set on a 192x192 window rotated by 30 degrees at unity
 scale (36,864 pixels), with the bench frame buffer answering 64 cycles after a
 request and then giving one beat a cycle, PREDICT_DIST = 256 and CACHE_SPLIT = 4.
+The testbench's workload run (``+test=workload``) plays two such frames back to back
+and measures the second, from the end of the first frame to the end of the second.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 30 24
 
    * - Item
      - Per frame
-   * - Tiles touched (window centred on the source)
-     - 674 (668 to 700 over all angles)
-   * - Beats, 16 per tile
-     - 10,784 (0.29 per pixel)
+     - Source
+   * - Fills
+     - 677
+     - ``+test=workload``
+   * - Beats, 16 per fill
+     - 10,832 (0.29 per pixel, 28% of the port)
+     - from the fills
    * - Tiles of the first line
      - 48
+     - estimate
    * - Issue cycles
      - 36,864
-   * - Landing cycles, 2 per tile
-     - 1,348
+     - one per pixel
+   * - Landing cycles, 2 per fill
+     - 1,354
+     - from the fills
    * - Start, until the first tiles land and the predictor leads
      - about 550
+     - estimate
    * - Frame boundary
      - about 12
-   * - Total (planned estimate)
-     - about 38,770
-   * - Throughput (planned estimate)
-     - 0.95 pixels a cycle
-   * - Fetch port load (planned estimate)
-     - 28% of its beats
+     - estimate
+   * - Cycles
+     - 38,831
+     - ``+test=workload``
+   * - Throughput
+     - 949 pixels per 1000 cycles
+     - ``+test=workload``
 
-Tags are cleared at every frame start, so every frame pays the start and refetches its
-tiles, and the sustained figure equals the per-frame one. The estimates come from a
-cycle model of the rules in Tile cache and fetch. With PREDICT_DIST = 0 the same
-model gives 0.41, because every fill is then a demand. The requirement is 0.85. The
-measured figure comes from the testbench's workload run.
+The requirement is 850. Tags are cleared at every frame start, so every frame pays
+the start and fetches its tiles again, and the sustained figure equals the per-frame
+one. Without the predictor's lead every fill is a demand, and the cycle model of the
+first plan gave 0.41 pixels a cycle with PREDICT_DIST = 0 (estimate).
 
 Envelope
 --------
@@ -527,101 +578,177 @@ lead need at the same time map to different slots. The slot map repeats every
 16 * 2^k source columns and 4 * 2^(7-k) source rows. When one of these repeat
 offsets lies along an output line, within a tile's reach across it and within the
 window's width along it, the stepper and the predictor evict each other's tiles and
-throughput falls to between 0.02 and 0.5. A wide window also runs out of slots,
-since one line of it needs more tiles than the cache holds.
+throughput falls to between 0.02 and 0.5 pixels a cycle (estimate). A wide window
+also runs out of slots, since one line of it needs more tiles than the cache holds.
 
-The table lists the split to use. The angle is the rotation folded into 0 to 90
-degrees (a rotation by a, -a, 180-a or 180+a degrees behaves alike). The figures are
-planned estimates from the cycle model above, in steps of 5 degrees, with
-PREDICT_DIST = 256, a request queue of 4 entries, unity scale and the window inside
-the source. Up to 512 pixels wide, the cases not listed stay below 0.85 with every
-split. Wider windows are listed on the axis only. A few degrees off the axis some of
-them reach 0.85 with another split, and from 15 degrees on none does. The block still
-produces correct frames outside the envelope, only slower.
+The table lists the split and PREDICT_DIST to use. For windows up to 192 pixels wide
+they are CACHE_SPLIT = 4 with PREDICT_DIST = 256 up to 45 degrees, and CACHE_SPLIT =
+1 with PREDICT_DIST = 512 above. The angle is the rotation folded into 0 to 90
+degrees (a rotation by a, -a, 180-a or 180+a degrees behaves alike). The measured
+rows name their testbench run. The estimates come from the cycle model of the first
+plan, in steps of 5 degrees, with the predictor moving one pixel a cycle,
+PREDICT_DIST = 256, a single request queue of 4 entries, unity scale and the window
+inside the source. They were not repeated for the predictor as built. Up to 512
+pixels wide, the cases not listed stay below 0.85 with every split (estimate). Wider
+windows are listed on the axis only. A few degrees off the axis some of them reach
+0.85 with another split, and from 15 degrees on none does. The block still produces
+correct frames outside the envelope, only slower.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 18 36
+   :widths: 20 14 14 14 18 20
 
-   * - Window width
+   * - Window
      - Angle (degrees)
      - CACHE_SPLIT
-     - Pixels a cycle (estimate)
-   * - up to 192
-     - 0 to 45
-     - 4
-     - 0.93 to 0.96
-   * - up to 192
-     - 45 to 89
-     - 1
-     - 0.92 to 0.95
-   * - up to 192
-     - 90
-     - 1
-     - 0.83 to 0.87, see below
-   * - 256
-     - 0 to 25
-     - 5
-     - 0.94 to 0.95
-   * - 256
-     - 30 to 75
-     - 1
-     - 0.92 to 0.93
-   * - 256
-     - 80
-     - 2
-     - 0.91
-   * - 384
-     - 0 to 25
-     - 5
-     - 0.94 to 0.96
-   * - 384
-     - 30 to 40
-     - 1
-     - 0.94
-   * - 512
+     - PREDICT_DIST
+     - Pixels per 1000 cycles
+     - Source
+   * - 192 x 192
      - 0
-     - 6
-     - 0.96
-   * - 512
-     - 5 to 25
-     - 5
-     - 0.86 to 0.95
-   * - 512
+     - 4
+     - 256
+     - 954
+     - ``+test=angles``
+   * - 192 x 192
      - 30
      - 4
-     - 0.87
-   * - 640 to 960
+     - 256
+     - 949
+     - ``+test=workload``
+   * - 192 x 192
+     - 45
+     - 4
+     - 256
+     - 944
+     - ``+test=angles``
+   * - up to 192 wide
+     - 0 to 45
+     - 4
+     - 256
+     - 930 to 960
+     - estimate
+   * - 192 x 192
+     - 60
+     - 1
+     - 512
+     - 941
+     - ``+test=angles``
+   * - 192 x 192
+     - 90
+     - 1
+     - 512
+     - 908
+     - ``+test=angles``
+   * - up to 192 wide
+     - 50 to 85
+     - 1
+     - 512
+     - 920 to 950
+     - estimate at PREDICT_DIST 256
+   * - 256 wide
+     - 0 to 25
+     - 5
+     - 256
+     - 940 to 950
+     - estimate
+   * - 256 wide
+     - 30 to 75
+     - 1
+     - 256
+     - 920 to 930
+     - estimate
+   * - 256 wide
+     - 80
+     - 2
+     - 256
+     - 910
+     - estimate
+   * - 384 wide
+     - 0 to 25
+     - 5
+     - 256
+     - 940 to 960
+     - estimate
+   * - 384 wide
+     - 30 to 40
+     - 1
+     - 256
+     - 940
+     - estimate
+   * - 512 x 16
      - 0
      - 6
-     - 0.96
-   * - 1024
+     - 256
+     - 897
+     - ``+test=wide``
+   * - 512 wide
      - 0
      - 6
-     - 0.86
-   * - 1280
+     - 256
+     - 960
+     - estimate
+   * - 512 wide
+     - 5 to 25
+     - 5
+     - 256
+     - 860 to 950
+     - estimate
+   * - 512 wide
+     - 30
+     - 4
+     - 256
+     - 870
+     - estimate
+   * - 640 to 960 wide
      - 0
      - 6
-     - 0.76
-   * - 1920
+     - 256
+     - 960
+     - estimate
+   * - 1024 wide
      - 0
      - 6
-     - 0.58, fetch-bound
+     - 256
+     - 860
+     - estimate
+   * - 1280 wide
+     - 0
+     - 6
+     - 256
+     - 760
+     - estimate
+   * - 1920 x 8
+     - 0
+     - 6
+     - 256
+     - 574, fetch-bound
+     - ``+test=wide``
+   * - 1920 wide
+     - 0
+     - 6
+     - 256
+     - 580, fetch-bound
+     - estimate
 
-A quarter turn is the one weak case inside the small windows. At exactly 90 degrees
+The wide run (``+test=wide``) uses short windows of 16 and 8 lines, in which the
+frame start weighs more than in a full-height window.
+
+A quarter turn is the weak case inside the small windows. At exactly 90 degrees
 every line that enters a new tile column needs the whole column of tiles at once,
-about 49 for a 192-wide window. The predictor waits for queue room there, and since
-it moves at most one pixel a cycle, like the stepper, the lead it loses comes back
-only while the stepper stalls. With 4 queue entries the figure is 0.83 for a 192-wide
-window at any PREDICT_DIST. An 8-entry queue gives 0.85, and a 16-entry queue with
-PREDICT_DIST = 512 gives 0.88. Two degrees off the axis it is 0.94 again.
+about 49 for a 192-wide window, and the predictor waits there for queue room. A
+predictor that moves one pixel a cycle, like the stepper, regains the lead it loses
+there only while the stepper stalls, and the angles run gave 832 pixels per 1000
+cycles with it. The predictor as built steps over two pixels in a cycle where their
+tiles allow (The predictor), which gives 846 at PREDICT_DIST = 256 and 908 at 512 in
+the angles run.
 
 A full-panel window is fetch-bound under every split. A 1920-wide line at 0 degrees
 needs 122 tile columns in one or two tile rows, 213 tiles on average, while the cache
-holds 128. Nearly every line therefore fetches its tiles again, about 1.7 beats per
-pixel, and the port's one beat a cycle caps the window at about 0.57 to 0.58 pixels a
-cycle, below the 0.78 of 1080p50. This follows from the cache size in the
-requirements, and the testbench measures it and lists it.
+holds 128. Nearly every line therefore fetches its tiles again. The wide run's
+1920 x 8 window takes 1,648 fills for 15,360 pixels, 1.7 beats per pixel, and the
+port's one beat a cycle caps it at 574 pixels per 1000 cycles, below the 780 of
+1080p50. This follows from the cache size in the requirements.
 
 
 Resets
@@ -636,27 +763,26 @@ gives the active-high ``rst`` of the units. The root clock gate is forced open w
 ``rst_px_q`` or the distribution stage is 1, and every fine gate of a register with a
 reset opens while ``rst`` is 1. ``fetch_req_valid``, ``fetch_rsp_ready`` and
 ``m_axis_tvalid`` are gated with ``!rst_px_q``, so they are low in every cycle after
-an edge that sampled ``rst_px_n`` low, and no port accepts a transfer until the
-logic behind it is out of reset. ``rst_px_n`` clears LOADED, the acknowledge, the run
-and drain state, the tags, the request queue and in-flight table, the pipeline valid
-bits, the output FIFO and the register slice. The window then stays off, and
+an edge that sampled ``rst_px_n`` low, and no port accepts a transfer until the logic
+behind it is out of reset. ``rst_px_n`` clears LOADED, the acknowledge, the run and
+drain state, the tags, the request register, queues and in-flight table, the pipeline
+valid bits, the output FIFO and the register slice. The window then stays off, and
 STATUS.LOADED reads 0, until the next COMMIT completes. A commit whose request is
 still up in ``pclk`` completes after the reset, with the same data, since the shadow
-registers cannot change under it. A frame cut short by the reset is not finished.
-The frame-buffer controller drops this port's outstanding responses on the same
-reset.
+registers cannot change under it. A frame cut short by the reset is not finished. The
+frame-buffer controller drops this port's outstanding responses on the same reset.
 
 ``presetn`` resets the APB interface, ENABLE and the commit request. The settings and
 the table have no reset, so the data under a visible request never changes, and the
-four-phase handshake survives a reset on either side. ``apb_pready`` is low in every
-cycle after an edge that sampled ``presetn`` low, up to and including the cycle after
-the first edge that samples it high. A commit whose request is dropped by ``presetn``
-before ``clk_px`` has acted on it is lost, and the active set stays as it was. If
-``clk_px`` has already copied, the handshake completes and COMMIT_PENDING reads 1
-until the acknowledge has dropped. STATUS holds no state of its own in ``pclk``.
-After ``presetn`` it shows LOADED and ACTIVE of ``clk_px`` and any acknowledge still
-up, none of which ``presetn`` clears. Because ENABLE is cleared, a running window
-stops at the end of its frame as in ENABLE and drain.
+four-phase handshake survives a reset on either side. The interface document gives
+``apb_pready`` around the reset (Jember-WARP interface, APB access). A commit whose
+request is dropped by ``presetn`` before ``clk_px`` has acted on it is lost, and the
+active set stays as it was. If ``clk_px`` has already copied, the handshake completes
+and COMMIT_PENDING reads 1 until the acknowledge has dropped. Apart from the
+request and its two settle cycles, which ``presetn`` clears, STATUS holds no state of
+its own in ``pclk``. After ``presetn`` it shows LOADED and ACTIVE of ``clk_px``
+and any acknowledge still up, none of which ``presetn`` clears. Because ENABLE is
+cleared, a running window stops at the end of its frame as in ENABLE and drain.
 
 When both resets overlap, each domain clears as above. Afterwards ENABLE, the request
 and the acknowledge are 0. LOADED is 0, unless ``clk_px`` left its reset while a

@@ -149,6 +149,7 @@ set chains $checked
 # Stitching
 set scan_en [$block findNet scan_en]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_2]
 
 proc new_net {name} {
     set block [ord::get_db_block]
@@ -187,9 +188,12 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
     $port disconnect
     set scan_out [new_net "scan_out\[$chain_index\]"]
     $port connect $scan_out
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain_index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $scan_out
-    place_near $buffer [lindex $chain end]
+    # The chain's last flop may have no reset, so scan_out is gated with scan_en and
+    # stays 0 in functional mode, as the RTL ties it.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_en
+    [$gate findITerm X] connect $scan_out
+    place_near $gate [lindex $chain end]
     puts "chain $chain_index: [llength $chain] flops on [dict get $flop_domain [lindex $chain 0]]"
 }

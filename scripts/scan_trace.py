@@ -80,6 +80,10 @@ class Netlist:
     def is_buffer(self, name):
         return re.match(r"sg13g2_(buf|dlygate)", self.cells[name]) is not None
 
+    def is_output_gate(self, name, pin):
+        """The AND with scan_en that the flow puts in front of each scan_out port."""
+        return pin == "A" and "scan_out_gate" in name and self.cells[name].startswith("sg13g2_and2")
+
     def is_scan_flop(self, name):
         return "SCD" in self.pins[name] or re.match(r"sg13g2_sdf", self.cells[name]) is not None
 
@@ -99,7 +103,7 @@ class Netlist:
             for name, pin in self.loads.get(current, []):
                 if pin == "SCD" and self.is_scan_flop(name):
                     found.append(name)
-                elif self.is_buffer(name):
+                elif self.is_buffer(name) or self.is_output_gate(name, pin):
                     out = self.pins[name].get("X")
                     if out:
                         pending.append(out)
