@@ -133,6 +133,11 @@ module jw_clock_ctrl (
 
     assign gate_enable = reset_in_q || reset_q || commit_busy || state_q != OFF;
 
+    // Checks
+    a_gate_open_in_reset: assert property (@(posedge clk_px) !(reset_in_q || reset_q) || gate_enable);
+    a_gate_closes_empty: assert property (@(posedge clk_px) disable iff (reset_q)
+        !(state_q == DRAIN && state_next == OFF) || (fe_idle && dp_pipe_empty && dp_out_empty));
+
     jw_clock_gate u_root_gate (
         .clk         (clk_px),
         .enable      (gate_enable),
