@@ -113,28 +113,30 @@ module jember_warp #(
     logic [NP*40-1:0] cfg_weights;
 
     // Tag lookups and requests
-    logic [19:0] step_lookup_index;
-    logic [43:0] step_lookup_tag;
-    logic [3:0]  step_hit;
-    logic [3:0]  step_busy;
-    logic [19:0] predict_lookup_index;
-    logic [43:0] predict_lookup_tag;
-    logic [3:0]  predict_hit;
-    logic [3:0]  predict_pending;
-    logic [3:0]  predict_blocked;
-    logic        demand_valid;
-    logic [6:0]  demand_key;
-    logic [10:0] demand_tag;
-    logic        predict_valid;
-    logic [6:0]  predict_key;
-    logic [10:0] predict_tag;
-    logic        request_valid;
-    logic        request_demand;
-    logic [6:0]  request_key;
-    logic        step_done;
-    logic        predict_done;
-    logic        predict_lead_ok;
-    logic        out_credit;
+    logic [19:0]  step_lookup_index;
+    logic [43:0]  step_lookup_tag;
+    logic [127:0] step_lookup_select;
+    logic [3:0]   step_hit;
+    logic [3:0]   step_busy;
+    logic [19:0]  predict_lookup_index;
+    logic [43:0]  predict_lookup_tag;
+    logic [127:0] predict_lookup_select;
+    logic [3:0]   predict_hit;
+    logic [3:0]   predict_pending;
+    logic [3:0]   predict_blocked;
+    logic         demand_valid;
+    logic [6:0]   demand_key;
+    logic [10:0]  demand_tag;
+    logic         predict_valid;
+    logic [6:0]   predict_key;
+    logic [10:0]  predict_tag;
+    logic         request_valid;
+    logic         request_demand;
+    logic [6:0]   request_key;
+    logic         step_done;
+    logic         predict_done;
+    logic         predict_lead_ok;
+    logic         out_credit;
 
     // Fill beats and landing
     logic        fill_beat_valid;
@@ -310,103 +312,107 @@ module jember_warp #(
     jw_stepper #(
         .PHASES (PHASES)
     ) u_stepper (
-        .clk               (clk),
-        .rst               (rst),
-        .frame_start       (frame_start),
-        .run               (run),
-        .step_done         (step_done),
-        .cfg_origin_x      (cfg_origin_x),
-        .cfg_origin_y      (cfg_origin_y),
-        .cfg_step_px_x     (cfg_step_px_x),
-        .cfg_step_px_y     (cfg_step_px_y),
-        .cfg_step_ln_x     (cfg_step_ln_x),
-        .cfg_step_ln_y     (cfg_step_ln_y),
-        .cfg_win_w_m1      (cfg_win_w_m1),
-        .cfg_win_h_m1      (cfg_win_h_m1),
-        .cfg_src_w_m1      (cfg_src_w_m1),
-        .cfg_src_h_m1      (cfg_src_h_m1),
-        .cfg_split         (cfg_split),
-        .step_lookup_index (step_lookup_index),
-        .step_lookup_tag   (step_lookup_tag),
-        .step_hit          (step_hit),
-        .step_busy         (step_busy),
-        .demand_valid      (demand_valid),
-        .demand_key        (demand_key),
-        .demand_tag        (demand_tag),
-        .out_credit        (out_credit),
-        .land_hold         (land_hold),
-        .predict_lead_ok   (predict_lead_ok),
-        .iss_valid         (iss_valid),
-        .iss_border        (iss_border),
-        .iss_cr            (iss_cr),
-        .iss_first         (iss_first),
-        .iss_eol           (iss_eol),
-        .iss_addr_even     (iss_addr_even),
-        .iss_addr_odd      (iss_addr_odd),
-        .iss_left_odd      (iss_left_odd),
-        .iss_col           (iss_col),
-        .iss_ccol          (iss_ccol),
-        .iss_phase_x       (iss_phase_x),
-        .iss_phase_y       (iss_phase_y),
-        .iss_fx8           (iss_fx8),
-        .iss_fy8           (iss_fy8),
-        .iss_y0m4          (iss_y0m4),
-        .iss_tap_lo        (iss_tap_lo),
-        .iss_tap_hi        (iss_tap_hi)
+        .clk                (clk),
+        .rst                (rst),
+        .frame_start        (frame_start),
+        .run                (run),
+        .step_done          (step_done),
+        .cfg_origin_x       (cfg_origin_x),
+        .cfg_origin_y       (cfg_origin_y),
+        .cfg_step_px_x      (cfg_step_px_x),
+        .cfg_step_px_y      (cfg_step_px_y),
+        .cfg_step_ln_x      (cfg_step_ln_x),
+        .cfg_step_ln_y      (cfg_step_ln_y),
+        .cfg_win_w_m1       (cfg_win_w_m1),
+        .cfg_win_h_m1       (cfg_win_h_m1),
+        .cfg_src_w_m1       (cfg_src_w_m1),
+        .cfg_src_h_m1       (cfg_src_h_m1),
+        .cfg_split          (cfg_split),
+        .step_lookup_index  (step_lookup_index),
+        .step_lookup_tag    (step_lookup_tag),
+        .step_lookup_select (step_lookup_select),
+        .step_hit           (step_hit),
+        .step_busy          (step_busy),
+        .demand_valid       (demand_valid),
+        .demand_key         (demand_key),
+        .demand_tag         (demand_tag),
+        .out_credit         (out_credit),
+        .land_hold          (land_hold),
+        .predict_lead_ok    (predict_lead_ok),
+        .iss_valid          (iss_valid),
+        .iss_border         (iss_border),
+        .iss_cr             (iss_cr),
+        .iss_first          (iss_first),
+        .iss_eol            (iss_eol),
+        .iss_addr_even      (iss_addr_even),
+        .iss_addr_odd       (iss_addr_odd),
+        .iss_left_odd       (iss_left_odd),
+        .iss_col            (iss_col),
+        .iss_ccol           (iss_ccol),
+        .iss_phase_x        (iss_phase_x),
+        .iss_phase_y        (iss_phase_y),
+        .iss_fx8            (iss_fx8),
+        .iss_fy8            (iss_fy8),
+        .iss_y0m4           (iss_y0m4),
+        .iss_tap_lo         (iss_tap_lo),
+        .iss_tap_hi         (iss_tap_hi)
     );
 
     // Miss predictor
     jw_predictor u_predictor (
-        .clk                  (clk),
-        .rst                  (rst),
-        .frame_start          (frame_start),
-        .run                  (run),
-        .predict_done         (predict_done),
-        .predict_lead_ok      (predict_lead_ok),
-        .cfg_origin_x         (cfg_origin_x),
-        .cfg_origin_y         (cfg_origin_y),
-        .cfg_step_px_x        (cfg_step_px_x),
-        .cfg_step_px_y        (cfg_step_px_y),
-        .cfg_step_ln_x        (cfg_step_ln_x),
-        .cfg_step_ln_y        (cfg_step_ln_y),
-        .cfg_win_w_m1         (cfg_win_w_m1),
-        .cfg_win_h_m1         (cfg_win_h_m1),
-        .cfg_src_w_m1         (cfg_src_w_m1),
-        .cfg_src_h_m1         (cfg_src_h_m1),
-        .cfg_split            (cfg_split),
-        .cfg_predict_dist     (cfg_predict_dist),
-        .predict_lookup_index (predict_lookup_index),
-        .predict_lookup_tag   (predict_lookup_tag),
-        .predict_hit          (predict_hit),
-        .predict_pending      (predict_pending),
-        .predict_blocked      (predict_blocked),
-        .predict_valid        (predict_valid),
-        .predict_key          (predict_key),
-        .predict_tag          (predict_tag),
-        .iss_valid            (iss_valid)
+        .clk                   (clk),
+        .rst                   (rst),
+        .frame_start           (frame_start),
+        .run                   (run),
+        .predict_done          (predict_done),
+        .predict_lead_ok       (predict_lead_ok),
+        .cfg_origin_x          (cfg_origin_x),
+        .cfg_origin_y          (cfg_origin_y),
+        .cfg_step_px_x         (cfg_step_px_x),
+        .cfg_step_px_y         (cfg_step_px_y),
+        .cfg_step_ln_x         (cfg_step_ln_x),
+        .cfg_step_ln_y         (cfg_step_ln_y),
+        .cfg_win_w_m1          (cfg_win_w_m1),
+        .cfg_win_h_m1          (cfg_win_h_m1),
+        .cfg_src_w_m1          (cfg_src_w_m1),
+        .cfg_src_h_m1          (cfg_src_h_m1),
+        .cfg_split             (cfg_split),
+        .cfg_predict_dist      (cfg_predict_dist),
+        .predict_lookup_index  (predict_lookup_index),
+        .predict_lookup_tag    (predict_lookup_tag),
+        .predict_lookup_select (predict_lookup_select),
+        .predict_hit           (predict_hit),
+        .predict_pending       (predict_pending),
+        .predict_blocked       (predict_blocked),
+        .predict_valid         (predict_valid),
+        .predict_key           (predict_key),
+        .predict_tag           (predict_tag),
+        .iss_valid             (iss_valid)
     );
 
     // Tag array
     jw_tag_array u_tag_array (
-        .clk                  (clk),
-        .rst                  (rst),
-        .frame_start          (frame_start),
-        .step_lookup_index    (step_lookup_index),
-        .step_lookup_tag      (step_lookup_tag),
-        .step_hit             (step_hit),
-        .step_busy            (step_busy),
-        .predict_lookup_index (predict_lookup_index),
-        .predict_lookup_tag   (predict_lookup_tag),
-        .predict_hit          (predict_hit),
-        .predict_blocked      (predict_blocked),
-        .request_valid        (request_valid),
-        .request_demand       (request_demand),
-        .request_key          (request_key),
-        .iss_valid            (iss_valid),
-        .land_valid           (land_valid),
-        .land_half            (land_half),
-        .land_key             (land_key),
-        .land_tag             (land_tag)
+        .clk                   (clk),
+        .rst                   (rst),
+        .frame_start           (frame_start),
+        .step_lookup_index     (step_lookup_index),
+        .step_lookup_tag       (step_lookup_tag),
+        .step_lookup_select    (step_lookup_select),
+        .step_hit              (step_hit),
+        .step_busy             (step_busy),
+        .predict_lookup_index  (predict_lookup_index),
+        .predict_lookup_tag    (predict_lookup_tag),
+        .predict_lookup_select (predict_lookup_select),
+        .predict_hit           (predict_hit),
+        .predict_blocked       (predict_blocked),
+        .request_valid         (request_valid),
+        .request_demand        (request_demand),
+        .request_key           (request_key),
+        .iss_valid             (iss_valid),
+        .land_valid            (land_valid),
+        .land_half             (land_half),
+        .land_key              (land_key),
+        .land_tag              (land_tag)
     );
 
     // Fill engine

@@ -288,17 +288,19 @@ module jw_fill_engine (
   logic       accept;
   logic       last_accept;
   logic [3:0] beat_count;
-  logic [3:0] flight_count;
-  logic [3:0] flight_next;
+  logic [7:0] flight_level;
+  logic       launched;
   logic       staged_last;
 
+  // Fills in flight are counted as a thermometer code (bit n set while more than n are in
+  // flight), because the fetch handshakes arrive late in the cycle and a shift needs no carry.
   assign accept = fetch_rsp_valid && fetch_rsp_ready;
   assign last_accept = accept && beat_count == 4'd15;
-  assign flight_next = flight_count + 4'(fetch_req_valid && fetch_req_ready) - 4'(last_accept);
+  assign launched = fetch_req_valid && fetch_req_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flight_count <= 4'd0;
+      flight_level <= 8'd0;
       fetch_rsp_ready <= 1'b0;
       beat_count <= 4'd0;
       fill_beat_valid <= 1'b0;
@@ -307,8 +309,13 @@ module jw_fill_engine (
       land_valid <= 1'b0;
       land_half <= 1'b0;
     end else begin
-      flight_count <= flight_next;
-      fetch_rsp_ready <= flight_next != 4'd0;
+      if (launched && !last_accept) begin
+        flight_level <= {flight_level[6:0], 1'b1};
+        fetch_rsp_ready <= 1'b1;
+      end else if (last_accept && !launched) begin
+        flight_level <= {1'b0, flight_level[7:1]};
+        fetch_rsp_ready <= flight_level[1];
+      end
       beat_count <= beat_count + 4'(accept);
       fill_beat_valid <= accept;
       staged_last <= last_accept;

@@ -4,43 +4,44 @@
 // pixel i alone. It queues a fill for a tile that is neither present nor pending, and waits while
 // that slot has a pending fill or is protected by a demand. Behind the stepper it skips pixels.
 module jw_predictor (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic         clk,
+  input  logic         rst,
 
   // frame control
-  input  logic        frame_start,
-  input  logic        run,
-  output logic        predict_done,
-  output logic        predict_lead_ok,
+  input  logic         frame_start,
+  input  logic         run,
+  output logic         predict_done,
+  output logic         predict_lead_ok,
 
   // active settings
-  input  logic [31:0] cfg_origin_x,
-  input  logic [31:0] cfg_origin_y,
-  input  logic [31:0] cfg_step_px_x,
-  input  logic [31:0] cfg_step_px_y,
-  input  logic [31:0] cfg_step_ln_x,
-  input  logic [31:0] cfg_step_ln_y,
-  input  logic [11:0] cfg_win_w_m1,
-  input  logic [11:0] cfg_win_h_m1,
-  input  logic [11:0] cfg_src_w_m1,
-  input  logic [11:0] cfg_src_h_m1,
-  input  logic [2:0]  cfg_split,
-  input  logic [9:0]  cfg_predict_dist,
+  input  logic [31:0]  cfg_origin_x,
+  input  logic [31:0]  cfg_origin_y,
+  input  logic [31:0]  cfg_step_px_x,
+  input  logic [31:0]  cfg_step_px_y,
+  input  logic [31:0]  cfg_step_ln_x,
+  input  logic [31:0]  cfg_step_ln_y,
+  input  logic [11:0]  cfg_win_w_m1,
+  input  logic [11:0]  cfg_win_h_m1,
+  input  logic [11:0]  cfg_src_w_m1,
+  input  logic [11:0]  cfg_src_h_m1,
+  input  logic [2:0]   cfg_split,
+  input  logic [9:0]   cfg_predict_dist,
 
   // tag lookup, one tile per parity sub-array
-  output logic [19:0] predict_lookup_index,
-  output logic [43:0] predict_lookup_tag,
-  input  logic [3:0]  predict_hit,
-  input  logic [3:0]  predict_pending,
-  input  logic [3:0]  predict_blocked,
+  output logic [19:0]  predict_lookup_index,
+  output logic [43:0]  predict_lookup_tag,
+  output logic [127:0] predict_lookup_select,
+  input  logic [3:0]   predict_hit,
+  input  logic [3:0]   predict_pending,
+  input  logic [3:0]   predict_blocked,
 
   // prefetch request
-  output logic        predict_valid,
-  output logic [6:0]  predict_key,
-  output logic [10:0] predict_tag,
+  output logic         predict_valid,
+  output logic [6:0]   predict_key,
+  output logic [10:0]  predict_tag,
 
   // stepper issue, for the lead
-  input  logic        iss_valid
+  input  logic         iss_valid
 );
 
   localparam int QUEUE_DEPTH = 6;
@@ -88,6 +89,16 @@ module jw_predictor (
       3'd6: return {ty_half[8:0], tx_half[6:5]};
       default: return {ty_half[8:5], tx_half[6:0]};
     endcase
+  endfunction
+
+  // one-hot slot select of every sub-array
+  function automatic logic [127:0] select_of(input logic [19:0] index);
+    logic [127:0] select;
+    select = '0;
+    for (int p = 0; p < 4; p++) begin
+      select[32*p + 32'(index[5*p +: 5])] = 1'b1;
+    end
+    return select;
   endfunction
 
   // verilator lint_off UNUSEDSIGNAL
@@ -263,20 +274,26 @@ module jw_predictor (
     end
   end
 
-  // Pixel queue from pixel i+1 on, pixel i being the head's first. Every entry is addressed
-  // with a constant index, so the two windows get their own read multiplexers (a shared
-  // read port would put the step decision in front of the window logic). The walk and the
-  // first stage move while the queue has room for a whole step, counted before this cycle's
-  // reads.
-  pixel_t     queue [QUEUE_DEPTH];
+  // Window queue from pixel i+1 on, pixel i being the head's first. Entry n holds the window
+  // of queued pixel n with pixel n+1, formed from registers as pixel n+1 arrives, or as pixel n
+  // arrives when it ends its line. So the head only selects among registered windows, and the
+  // step decision reaches nothing but the clock gate of the head and the queue pointers. The
+  // walk and the first stage move while the queue has room for a whole step, counted in
+  // pixels before this cycle's reads.
+  head_t      window_queue [QUEUE_DEPTH];
   logic [2:0] queue_read;
   logic [2:0] queue_write;
   logic [2:0] queue_count;
   logic [1:0] queue_in;
-  logic [1:0] queue_out;
-  pixel_t     q0;
-  pixel_t     q1;
-  pixel_t     q2;
+  pixel_t     tail;
+  logic       tail_open;
+  logic [2:0] tail_slot;
+  logic       insert;
+  logic [2:0] slot_first;
+  logic [2:0] slot_second;
+  head_t      window_tail;
+  head_t      window_first;
+  head_t      window_second;
 
   function automatic logic [2:0] queue_after(input logic [2:0] position, input logic [1:0] offset);
     logic [3:0] sum;
@@ -285,67 +302,101 @@ module jw_predictor (
   endfunction
 
   assign advance = queue_count <= 3'(QUEUE_DEPTH - 2);
-  assign queue_in = (advance && s1_valid) ? 2'd1 + 2'(s1_second) : 2'd0;
+  assign insert = advance && s1_valid;
+  assign queue_in = insert ? 2'd1 + 2'(s1_second) : 2'd0;
+  assign slot_first = queue_write;
+  assign slot_second = queue_after(queue_write, 2'd1);
 
-  always_comb begin
-    q0 = queue[0];
-    q1 = queue[1];
-    q2 = queue[2];
-    for (int e = 1; e < QUEUE_DEPTH; e++) begin
-      if (queue_read == 3'(e)) begin
-        q0 = queue[e];
-        q1 = queue[(e + 1) % QUEUE_DEPTH];
-        q2 = queue[(e + 2) % QUEUE_DEPTH];
+  // The newest pixel waits as the open tail for its successor unless it ends its line. The
+  // second pixel of a step pairs with nothing when it ends its line, so its window is taken
+  // with any partner.
+  assign window_tail = window_of(tail, s1[0], cfg_split);
+  assign window_first = window_of(s1[0], s1[1], cfg_split);
+  assign window_second = window_of(s1[1], s1[0], cfg_split);
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      if (tail_open) begin
+        window_queue[tail_slot] <= window_tail;
+      end
+      window_queue[slot_first] <= window_first;
+      if (s1_second) begin
+        window_queue[slot_second] <= window_second;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (advance && s1_valid && queue_write == 3'(e)) begin
-        queue[e] <= s1[0];
-      end
-      if (advance && s1_valid && s1_second && queue_after(queue_write, 2'd1) == 3'(e)) begin
-        queue[e] <= s1[1];
-      end
+    if (insert) begin
+      tail <= s1_second ? s1[1] : s1[0];
+      tail_slot <= s1_second ? slot_second : slot_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 3'd0;
-      queue_write <= 3'd0;
-      queue_count <= 3'd0;
-    end else begin
-      queue_read <= queue_after(queue_read, queue_out);
-      queue_write <= queue_after(queue_write, queue_in);
-      queue_count <= queue_count + 3'(queue_in) - 3'(queue_out);
+      tail_open <= 1'b0;
+    end else if (insert) begin
+      tail_open <= s1_second ? !s1[1].eol : !s1[0].eol;
     end
   end
 
-  // second stage: the two windows the head can move to
-  head_t  window_next;
-  head_t  window_after;
-  logic   next_ready;
-  logic   after_ready;
+  // head candidates
+  head_t        window_next;
+  head_t        window_after;
+  head_t        candidate;
+  logic         next_ready;
+  logic         after_ready;
 
-  assign window_next = window_of(q0, q1, cfg_split);
-  assign window_after = window_of(q1, q2, cfg_split);
-  assign next_ready = queue_count >= 3'd2 || (queue_count == 3'd1 && q0.eol);
-  assign after_ready = queue_count >= 3'd3 || (queue_count == 3'd2 && q1.eol);
+  assign window_next = window_queue[queue_read];
+  assign window_after = window_queue[queue_after(queue_read, 2'd1)];
+  assign next_ready = queue_count >= 3'd2 || (queue_count == 3'd1 && !tail_open);
+  assign after_ready = queue_count >= 3'd3 || (queue_count == 3'd2 && !tail_open);
 
   // head
-  logic  head_valid;
-  head_t head;
-  logic  step_one;
-  logic  step_two;
-  logic  take;
-  logic  load;
+  logic               head_valid;
+  logic               head_pair;
+  logic               head_last;
+  logic [3:0]         head_need;
+  logic [3:0]         head_need_first;
+  logic [19:0]        head_index;
+  logic [43:0]        head_tag;
+  logic [127:0]       head_select;
+  logic signed [11:0] lead_q;
+  logic signed [11:0] lead_step [3];
+  logic               behind;
+  logic               room;
+  logic               room_two;
+  logic               use_pair;
+  logic               two;
+  logic               load;
+  logic [1:0]         queue_out;
+  logic [3:0]         check;
+  logic               ready;
+  logic               step_one;
+  logic               step_two;
+  logic               take;
+  logic [3:0]         miss;
 
-  // A double step has used q0 already, so the next window starts at q1.
+  // The pair is checked only while the double step keeps the lead within PREDICT_DIST.
+  // Whether a step is single or double is known from registers, so the window to load and
+  // the queue positions are prepared before the lookup, and the lookup only decides whether
+  // the head moves. A double step has used q0 already, so the next window starts at q1.
+  assign use_pair = head_pair && room_two && !behind;
+  assign two = head_valid && use_pair;
+  assign candidate = two ? window_after : window_next;
+  assign load = two ? after_ready : next_ready;
+  assign queue_out = 2'(two) + 2'(load);
+
+  assign predict_lookup_index = head_index;
+  assign predict_lookup_tag = head_tag;
+  assign predict_lookup_select = head_select;
+  assign check = use_pair ? head_need : head_need_first;
+  assign ready = (check & ~predict_hit & ~predict_pending) == 4'd0;
+  assign step_one = head_valid && (behind || (room && ready && !use_pair));
+  assign step_two = two && ready;
   assign take = step_one || step_two || !head_valid;
-  assign load = take && (step_two ? after_ready : next_ready);
-  assign queue_out = 2'(step_two) + 2'(load);
+  assign miss = check & ~predict_hit & ~predict_pending & ~predict_blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -355,55 +406,81 @@ module jw_predictor (
     end
   end
 
+  // The slot index is kept twice: binary for the key and the pending compare, and decoded
+  // to one-hot for the tag reads, so that no index bit drives a whole read multiplexer.
   always_ff @(posedge clk) begin
     if (take) begin
-      head <= step_two ? window_after : window_next;
+      head_pair <= candidate.pair;
+      head_last <= candidate.last;
+      head_need <= candidate.need;
+      head_need_first <= candidate.need_first;
+      head_index <= candidate.index;
+      head_tag <= candidate.tag;
+      head_select <= select_of(candidate.index);
     end
   end
 
-  // check
-  logic signed [11:0] lead_q;
-  logic               behind;
-  logic               room;
-  logic               room_two;
-  logic               use_pair;
-  logic [3:0]         check;
-  logic               ready;
-  logic [3:0]         miss;
-
-  // The pair is checked only while the double step keeps the lead within PREDICT_DIST.
-  assign predict_lookup_index = head.index;
-  assign predict_lookup_tag = head.tag;
-  assign behind = lead_q < 12'sd0;
-  assign room = lead_q < $signed({2'b00, cfg_predict_dist});
-  assign room_two = lead_q < $signed({2'b00, cfg_predict_dist}) - 12'sd1;
-  assign use_pair = head.pair && room_two && !behind;
-  assign check = use_pair ? head.need : head.need_first;
-  assign ready = (check & ~predict_hit & ~predict_pending) == 4'd0;
-  assign step_one = head_valid && (behind || (room && ready && !use_pair));
-  assign step_two = head_valid && use_pair && ready;
-  assign miss = check & ~predict_hit & ~predict_pending & ~predict_blocked;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (take) begin
+        queue_read <= queue_after(queue_read, queue_out);
+      end
+      queue_write <= queue_after(queue_write, queue_in);
+      if (take) begin
+        queue_count <= queue_count + 3'(queue_in) - 3'(queue_out);
+      end else begin
+        queue_count <= queue_count + 3'(queue_in);
+      end
+    end
+  end
 
   // request for the first missing tile with a free slot
   always_comb begin
     predict_valid = 1'b0;
-    predict_key = {2'd0, head.index[4:0]};
-    predict_tag = head.tag[10:0];
+    predict_key = {2'd0, head_index[4:0]};
+    predict_tag = head_tag[10:0];
     for (int p = 3; p >= 0; p--) begin
       if (miss[p]) begin
         predict_valid = head_valid && !behind;
-        predict_key = {2'(p), head.index[5*p +: 5]};
-        predict_tag = head.tag[11*p +: 11];
+        predict_key = {2'(p), head_index[5*p +: 5]};
+        predict_tag = head_tag[11*p +: 11];
       end
     end
   end
 
   // lead over the stepper
+  // The lead after a step of none, one or two pixels and its compares with PREDICT_DIST are
+  // prepared before the decision, which only selects them. The compares lag a change of
+  // PREDICT_DIST by a cycle, which only happens while the head is empty.
+  logic [2:0] lead_flags [3];
+  logic [2:0] lead_start_flags;
+
+  function automatic logic [2:0] flags_of(input logic signed [11:0] lead, input logic [9:0] distance);
+    return {lead < 12'sd0, lead < $signed({2'b00, distance}), lead < $signed({2'b00, distance}) - 12'sd1};
+  endfunction
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      lead_step[n] = lead_q + 12'(n) - 12'(iss_valid);
+      lead_flags[n] = flags_of(lead_step[n], cfg_predict_dist);
+    end
+    lead_start_flags = flags_of(12'sd0, cfg_predict_dist);
+  end
+
   always_ff @(posedge clk) begin
     if (rst || (frame_start && run)) begin
       lead_q <= 12'sd0;
+      {behind, room, room_two} <= lead_start_flags;
+    end else if (step_one || step_two) begin
+      lead_q <= two ? lead_step[2] : lead_step[1];
+      {behind, room, room_two} <= two ? lead_flags[2] : lead_flags[1];
     end else begin
-      lead_q <= lead_q + 12'(step_one) + {10'd0, step_two, 1'b0} - 12'(iss_valid);
+      lead_q <= lead_step[0];
+      {behind, room, room_two} <= lead_flags[0];
     end
   end
 
@@ -415,7 +492,7 @@ module jw_predictor (
       predict_done <= 1'b0;
       predict_lead_ok <= 1'b0;
     end else begin
-      if (head.last && (step_two || (step_one && !head.pair))) begin
+      if (head_last && (step_two || (step_one && !head_pair))) begin
         predict_done <= 1'b1;
       end
       predict_lead_ok <= predict_done || lead_q >= $signed({2'b00, cfg_predict_dist});

@@ -31,6 +31,7 @@ module jw_stepper #(
   // tag lookup, one tile per parity sub-array
   output logic [19:0]   step_lookup_index,
   output logic [43:0]   step_lookup_tag,
+  output logic [127:0]  step_lookup_select,
   input  logic [3:0]    step_hit,
   input  logic [3:0]    step_busy,
 
@@ -149,6 +150,8 @@ module jw_stepper #(
   split_t      skid;
   logic        head_valid;
   head_t       head;
+  logic [127:0] head_select;
+  logic [127:0] next_select;
   logic        issue;
   logic        take;
   logic        hold_q;
@@ -307,6 +310,11 @@ module jw_stepper #(
       next_head.tag[11*p +: 11] = tag_of(tx, ty, cfg_split);
     end
 
+    next_select = '0;
+    for (int p = 0; p < 4; p++) begin
+      next_select[32*p + 32'(next_head.index[5*p +: 5])] = 1'b1;
+    end
+
     next_head.slot_even_top = slot_of(tx_even, ty_top[6:0], cfg_split);
     next_head.slot_even_bottom = slot_of(tx_even, ty_bottom[6:0], cfg_split);
     next_head.slot_odd_top = slot_of(tx_left[6:0], ty_top[6:0], cfg_split);
@@ -341,9 +349,12 @@ module jw_stepper #(
     end
   end
 
+  // The slot index is also kept decoded to one-hot for the tag reads, so that no index bit
+  // drives a whole read multiplexer.
   always_ff @(posedge clk) begin
     if (take) begin
       head <= next_head;
+      head_select <= next_select;
     end
   end
 
@@ -353,6 +364,7 @@ module jw_stepper #(
 
   assign step_lookup_index = head.index;
   assign step_lookup_tag = head.tag;
+  assign step_lookup_select = head_select;
   assign all_hit = (head.need & ~step_hit) == 4'd0;
   assign issue = head_valid && !hold_q && all_hit && out_credit && !land_hold;
   assign miss = head.need & ~step_hit & ~step_busy;

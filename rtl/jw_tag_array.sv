@@ -4,35 +4,37 @@
 // and the request register is compared too because its pending bit is not yet written.
 // A demand protects its slot until the stepper issues.
 module jw_tag_array (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        frame_start,
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         frame_start,
 
   // stepper lookup
-  input  logic [19:0] step_lookup_index,
-  input  logic [43:0] step_lookup_tag,
-  output logic [3:0]  step_hit,
-  output logic [3:0]  step_busy,
+  input  logic [19:0]  step_lookup_index,
+  input  logic [43:0]  step_lookup_tag,
+  input  logic [127:0] step_lookup_select,
+  output logic [3:0]   step_hit,
+  output logic [3:0]   step_busy,
 
   // predictor lookup
-  input  logic [19:0] predict_lookup_index,
-  input  logic [43:0] predict_lookup_tag,
-  output logic [3:0]  predict_hit,
-  output logic [3:0]  predict_blocked,
+  input  logic [19:0]  predict_lookup_index,
+  input  logic [43:0]  predict_lookup_tag,
+  input  logic [127:0] predict_lookup_select,
+  output logic [3:0]   predict_hit,
+  output logic [3:0]   predict_blocked,
 
   // request accepted into the queue
-  input  logic        request_valid,
-  input  logic        request_demand,
-  input  logic [6:0]  request_key,
+  input  logic         request_valid,
+  input  logic         request_demand,
+  input  logic [6:0]   request_key,
 
   // stepper issue releases protection
-  input  logic        iss_valid,
+  input  logic         iss_valid,
 
   // landing
-  input  logic        land_valid,
-  input  logic        land_half,
-  input  logic [6:0]  land_key,
-  input  logic [10:0] land_tag
+  input  logic         land_valid,
+  input  logic         land_half,
+  input  logic [6:0]   land_key,
+  input  logic [10:0]  land_tag
 );
 
   logic [127:0] valid_q;
@@ -46,27 +48,47 @@ module jw_tag_array (
   assign land_write = land_valid && !land_half;
 
   // lookups
+  // Both lookups read with one-hot selects from their own registers, as an AND-OR of the
+  // 32 entries of a sub-array. The binary index is used for the compares only.
   for (genvar p = 0; p < 4; p++) begin : g_lookup
+    logic [31:0] step_select;
+    logic [31:0] predict_select;
+    logic [31:0] valid_column;
+    logic [31:0] pending_column;
+    logic [31:0] tag_column [11];
+    logic [10:0] step_tag_read;
+    logic [10:0] predict_tag_read;
     logic [6:0]  step_entry;
-    logic [10:0] step_tag;
     logic        step_request_match;
     logic [6:0]  predict_entry;
-    logic [10:0] predict_tag;
     logic        predict_request_match;
     logic        predict_protected;
 
+    assign step_select = step_lookup_select[32*p +: 32];
+    assign predict_select = predict_lookup_select[32*p +: 32];
+    assign valid_column = valid_q[32*p +: 32];
+    assign pending_column = pending_q[32*p +: 32];
+
+    always_comb begin
+      for (int b = 0; b < 11; b++) begin
+        for (int e = 0; e < 32; e++) begin
+          tag_column[b][e] = tag_q[32*p + e][b];
+        end
+        step_tag_read[b] = |(step_select & tag_column[b]);
+        predict_tag_read[b] = |(predict_select & tag_column[b]);
+      end
+    end
+
     assign step_entry = {2'(p), step_lookup_index[5*p +: 5]};
-    assign step_tag = step_lookup_tag[11*p +: 11];
     assign step_request_match = request_valid && request_key == step_entry;
-    assign step_hit[p] = valid_q[step_entry] && tag_q[step_entry] == step_tag;
-    assign step_busy[p] = pending_q[step_entry] || step_request_match;
+    assign step_hit[p] = |(step_select & valid_column) && step_tag_read == step_lookup_tag[11*p +: 11];
+    assign step_busy[p] = |(step_select & pending_column) || step_request_match;
 
     assign predict_entry = {2'(p), predict_lookup_index[5*p +: 5]};
-    assign predict_tag = predict_lookup_tag[11*p +: 11];
     assign predict_request_match = request_valid && request_key == predict_entry;
     assign predict_protected = protect_valid_q[p] && protect_index_q[p] == predict_entry[4:0];
-    assign predict_hit[p] = valid_q[predict_entry] && tag_q[predict_entry] == predict_tag;
-    assign predict_blocked[p] = pending_q[predict_entry] || predict_request_match || predict_protected;
+    assign predict_hit[p] = |(predict_select & valid_column) && predict_tag_read == predict_lookup_tag[11*p +: 11];
+    assign predict_blocked[p] = |(predict_select & pending_column) || predict_request_match || predict_protected;
   end
 
   // valid bits
