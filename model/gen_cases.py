@@ -9,7 +9,7 @@ from pathlib import Path
 
 import jw_model as jw
 
-PHASES = 32
+PHASES = 16
 MAGIC = 0x4A570001
 END = 0x4A57FFFF
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -198,6 +198,33 @@ def case_reset_resume():
     return Case("identical short frames to resume after a reset", [image], [writes] + [[]] * 5)
 
 
+def case_switch_wait():
+    first = noise_image(0x02000000, 256, 128, 11)
+    second = noise_image(0x03000000, 256, 128, 12)
+    writes = full_set(rotation(15, (64, 32), (24.0, 60.0)), first)
+    return Case(
+        "source switched while the blender waits: two frames of the old image, then the new",
+        [first, second],
+        [writes, [], [(jw.SRC_BASE, second.base)]],
+    )
+
+
+def case_protocol():
+    # Pixels 32 columns apart in the middle of a tile row each need one tile, and with
+    # split 1 every tile of a line maps to one slot, so the fills of a line are serialized.
+    image = noise_image(0x00100000, 512, 16, 13)
+    same_slot = full_set(geometry((8.5, 1.5), (32, 0), (0, 4), (16, 4)), image, split=1, distance=2)
+    # 17 border pixels fill the output FIFO and the register slice, so that with
+    # m_axis_tready low the stepper waits without credit at one of the first inside pixels.
+    protected = geometry((8.5 - 17 * 32, 5.5), (32, 0), (0, 4), (17 + 16, 1)) + cache(1, 8)
+    same_tile = geometry((0, 0), (1, 0), (0, 1), (32, 8)) + cache(4, 2)
+    return Case(
+        "fill protocol: one slot per line, a protected slot, one tile for many pixels",
+        [image],
+        [same_slot, protected, same_tile],
+    )
+
+
 CASES = {
     "workload": lambda: case_rotated(30, 4, frames=2),
     "angle0": lambda: case_rotated(0, 4),
@@ -215,6 +242,8 @@ CASES = {
     "extreme_steps": case_extreme_steps,
     "switch": case_switch,
     "reset_resume": case_reset_resume,
+    "switch_wait": case_switch_wait,
+    "protocol": case_protocol,
 }
 
 

@@ -1,6 +1,6 @@
 // Jember-WARP affine bicubic window warper, top level
 module jember_warp #(
-    parameter int PHASES = 32
+    parameter int PHASES = 16
 ) (
     // Fetch port
     output logic        fetch_req_valid,

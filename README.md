@@ -1,0 +1,70 @@
+# Jember-WARP
+
+Jember-WARP is the arbitrary-rotation window warper of a video wall processor. It walks
+one output window in raster order, maps each pixel through a signed 16.16 affine
+transform into the source frame, and filters the 4x4 source neighborhood (bicubic luma,
+bilinear chroma) out of a 128-tile cache held in eight 256x64 SRAMs. A predictor runs
+ahead on the same transform and fetches missing 16x4 tiles from the frame-buffer
+controller, so the main pipeline issues one pixel a cycle. The result leaves as 8-bit
+4:2:2 YCbCr on AXI4-Stream. The block is one flat macro on IHP SG13G2, with `clk_px` at
+133 MHz and an APB4 register block on `pclk` at 50 MHz.
+
+![Placed macro](runs/place_01.png)
+
+**Status: not signed off.** The design is placed at full size on its floorplan; the
+clock tree, routing and the full sign-off run are still open.
+
+## Targets and results
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 | bench +test=workload, commit ed718c9 |
+| Hit latency | at most 12 cycles | 11 | bench +test=latency, commit ed718c9 |
+| Throughput at 0, 45, 60, 90 degrees | at least 850 (design review R4) | 954, 944, 941, 908 | bench +test=angles, commit ed718c9 |
+| clk_px setup, slow corner | 7.52 ns met | WNS -1.432 ns after placement, ideal clocks | runs/place_01.rst |
+| Hold, fast corner | met | -0.246 ns after placement, before the clock tree | runs/place_01.rst |
+| Size | about 32,000 cells | 53,836 logic cells | runs/place_01.rst |
+| Utilization and outline | 54%, 1.6:1 | 54.0%, 1.604:1 | runs/place_01.rst |
+| Idle power | at most 15% of the workload | not measured yet | |
+| Static IR drop | at most 3% per rail | not measured yet | |
+| Sign-off | SIGNOFF PASS | not run in full yet | |
+
+## Using the repository
+
+The test command, run by CI, is:
+
+    make test
+
+It lints the RTL, runs the reference model's self-test and builds and runs the twelve
+bench runs in Verilator. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make cases` | Rewrites the bench vectors in tests/cases from the reference model |
+| `make model` | Runs the two Murphi models of the fill protocol (needs the Debian package rumur; outside CI) |
+| `make synth`, `make floorplan`, `make place` | The flow through detailed placement, under build/flow |
+| `make flow-ci` | The flow through global placement with its checks, as CI runs it |
+| `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make fourstate`, `make scan-shift` | Four-state reset simulation and scan shift simulation of netlists |
+| `make signoff` | The sign-off command on the whole design |
+
+Tools needed: Verilator, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts
+(`FLOW_HOME`), KLayout, Icarus Verilog, Python 3 with NumPy, the IHP SG13G2 PDK under
+`PDK_ROOT`, and the machine's `signoff` command, which is the project's sign-off. Only
+its SIGNOFF PASS counts as signed off.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | The top-level testbench |
+| model/ | Bit-exact reference model and the vector generator |
+| tests/ | Generated vectors and the inputs of the project's own checks |
+| murphi/ | Protocol models of the tile cache |
+| constraints/ | SDC for the modes func and shift |
+| flow/ | Flow configuration and the stages after synthesis |
+| scripts/ | The project's own checks |
+| signoff/ | Sign-off configuration, locked limits and open items |
+| doc/ | Specification, interface, integration notes, design review |
+| runs/ | Run table and run records |
