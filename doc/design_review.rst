@@ -51,8 +51,9 @@ the testbench run (``+test=NAME``) or the flow check that covers the row.
        and new bits and run a whole frame on it.
      - ``presetn`` resets only the APB interface, ENABLE, the commit request and
        status. The settings and the table have no reset.
-     - * ``+test=resets``: ``presetn`` swept from 4 cycles before to 2 after the boundary
-         with a commit pending.
+     - * ``+test=resets``: ``presetn`` swept from 6 cycles before to 4 after the boundary
+         with a commit pending. The boundary is found from the frame's last beat,
+         which leaves 11 cycles after the last issue.
        * The next frame matches the model for the old or the new set in full.
    * - R4
      - serious

@@ -430,7 +430,9 @@ Pipeline and latency
 The filter pipeline never stalls. Only the stepper waits: on misses, landings,
 frame boundaries and output credits. The stepper issues only while fewer than 16
 pixels are issued and not yet moved into the register slice, which is the depth of
-the output FIFO, so every issued pixel has a FIFO entry.
+the output FIFO, so every issued pixel has a FIFO entry. The register slice holds two
+more beats (its output register and a skid entry), so with ``m_axis_tready`` held low
+the block holds at most 18 finished pixels.
 
 The period leaves 7.52 - 0.23 = 7.29 ns after setup uncertainty. A register to
 register stage of scan flops (clock to output about 0.45 ns, setup about 0.35 ns at

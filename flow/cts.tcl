@@ -1,6 +1,7 @@
 # Clock tree, SRAM clock taps and timing repair at both corners
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] load_tree.tcl]
 load_stage [stage_file 3_place.odb]
 
 set block [ord::get_db_block]
@@ -50,19 +51,94 @@ clock_tree_synthesis \
     -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
+    -distance_between_buffers 300 \
+    -macro_clustering_size 4 \
+    -macro_clustering_max_diameter 150 \
     -repair_clock_nets \
     -apply_ndr none
 report_cts
+
+# Root gate buffer
+# The kit's gate has the drive of its smallest size, and the trunk from the pin to the middle of the
+# die took 0.6 ns and 0.9 ns of slew through it, so a strong buffer goes right behind it.
+lassign [$root_gate getLocation] gate_x gate_y
+insert_buffer -net [[[$root_gate findITerm GCLK] getNet] getName] -buffer_cell sg13g2_buf_16 -buffer_name root_gate_buffer \
+    -location [list [expr {($gate_x + $gate_width) / double($dbu) + 2}] [expr {$gate_y / double($dbu)}]]
 estimate_parasitics -placement
 detailed_placement
 write_db [stage_file 4_1_tree.odb]
 
 # Constraints with the built tree
 # Port budgets follow the tree through the mean register arrival, so the SDC is read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+constrain_built_stage placement
+
+# Clock arrival at a pin in ns, slow corner, midway between early and late
+proc clock_arrival {pin} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk_px slow]} { return "" }
+    return [expr {1e9 * [dict get $arrivals clk_px slow]}]
+}
+
+proc mean_clock_arrival_ns {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} { error "no clocked pin among [llength $pins]" }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+    }
+    return ""
+}
+
+# Ungated registers of the clock control
+# The tree builder delays the few registers ahead of the root gate with a chain of buffers, sized
+# before the root gate got its own buffer, so the chain now overshoots. Buffers come off its end
+# until those registers are back at the mean of the clk_px registers, where the port budgets count.
+set gate_feed {}
+set net [[$root_gate findITerm CLK] getNet]
+while {$net ne [$clock_port getNet]} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lappend gate_feed [$driver getName]
+    set net [[$driver findITerm A] getNet]
+}
+set chain {}
+set ungated_pins {}
+set queue [list [$clock_port getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {[llength [$output getITerms]] == 2 && [$inst getName] ni $gate_feed} { lappend chain [$inst getName] }
+            lappend queue $output
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && $master ne "sg13g2_slgcp_1"} {
+            lappend ungated_pins [get_pins "[$inst getName]/CLK"]
+        }
+    }
+}
+set register_mean [mean_clock_arrival_ns [sta::all_registers -clock_pins]]
+while {[llength $chain]} {
+    set ungated_mean [mean_clock_arrival_ns $ungated_pins]
+    if {$ungated_mean - $register_mean < 0.05} break
+    remove_buffers [list [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+    estimate_parasitics -placement
+}
+puts [format "clock control registers ahead of the root gate: %.3f ns against a mean of %.3f ns, %d chain buffers left" \
+    [mean_clock_arrival_ns $ungated_pins] $register_mean [llength $chain]]
 
 # SRAM clock taps
 # Each SRAM is clocked about 0.5 ns ahead of its channel's registers, which gives its inputs the
@@ -86,35 +162,18 @@ while {[llength $queue]} {
 }
 puts "taps in the register tree: [llength $tap_nets]"
 
-# Clock arrival at a pin in ns, slow corner, midway between early and late
-proc clock_arrival {pin} {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrivals clk_px slow]} { return "" }
-    return [expr {1e9 * [dict get $arrivals clk_px slow]}]
-}
-
-proc mean_clock_arrival_ns {pins} {
-    set arrivals {}
-    foreach pin $pins {
-        set arrival [clock_arrival $pin]
-        if {$arrival ne ""} { lappend arrivals $arrival }
+set channel_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[regexp {^g_pair\[(\d+)\]\.u_bank_pair\.} [sta::get_full_name [$pin instance]] -> pair]
+        && ![string match */A_CLK [get_full_name $pin]]} {
+        dict lappend channel_pins $pair $pin
     }
-    if {![llength $arrivals]} { error "no clocked pin among [llength $pins]" }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc driver_pin {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [sta::dbITerm_to_pin $iterm] }
-    }
-    return ""
 }
 
 foreach iterm $sram_clock_pins {
     set sram [$iterm getInst]
     regexp {g_pair\\?\[(\d+)\\?\]} [$sram getName] -> pair
-    set channel_pins [get_pins -quiet "g_pair\\\[$pair\\\].u_bank_pair.*/CLK"]
-    set channel_arrival [mean_clock_arrival_ns $channel_pins]
+    set channel_arrival [mean_clock_arrival_ns [dict get $channel_pins $pair]]
     set target [expr {$channel_arrival - $sram_lead}]
     lassign [$iterm getAvgXY] - pin_x pin_y
     set facing [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
@@ -143,7 +202,7 @@ foreach iterm $sram_clock_pins {
     $sram_net setSigType CLOCK
     [$buffer findITerm X] connect $sram_net
     $iterm connect $sram_net
-    set sram_pin [sta::dbITerm_to_pin $iterm]
+    set sram_pin [get_pins "[$sram getName]/A_CLK"]
     set best ""
     foreach candidate [lrange $ranked 0 3] {
         set net [lindex $candidate 1]

@@ -1,8 +1,13 @@
 # Session setup for stages after the clock tree
 
-# Parasitics: placement, global_routing, extracted (from the routed wires) or a SPEF file. The
+# Parasitics: placement, global_routing or a SPEF file. The
 # SDC is read after them, because its port budgets count from the registers' mean clock arrival.
 proc load_built_stage {odb parasitics} {
+    read_built_stage $odb
+    constrain_built_stage $parasitics
+}
+
+proc read_built_stage {odb} {
     define_corners {*}$::env(CORNERS)
     foreach corner $::env(CORNERS) {
         foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -12,17 +17,15 @@ proc load_built_stage {odb parasitics} {
     read_db $odb
     set_dont_use $::env(DONT_USE_CELLS)
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
+proc constrain_built_stage {parasitics} {
     switch -- $parasitics {
         placement {
             estimate_parasitics -placement
         }
         global_routing {
             estimate_parasitics -global_routing
-        }
-        extracted {
-            define_process_corner -ext_model_index 0 X
-            extract_parasitics -ext_model_file $::env(RCX_RULES)
         }
         default {
             read_spef $parasitics
@@ -32,6 +35,13 @@ proc load_built_stage {odb parasitics} {
 
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
+
+    # Scan enable between the clocks
+    # With scan_en left free, its input delay on each clock counts from a register of that clock
+    # once the tree is built, and the crossing bound between the clocks then starts at that
+    # register's latency. The same net is timed against its own clock, so the crossing is dropped.
+    set_false_path -setup -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_px]
+    set_false_path -setup -from [get_clocks clk_px] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 
 proc stage_file {name} {
