@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for every flow run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) in ``func`` with 5% OCV and 0.23 ns setup uncertainty; hold is at the
+fast corner. Before the clock tree, clocks are ideal. Utilization counts standard
+cells and SRAMs over the core. Each run has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Logic cells
+     - Utilization
+   * - `place-01 <place_01.rst>`_
+     - ed718c9
+     - detailed placement
+     - -1.432
+     - -99.4
+     - -0.246
+     - not routed
+     - not routed
+     - 53,836
+     - 54.0%
+   * - `place-02 <place_02.rst>`_
+     - f1a83a4
+     - detailed placement
+     - -0.063
+     - -0.063
+     - -0.248
+     - not routed
+     - not routed
+     - 52,328
+     - 54.3%
