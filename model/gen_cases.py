@@ -218,10 +218,16 @@ def case_protocol():
     # m_axis_tready low the stepper waits without credit at one of the first inside pixels.
     protected = geometry((8.5 - 17 * 32, 5.5), (32, 0), (0, 4), (17 + 16, 1)) + cache(1, 8)
     same_tile = geometry((0, 0), (1, 0), (0, 1), (32, 8)) + cache(4, 2)
+    # One line over tile columns 0 to 3 of tile row 0, so a frame makes four prefetches and
+    # pixel 0 needs tile 0 alone.
+    four_tiles = geometry((5.5, 1.5), (1, 0), (0, 4), (48, 1)) + cache(4, 64)
+    # At twice the scale a line crosses 17 tile columns of two tile rows. Pixels 0 to 106
+    # need columns 0 to 13 and pixel 107 is the first to need column 14.
+    frame_start = geometry((8.5, 2.5), (2, 0), (0, 4), (128, 2)) + cache(6, 106)
     return Case(
-        "fill protocol: one slot per line, a protected slot, one tile for many pixels",
+        "fill protocol: one slot per line, a protected slot, one tile for many pixels, frame start",
         [image],
-        [same_slot, protected, same_tile],
+        [same_slot, protected, same_tile, four_tiles, frame_start],
     )
 
 
