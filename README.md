@@ -9,25 +9,30 @@ controller, so the main pipeline issues one pixel a cycle. The result leaves as 
 4:2:2 YCbCr on AXI4-Stream. The block is one flat macro on IHP SG13G2, with `clk_px` at
 133 MHz and an APB4 register block on `pclk` at 50 MHz.
 
-![Placed macro](runs/place_01.png)
+![Placed macro](runs/place_02.png)
 
-**Status: not signed off.** The design is placed at full size on its floorplan; the
-clock tree, routing and the full sign-off run are still open.
+**Status: not signed off.** The design is placed at full size on its designed
+floorplan and meets the placed period within 0.07 ns. The clock tree, routing and the
+full sign-off run are still open.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 | bench +test=workload, commit ed718c9 |
-| Hit latency | at most 12 cycles | 11 | bench +test=latency, commit ed718c9 |
-| Throughput at 0, 45, 60, 90 degrees | at least 850 (design review R4) | 954, 944, 941, 908 | bench +test=angles, commit ed718c9 |
-| clk_px setup, slow corner | 7.52 ns met | WNS -1.432 ns after placement, ideal clocks | runs/place_01.rst |
-| Hold, fast corner | met | -0.246 ns after placement, before the clock tree | runs/place_01.rst |
-| Size | about 32,000 cells | 53,836 logic cells | runs/place_01.rst |
-| Utilization and outline | 54%, 1.6:1 | 54.0%, 1.604:1 | runs/place_01.rst |
+| Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 | bench +test=workload, commit f1a83a4 |
+| Hit latency | at most 12 cycles | 11 | bench +test=latency, commit f1a83a4 |
+| Throughput at 0, 45, 60, 90 degrees (design review R4) | at least 850 | 954, 944, 941, 908 | bench +test=angles, commit f1a83a4 |
+| clk_px setup, slow corner | 7.52 ns met | WNS -0.063 ns after placement, ideal clocks | runs/place_02.rst |
+| Hold, fast corner | met | -0.248 ns after placement, before the clock tree | runs/place_02.rst |
+| Size | about 32,000 cells | 52,328 logic cells at PHASES 16 | runs/place_02.rst |
+| Utilization and outline | 54%, 1.6:1 | 54.3%, 1.604:1 | runs/place_02.rst |
 | Idle power | at most 15% of the workload | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run in full yet | |
+| Sign-off | SIGNOFF PASS | source checks, gate simulation, crossings and structure pass; the layout checks have not run | doc/verification.rst |
+
+The logic is 1.6 times the planned size. The filter's multipliers, built without a full
+adder cell in the kit, and the front end's tag array and pending search take most of it.
+`PHASES` is at 16, the setting nearest the plan, and no function was cut.
 
 ## Using the repository
 
