@@ -31,6 +31,8 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis; sc
 
 [power]
 workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # Ports the specification gives no budget. rst_px_n feeds one register at the pin, so the
 # reset controller may take half the period; the tester reaches the scan pins through the
