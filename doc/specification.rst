@@ -904,6 +904,34 @@ rounding to whole rows of 3.78 um and sites of 0.48 um gives:
      - 2,135 x 1,327
      - 2.83 mm2, 53.9% used
 
+At RTL freeze
+-------------
+
+The RTL is frozen at commit f1a83a4 (``PHASES`` = 16). Its synthesis (run place-02)
+gives 52,328 logic cells without buffers and ties, 8,369 of them flops, which is 1.6
+times the planned 32,100; the table above stays as the plan, and the outline follows
+the synthesized netlist. The flow sizes the core for 54% at 1.6:1 and places it 10 um
+inside the die on the left and right and 11.34 um at the bottom and top, to whole rows
+and sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Frozen size (run place-02)
+     - Width x height (um)
+     - Note
+   * - Die
+     - 2,269.76 x 1,426.16
+     - 1.592:1
+   * - Core
+     - 2,249.28 x 1,402.38
+     - 1.604:1, 54.3% used
+
+The die misses 1.6:1 by 0.5%, because the margins are added to a core of 1.6:1. The
+floorplan stage should size the die instead; that change would move every placed
+cell, so it waits for the next full run.
+
 Placement
 ---------
 

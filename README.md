@@ -25,7 +25,7 @@ full sign-off run are still open.
 | clk_px setup, slow corner | 7.52 ns met | WNS -0.063 ns after placement, ideal clocks | runs/place_02.rst |
 | Hold, fast corner | met | -0.248 ns after placement, before the clock tree | runs/place_02.rst |
 | Size | about 32,000 cells | 52,328 logic cells at PHASES 16 | runs/place_02.rst |
-| Utilization and outline | 54%, 1.6:1 | 54.3%, 1.604:1 | runs/place_02.rst |
+| Utilization and outline | 54%, 1.6:1 | 54.3%; core 1.604:1, die 2,269.76 x 1,426.16 um (1.592:1) | runs/place_02.rst |
 | Idle power | at most 15% of the workload | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Sign-off | SIGNOFF PASS | source checks, gate simulation, crossings and structure pass; the layout checks have not run | doc/verification.rst |
@@ -33,6 +33,9 @@ full sign-off run are still open.
 The logic is 1.6 times the planned size. The filter's multipliers, built without a full
 adder cell in the kit, and the front end's tag array and pending search take most of it.
 `PHASES` is at 16, the setting nearest the plan, and no function was cut.
+
+**RTL freeze:** the RTL is frozen at commit f1a83a4. A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit message.
 
 ## Using the repository
 
