@@ -64,8 +64,60 @@ report_cts
 lassign [$root_gate getLocation] gate_x gate_y
 insert_buffer -net [[[$root_gate findITerm GCLK] getNet] getName] -buffer_cell sg13g2_buf_16 -buffer_name root_gate_buffer \
     -location [list [expr {($gate_x + $gate_width) / double($dbu) + 2}] [expr {$gate_y / double($dbu)}]]
-estimate_parasitics -placement
 detailed_placement
+
+# Buffers across an SRAM
+# The tree builder moves a branch point that falls on an SRAM to the nearest free row, which can lie
+# in the channel on the far side from its loads. No vertical signal layer crosses an SRAM, so that
+# wire detours around the SRAM at routing. Such buffers move to the middle of their loads, and the
+# passes repeat so that a parent follows its moved children.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc across_macro {x1 y1 x2 y2} {
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$bottom < min($y1, $y2) || $top > max($y1, $y2)} continue
+        if {($x1 >= $left && $x1 <= $right) || ($x2 >= $left && $x2 <= $right)} { return 1 }
+    }
+    return 0
+}
+set moved 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        lassign [$inst getLocation] x y
+        set loads {}
+        set across 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            lappend loads [list $load_x $load_y]
+            if {[across_macro $x $y $load_x $load_y]} { set across 1 }
+        }
+        if {!$across || ![llength $loads]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            incr sum_x [lindex $load 0]
+            incr sum_y [lindex $load 1]
+        }
+        $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        incr moved_now
+    }
+    incr moved $moved_now
+    if {!$moved_now} break
+    detailed_placement
+}
+puts "clock buffers moved across SRAMs: $moved"
+estimate_parasitics -placement
 write_db [stage_file 4_1_tree.odb]
 
 # Constraints with the built tree

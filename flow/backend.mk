@@ -1,0 +1,64 @@
+# Back-end targets after placement: clock tree, routing, final database and GDS
+# Included after flow/flow.mk, whose stamps, paths and ORFS call it extends.
+
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: cts route final gds
+
+cts: $(CTS_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+# Stamps
+# BACKEND_START = place takes the variant's placed database as given, for a variant whose earlier
+# stages were not run here. Its stamp then hashes that database instead of the placement stamps.
+ifeq ($(BACKEND_START),place)
+$(FLOW_STAMPS)/cts.stamp: flow-force
+	$(call write_stamp,$(PLACED_ODB) flow/cts.tcl flow/load.tcl flow/load_tree.tcl flow/stage_timing.tcl scripts/clock_report.tcl $(FLOW_SDC) constraints/func.sdc,$(FLOW_THREADS))
+else
+$(FLOW_STAMPS)/cts.stamp: $(FLOW_STAMPS)/place.stamp flow-force
+	$(call write_stamp,$< flow/cts.tcl flow/load.tcl flow/load_tree.tcl flow/stage_timing.tcl scripts/clock_report.tcl $(FLOW_SDC) constraints/func.sdc,$(FLOW_THREADS))
+
+$(CTS_ODB): | $(PLACED_ODB)
+endif
+
+$(FLOW_STAMPS)/route.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
+	$(call write_stamp,$< flow/route.tcl,$(FLOW_THREADS))
+
+$(FLOW_STAMPS)/final.stamp: $(FLOW_STAMPS)/route.stamp flow-force
+	$(call write_stamp,$< flow/final.tcl,$(FLOW_THREADS))
+
+$(FLOW_STAMPS)/gds.stamp: $(FLOW_STAMPS)/final.stamp flow-force
+	$(call write_stamp,$<,)
+
+# Stage reports at one corner each: timing and the clock tree by group. A report that fails
+# removes the stage's database, so that the next make runs the stage again.
+STAGE_REPORTS = for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl RUN_LOG_NAME_STEM=$(2)_timing_$$corner \
+			STAGE_ODB=$(CURDIR)/$(1) STAGE_PARASITICS=$(3) CORNERS=$$corner SDC_FILE=$(CURDIR)/constraints/func.sdc && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(2)_clock_$$corner \
+			STAGE_ODB=$(CURDIR)/$(1) STAGE_PARASITICS=$(3) CORNERS=$$corner SDC_FILE=$(CURDIR)/constraints/func.sdc \
+		|| { rm -f $(1); exit 1; }; \
+	done
+
+# Stages
+$(CTS_ODB): $(FLOW_STAMPS)/cts.stamp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(call STAGE_REPORTS,$@,4_2,placement)
+
+$(ROUTE_ODB): $(FLOW_STAMPS)/route.stamp | $(CTS_ODB)
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_route
+
+$(FINAL_ODB): $(FLOW_STAMPS)/final.stamp | $(ROUTE_ODB)
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_1_final
+	$(call STAGE_REPORTS,$@,6_2,$(CURDIR)/$(FLOW_RESULTS)/6_final.spef)
+
+# The GDS is streamed by the ORFS KLayout step from the final DEF. Pin shapes then get their
+# labels on the text datatype that the kit's decks read.
+$(FINAL_GDS): $(FLOW_STAMPS)/gds.stamp | $(FINAL_ODB)
+	rm -f $(FLOW_RESULTS)/6_1_merged.gds $@
+	$(ORFS) do-gds ADDITIONAL_GDS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds

@@ -1,0 +1,84 @@
+# Global routing, antennas, fill and detailed routing
+
+source [file join [file dirname [info script]] load_tree.tcl]
+load_built_stage [stage_file 4_cts.odb] placement
+set_thread_count $::env(NUM_CORES)
+
+# Layers
+# Signals stay on Metal1 to Metal5; TopMetal1 carries the grid and TopMetal2 is left to the chip.
+# Metal2 takes most of the pin access under the cell rows, so global routing keeps half of its
+# tracks in reserve. The horizontal layers keep less, because every channel's read data leaves
+# through the channel's mouth beside the spine: with 0.5 on Metal3 those mouths overflowed.
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+
+# Global routing
+pin_access
+set congestion [file join $::env(REPORTS_DIR) 5_1_congestion.rpt]
+global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "global route:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Repair with routed wire estimates
+# Clock wires that still detour around an SRAM show only now, and so do the short paths they open.
+# They are repaired here with the hold margin used after the tree. The hold buffers crowd the SRAM
+# pins, where an incremental route overflowed, so the design is routed again in full.
+repair_design
+repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100
+detailed_placement
+global_route -congestion_report_file $congestion -congestion_iterations 50
+estimate_parasitics -global_routing
+puts "global route after repair:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Picture
+save_image -width 1600 [file join $::env(WORK_HOME) "5_1_grt_$::env(FLOW_VARIANT).png"]
+
+# Antennas
+# The SRAM LEF gives every input its gate area, so the repair protects the macro pins as well.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# Fill
+# Plain fill only: the kit's decap cells break M1.b beside some routed cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+write_db [stage_file 5_1_grt.odb]
+write_guides [stage_file route.guide]
+
+# Detailed routing
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+write_db [stage_file 5_2_route.odb]
+
+# Antenna repair after routing
+# The diodes need free sites, so the fill comes out for each round and goes back after it. Each
+# round reroutes the changed nets only.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file [file join $::env(REPORTS_DIR) "5_antenna_$round.rpt"]]} break
+    remove_fillers
+    set repaired [repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    if {!$repaired} break
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_antenna.rpt]
+check_placement -verbose
+
+global_connect
+write_db [stage_file 5_route.odb]
+write_sdc [stage_file 5_route.sdc]
