@@ -39,3 +39,13 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - not routed
      - 52,328
      - 54.3%
+   * - `route-01 <route_01.rst>`_
+     - f1a83a4
+     - GDS, sign-off by groups
+     - -1.820
+     - -15.75
+     - -0.740 slow, -0.267 fast
+     - 0
+     - 0 (router)
+     - 52,324
+     - 60.2% (final)
