@@ -62,3 +62,16 @@ $(FINAL_ODB): $(FLOW_STAMPS)/final.stamp | $(ROUTE_ODB)
 $(FINAL_GDS): $(FLOW_STAMPS)/gds.stamp | $(FINAL_ODB)
 	rm -f $(FLOW_RESULTS)/6_1_merged.gds $@
 	$(ORFS) do-gds ADDITIONAL_GDS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+# Hand-off views: abstract LEF, netlist, SPEF, SDC and GDS, and Liberty for each corner,
+# each corner in a session of its own
+VIEWS_DIR := $(FLOW_RESULTS)/views
+
+.PHONY: views
+
+views: $(FINAL_GDS)
+	for corner in slow typ fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner VIEWS_LOAD=$(CURDIR)/flow/load.tcl SDC_FILE=$(CURDIR)/$(FLOW_RESULTS)/6_final.sdc || exit 1; \
+	done
+	ls -l $(VIEWS_DIR)
