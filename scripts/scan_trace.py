@@ -81,8 +81,8 @@ class Netlist:
         return re.match(r"sg13g2_(buf|dlygate)", self.cells[name]) is not None
 
     def is_output_gate(self, name, pin):
-        """The AND with scan_en that the flow puts in front of each scan_out port."""
-        return pin == "A" and "scan_out_gate" in name and self.cells[name].startswith("sg13g2_and2")
+        """The AND with scan_en in front of each scan_out port; repair may swap its inputs."""
+        return pin in ("A", "B") and "scan_out_gate" in name and self.cells[name].startswith("sg13g2_and2")
 
     def is_scan_flop(self, name):
         return "SCD" in self.pins[name] or re.match(r"sg13g2_sdf", self.cells[name]) is not None
