@@ -50,6 +50,8 @@ Sign-off groups
      - pass: 115.7 mW on the workload (50.7 mW in the SRAMs), static drop 0.145%
    * - corners, parasitics, sdc, constrained, exceptions
      - pass
+   * - lvs
+     - pass (10 of 10; the SRAMs are the kit's black boxes)
    * - slack
      - fail: setup -1.82 ns (slow, func), hold -0.74 ns (slow), -0.27 ns (fast)
    * - clocks
@@ -99,5 +101,9 @@ column, buffers kept out of the SRAM rows), cap the clustering at 8 sinks, and a
 scripted ECO stage on the routed database: repair_design and hold repair with extracted
 parasitics, incremental global and detailed routing.
 
-Not run in this session: DRC and LVS finished after this record was written only if
-their rows below say so, and no whole run with ``--record`` was made.
+Our own checks on the final database: ``make fourstate`` passes (every control output
+known after both resets at their minimum lengths, clean root-gate edges during reset)
+and ``make scan-shift`` passes on all eight chains (733 flops on pclk, 1,090 to 1,091 on
+each clk_px chain) once flop outputs carry 50 ps in the simulation.
+
+No whole run with ``--record`` was made, so ``runs/signoff.csv`` does not exist yet.
