@@ -52,6 +52,9 @@ Sign-off groups
      - pass
    * - lvs
      - pass (10 of 10; the SRAMs are the kit's black boxes)
+   * - drc
+     - not finished in the session; the main front-end and back-end decks gave no
+       marker, the well deck 4 (NW.b1), and five of six extra-rule parts none
    * - slack
      - fail: setup -1.82 ns (slow, func), hold -0.74 ns (slow), -0.27 ns (fast)
    * - clocks
@@ -93,8 +96,14 @@ instead of about 0.5. The clustering also left 23 buffers at a fanout of 16. The
 miss is a single chroma weight net in the filter that was left with 3.4 ns of slew; no
 repair ran after detailed routing.
 
+The four NW.b1 markers lie at x = 792.5 to 795.1 um and 1,473.6 to 1,476.9 um, the
+short edges of SRAMs in the upper pairs: the floorplan keeps a halo only on the pin
+edges, so standard cells abut the SRAM's n-well at its ends.
+
 Next
 ----
+
+Give every SRAM edge a halo of a few um (the ends too), and rerun DRC to its end.
 
 Build the tree with the SRAMs as walls (a trunk through the spine and one subtree per
 column, buffers kept out of the SRAM rows), cap the clustering at 8 sinks, and add a
