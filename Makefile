@@ -35,7 +35,7 @@ signoff-early: place
 # The whole sign-off from a clean checkout: the flow to GDS, the command on every check,
 # then our own checks on the final database. It takes hours and runs outside CI.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --record
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_ODB)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DESIGN=$(FINAL_ODB)
 	$(MAKE) --no-print-directory idle-ratio

@@ -3,13 +3,15 @@
 
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+ECO_ODB := $(FLOW_RESULTS)/5_3_eco.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -29,7 +31,10 @@ endif
 $(FLOW_STAMPS)/route.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
 	$(call write_stamp,$< flow/route.tcl,$(FLOW_THREADS))
 
-$(FLOW_STAMPS)/final.stamp: $(FLOW_STAMPS)/route.stamp flow-force
+$(FLOW_STAMPS)/eco.stamp: $(FLOW_STAMPS)/route.stamp flow-force
+	$(call write_stamp,$< flow/eco.tcl,$(FLOW_THREADS))
+
+$(FLOW_STAMPS)/final.stamp: $(FLOW_STAMPS)/eco.stamp flow-force
 	$(call write_stamp,$< flow/final.tcl,$(FLOW_THREADS))
 
 $(FLOW_STAMPS)/gds.stamp: $(FLOW_STAMPS)/final.stamp flow-force
@@ -53,7 +58,11 @@ $(CTS_ODB): $(FLOW_STAMPS)/cts.stamp
 $(ROUTE_ODB): $(FLOW_STAMPS)/route.stamp | $(CTS_ODB)
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_route
 
-$(FINAL_ODB): $(FLOW_STAMPS)/final.stamp | $(ROUTE_ODB)
+# Repair on the routed database with extracted parasitics, then incremental routing
+$(ECO_ODB): $(FLOW_STAMPS)/eco.stamp | $(ROUTE_ODB)
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+
+$(FINAL_ODB): $(FLOW_STAMPS)/final.stamp | $(ECO_ODB)
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_1_final
 	$(call STAGE_REPORTS,$@,6_2,$(CURDIR)/$(FLOW_RESULTS)/6_final.spef)
 

@@ -40,6 +40,7 @@ export CORE_MARGIN = 10
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_HALO = 10
+export MACRO_END_HALO = 5
 export CHANNEL_DENSITY = 0.70
 
 # Scan and ties

@@ -28,6 +28,32 @@ puts [format "root gate %s at %.1f %.1f um, %.1f um from the clk_px pin" [$root_
     [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
 $root_gate setPlacementStatus FIRM
 
+# Clock gates beside their registers
+# Placement puts a gate by its enable logic and the tree builder puts the gate's subtree by its
+# registers. A gate far from its registers then drives a long wire with the kit's weakest clock
+# drive (1.4 ns of slew and 1.7 ns of extra latency at the fetch-port registers in run route-01),
+# so every gate moves to the middle of its registers before the tree is built.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] eq [$root_gate getName]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+}
+detailed_placement
+puts "clock gates moved to their registers: $gates_moved"
+
 # SRAM clock pins off the tree
 # They are taken off the gated clock before the tree is built and hung on an early tap afterwards.
 set gated_clock [[$root_gate findITerm GCLK] getNet]
@@ -65,6 +91,73 @@ lassign [$root_gate getLocation] gate_x gate_y
 insert_buffer -net [[[$root_gate findITerm GCLK] getNet] getName] -buffer_cell sg13g2_buf_16 -buffer_name root_gate_buffer \
     -location [list [expr {($gate_x + $gate_width) / double($dbu) + 2}] [expr {$gate_y / double($dbu)}]]
 detailed_placement
+
+# Clock nets over the fanout limit
+# The tree builder leaves some gated subtrees of 16 registers on a single buffer. Their loads are
+# split by position into groups of at most eight, and each group beyond the first gets a twin of
+# the buffer on the same input, so the subtree keeps its depth.
+proc split_by_position {loads size} {
+    if {[llength $loads] <= $size} { return [list $loads] }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_by_position [lrange $sorted 0 $half-1] $size] \
+                   [split_by_position [lrange $sorted $half end] $size]]
+}
+
+# A twin adds a load to its parent's net, so the passes repeat up the tree.
+set twins 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set made 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match {sg13g2_buf_*} [$master getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {[llength $loads] <= 8} continue
+        set input [[$inst findITerm A] getNet]
+        set groups [split_by_position $loads 8]
+        for {set index 1} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            set name "[$inst getName]_twin$index"
+            set twin [odb::dbInst_create $block $master $name]
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $twin setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "${name}_clk"]
+            $net setSigType CLOCK
+            [$twin findITerm A] connect $input
+            [$twin findITerm X] connect $net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr made
+        }
+    }
+    incr twins $made
+    if {!$made} break
+}
+if {$twins} {
+    global_connect
+    detailed_placement
+}
+puts "clock buffer twins for the fanout limit: $twins"
 
 # Buffers across an SRAM
 # The tree builder moves a branch point that falls on an SRAM to the nearest free row, which can lie

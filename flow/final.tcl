@@ -1,7 +1,7 @@
 # Final database, DEF and SDC, then extracted parasitics
 
 source [file join [file dirname [info script]] load_tree.tcl]
-read_built_stage [stage_file 5_route.odb]
+read_built_stage [stage_file 5_3_eco.odb]
 
 # Supplies of every cell
 global_connect

@@ -37,18 +37,26 @@ foreach inst [$block getInsts] {
 puts [format "area: cells %.0f um2, ties %.0f um2, SRAMs %.0f um2" $cell_area $tie_area $sram_area]
 
 # Outline
+# The specification's 1.6:1 is the outline's, so the die takes the ratio and the core is what lies
+# inside the margins: the core's width is the die's less both margins.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set core_area [expr {($cell_area + $tie_area + $sram_area) / $utilization}]
 set row_height 3.78
 set site_width 0.48
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
 set margin $::env(CORE_MARGIN)
+# Core height h solves (aspect * (h + 2m) - 2m) * h = core_area.
+set b [expr {2 * $margin * ($aspect - 1)}]
+set height_exact [expr {(-$b + sqrt($b * $b + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+set core_height [expr {$row_height * round($height_exact / $row_height)}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$site_width * round(($aspect * $die_height - 2 * $margin) / $site_width)}]
+set die_width [expr {$core_width + 2 * $margin}]
 initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "core: %.2f x %.2f um" $core_width $core_height]
+puts [format "core: %.2f x %.2f um, die %.2f x %.2f um (%.4f:1)" $core_width $core_height \
+    $die_width $die_height [expr {$die_width / $die_height}]]
 
 # Routing tracks
 # The platform's own tracks miss the cells' grid, which slows detailed routing, so these follow the
@@ -118,7 +126,26 @@ foreach upper {0 1} {
     lassign [box_um [dict get $srams [expr {$upper + 2}] even]] - - - lower_top
     create_blockage -region [list $x0 $lower_top $x1 $upper_bottom]
 }
-cut_rows
+# The short edges get a halo too: standard-cell n-wells that abut an SRAM's end break the well
+# spacing rule NW.b1 (four markers in run route-01). The halo covers each SRAM's inner end over
+# the height of its pair, halos and channel included, and the sliver between the east column and
+# the core's edge, which is too narrow for a cell but not for a one-site filler.
+set end_halo $::env(MACRO_END_HALO)
+foreach pair {0 1 2 3} {
+    lassign [box_um [dict get $srams $pair even]] x0 - x1 even_top
+    lassign [box_um [dict get $srams $pair odd]] - odd_bottom - -
+    set bottom [expr {max($core_bottom, $odd_bottom - $halo)}]
+    set top [expr {min($core_top, $even_top + $halo)}]
+    if {$pair % 2 == 0} {
+        create_blockage -region [list $x1 $bottom [expr {$x1 + $end_halo}] $top]
+        if {$x0 > $core_left} { create_blockage -region [list $core_left $bottom $x0 $top] }
+    } else {
+        create_blockage -region [list [expr {$x0 - $end_halo}] $bottom $x0 $top]
+        if {$x1 < $core_right} { create_blockage -region [list $x1 $bottom $core_right $top] }
+    }
+}
+# Rows are cut with the same halos, so that no filler lands in them either.
+cut_rows -halo_width_x $end_halo -halo_width_y $halo
 
 # Pins
 # Fetch pins sit on the west edge and stream pins on the east edge, both beside the south band,
