@@ -2,14 +2,16 @@
 # Included after flow/flow.mk, whose stamps, paths and ORFS call it extends.
 
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
 ECO_ODB := $(FLOW_RESULTS)/5_3_eco.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: cts route eco final gds
+.PHONY: cts grt route eco final gds
 
 cts: $(CTS_ODB)
+grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
 final: $(FINAL_ODB)
@@ -28,8 +30,11 @@ $(FLOW_STAMPS)/cts.stamp: $(FLOW_STAMPS)/place.stamp flow-force
 $(CTS_ODB): | $(PLACED_ODB)
 endif
 
-$(FLOW_STAMPS)/route.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
-	$(call write_stamp,$< flow/route.tcl,$(FLOW_THREADS))
+$(FLOW_STAMPS)/grt.stamp: $(FLOW_STAMPS)/cts.stamp flow-force
+	$(call write_stamp,$< flow/global_route.tcl,$(FLOW_THREADS))
+
+$(FLOW_STAMPS)/route.stamp: $(FLOW_STAMPS)/grt.stamp flow-force
+	$(call write_stamp,$< flow/detail_route.tcl,$(FLOW_THREADS))
 
 $(FLOW_STAMPS)/eco.stamp: $(FLOW_STAMPS)/route.stamp flow-force
 	$(call write_stamp,$< flow/eco.tcl,$(FLOW_THREADS))
@@ -55,8 +60,15 @@ $(CTS_ODB): $(FLOW_STAMPS)/cts.stamp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	$(call STAGE_REPORTS,$@,4_2,placement)
 
-$(ROUTE_ODB): $(FLOW_STAMPS)/route.stamp | $(CTS_ODB)
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_route
+# The picture and the congestion report of the global route are read before detailed routing. The
+# stage reports use placement estimates, since a new session has no global routes to estimate from;
+# the figures on routed estimates are in the stage log.
+$(GRT_ODB): $(FLOW_STAMPS)/grt.stamp | $(CTS_ODB)
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(call STAGE_REPORTS,$@,5_1,placement)
+
+$(ROUTE_ODB): $(FLOW_STAMPS)/route.stamp | $(GRT_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 # Repair on the routed database with extracted parasitics, then incremental routing
 $(ECO_ODB): $(FLOW_STAMPS)/eco.stamp | $(ROUTE_ODB)

@@ -10,7 +10,7 @@ proc report_repair {stage} {
     report_worst_slack -min -digits 3
     report_tns -min -digits 3
     foreach check {slew capacitance fanout} {
-        with_output_to_variable violators { report_check_types -max_$check -violators }
+        with_output_to_variable violators [list report_check_types -max_$check -violators]
         puts "$check violators [regexp -all {VIOLATED} $violators]"
     }
 }
@@ -72,10 +72,11 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Nets that the repair leaves alone keep their extracted parasitics; changed nets are estimated
-# from their incremental global routes.
+# Nets that the repair leaves alone keep their extracted parasitics. The global router treats
+# every routed net as done, and a tree built from its stale guides can miss a pin (RSZ-0074), so
+# repair_design estimates the nets that it changes from Steiner trees instead.
 global_route -start_incremental
-est::set_parasitics_src detailed_routing
+est::set_parasitics_src placement
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.03

@@ -1,4 +1,4 @@
-# Global routing, antennas, fill and detailed routing
+# Global routing, repair with routed wire estimates, antennas and fill
 
 source [file join [file dirname [info script]] load_tree.tcl]
 load_built_stage [stage_file 4_cts.odb] placement
@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 
 # Global routing
+# global_route stops with an error where overflow is left after its congestion iterations, so
+# detailed routing only ever starts from a route without overflow.
 pin_access
 set congestion [file join $::env(REPORTS_DIR) 5_1_congestion.rpt]
 global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
@@ -58,27 +60,3 @@ check_placement -verbose
 global_connect
 write_db [stage_file 5_1_grt.odb]
 write_guides [stage_file route.guide]
-
-# Detailed routing
-set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-
-write_db [stage_file 5_2_route.odb]
-
-# Antenna repair after routing
-# The diodes need free sites, so the fill comes out for each round and goes back after it. Each
-# round reroutes the changed nets only.
-for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file [file join $::env(REPORTS_DIR) "5_antenna_$round.rpt"]]} break
-    remove_fillers
-    set repaired [repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    if {!$repaired} break
-    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) 5_antenna.rpt]
-check_placement -verbose
-
-global_connect
-write_db [stage_file 5_route.odb]
-write_sdc [stage_file 5_route.sdc]
