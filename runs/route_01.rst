@@ -115,4 +115,19 @@ known after both resets at their minimum lengths, clean root-gate edges during r
 and ``make scan-shift`` passes on all eight chains (733 flops on pclk, 1,090 to 1,091 on
 each clk_px chain) once flop outputs carry 50 ps in the simulation.
 
-No whole run with ``--record`` was made, so ``runs/signoff.csv`` does not exist yet.
+Whole run
+---------
+
+After the session above, the command ran once on the same databases with every check
+and ``--record`` (``signoff run signoff/jember_warp.toml -D variant=backend_v2 --record
+-j 6``, 36 minutes, most of it in DRC). Its figures are the first rows of
+``runs/signoff.csv``. The verdict was SIGNOFF FAIL: 25 checks passed; slack, clocks,
+electrical and drc failed as above and stood on the pending list; ``record`` failed
+only because the pending row that said no whole run had been recorded was then stale,
+and the row was removed. DRC finished this time: every deck passed except two NW.b1
+markers, at (795.05, 1293.93) and (1474.41, 1293.93) um, the inner ends of the upper
+SRAMs. Density was not checked by the command::
+
+    OPEN  drc          3 of 4 items passed, 2173 s
+            fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+    SIGNOFF FAIL jember_warp (not signed off): 25 passed; failed: record; open: drc, slack, clocks, electrical
