@@ -33,25 +33,29 @@ $root_gate setPlacementStatus FIRM
 # registers. A gate far from its registers then drives a long wire with the kit's weakest clock
 # drive (1.4 ns of slew and 1.7 ns of extra latency at the fetch-port registers in run route-01),
 # so every gate moves to the middle of its registers before the tree is built.
-set gates_moved 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] eq [$root_gate getName]} continue
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] - x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+proc move_gates_to_loads {block root_gate} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] eq [$root_gate getName]} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] - x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {!$count} continue
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+        incr moved
     }
-    if {!$count} continue
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
-    incr gates_moved
+    detailed_placement
+    return $moved
 }
-detailed_placement
+set gates_moved [move_gates_to_loads $block $root_gate]
 puts "clock gates moved to their registers: $gates_moved"
 
 # SRAM clock pins off the tree
@@ -159,6 +163,14 @@ if {$twins} {
 }
 puts "clock buffer twins for the fanout limit: $twins"
 
+# Clock gates beside their subtrees
+# The tree builder puts a gate's subtree root in the middle of the subtree's sinks, which can
+# still lie a few hundred microns from the gate. At global route the fetch-port gate then drove
+# 0.17 pF with 1.0 ns of slew, so each gate moves next to the buffers that it drives, and the
+# strong tree buffer above it drives the longer wire instead.
+set gates_moved [move_gates_to_loads $block $root_gate]
+puts "clock gates moved beside their subtrees: $gates_moved"
+
 # Buffers across an SRAM
 # The tree builder moves a branch point that falls on an SRAM to the nearest free row, which can lie
 # in the channel on the far side from its loads. No vertical signal layer crosses an SRAM, so that
@@ -210,6 +222,85 @@ for {set pass 0} {$pass < 8} {incr pass} {
     detailed_placement
 }
 puts "clock buffers moved across SRAMs: $moved"
+
+# Channel mouths
+# No vertical routing layer crosses an SRAM, so a clock wire into a channel from elsewhere
+# detours through the spine. At global route that left channels 2 and 3 up to 1.2 ns late
+# against placement estimates. Each clock net that enters a channel from outside gets a buffer
+# at the channel's mouth beside the spine, and that buffer drives the net's loads in the channel.
+set end_halo [expr {round($::env(MACRO_END_HALO) * $dbu)}]
+set reach [expr {$end_halo + 40 * $dbu}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {g_pair\\?\[(\d+)\\?\]} [$inst getName] -> pair]} {
+        dict lappend sram_boxes $pair [$inst getBBox]
+    }
+}
+set channel_boxes {}
+foreach pair {0 1 2 3} {
+    set boxes [dict get $sram_boxes $pair]
+    if {[llength $boxes] != 2} { error "bank pair $pair: expected two SRAMs, found [llength $boxes]" }
+    lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] lower upper
+    set left [$lower xMin]
+    set right [$lower xMax]
+    if {$pair % 2 == 0} {
+        set right [expr {$right + $reach}]
+        set mouth_x [expr {[$lower xMax] + $end_halo + 4 * $dbu}]
+    } else {
+        set left [expr {$left - $reach}]
+        set mouth_x [expr {[$lower xMin] - $end_halo - 8 * $dbu}]
+    }
+    set bottom [$lower yMax]
+    set top [$upper yMin]
+    dict set channel_boxes $pair [list $left $bottom $right $top $mouth_x [expr {($bottom + $top) / 2}]]
+}
+
+proc channel_at {x y} {
+    dict for {pair box} $::channel_boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y > $bottom && $y < $top} { return $pair }
+    }
+    return -1
+}
+
+set mouth_master [[ord::get_db] findMaster sg13g2_buf_8]
+set mouths 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set from [channel_at $driver_x $driver_y]
+    set entering {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] - x y
+        set pair [channel_at $x $y]
+        if {$pair >= 0 && $pair != $from} { dict lappend entering $pair $iterm }
+    }
+    dict for {pair iterms} $entering {
+        lassign [dict get $channel_boxes $pair] - - - - mouth_x mouth_y
+        set name "channel_mouth_${pair}_$mouths"
+        set buffer [odb::dbInst_create $block $mouth_master $name]
+        $buffer setLocation $mouth_x $mouth_y
+        $buffer setPlacementStatus PLACED
+        set mouth_net [odb::dbNet_create $block "${name}_clk"]
+        $mouth_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $mouth_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $mouth_net
+        }
+        incr mouths
+    }
+}
+global_connect
+detailed_placement
+puts "clock buffers at channel mouths: $mouths"
 estimate_parasitics -placement
 write_db [stage_file 4_1_tree.odb]
 
@@ -326,10 +417,15 @@ foreach iterm $sram_clock_pins {
     set buffer_y [expr {$pin_y + $facing * 14 * $dbu}]
 
     # Candidate taps: about a buffer and its wire ahead of the target
+    # Only taps driven from the SRAM's own channel or its mouth, so the wire stays in the channel
     set ranked {}
     foreach net $tap_nets {
         set driver [driver_pin $net]
         if {$driver eq ""} continue
+        foreach net_iterm [$net getITerms] {
+            if {[$net_iterm isOutputSignal]} { lassign [[$net_iterm getInst] getLocation] driver_x driver_y }
+        }
+        if {[channel_at $driver_x $driver_y] != $pair} continue
         set arrival [clock_arrival $driver]
         if {$arrival eq ""} continue
         set box [$net getTermBBox]
