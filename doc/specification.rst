@@ -910,27 +910,25 @@ At RTL freeze
 The RTL is frozen at commit f1a83a4 (``PHASES`` = 16). Its synthesis (run place-02)
 gives 52,328 logic cells without buffers and ties, 8,369 of them flops, which is 1.6
 times the planned 32,100; the table above stays as the plan, and the outline follows
-the synthesized netlist. The flow sizes the core for 54% at 1.6:1 and places it 10 um
-inside the die on the left and right and 11.34 um at the bottom and top, to whole rows
-and sites:
+the synthesized netlist. The flow sizes the die at 1.6:1 for 54% utilization of the
+core, which lies 10 to 14 um inside the die, to whole rows and sites:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Frozen size (run place-02)
+   * - Frozen size (run route-02)
      - Width x height (um)
      - Note
    * - Die
-     - 2,269.76 x 1,426.16
-     - 1.592:1
-   * - Core
-     - 2,249.28 x 1,402.38
-     - 1.604:1, 54.3% used
+     - 2,276.00 x 1,422.38
+     - 1.600:1
+   * - Core, 370 rows
+     - 2,255.52 x 1,398.60
+     - 54.2% used at placement
 
-The die misses 1.6:1 by 0.5%, because the margins are added to a core of 1.6:1. The
-floorplan stage should size the die instead; that change would move every placed
-cell, so it waits for the next full run.
+Runs place-01 to route-01 had a core of 1.6:1 with the margins outside it, which left
+the die at 1.592:1.
 
 Placement
 ---------
@@ -954,7 +952,9 @@ Placement
 Each column of SRAMs is 784.48 um wide and stands at the west or east edge of the
 core, which leaves a spine of 2,135 - 2 * 784.48 = 566 um. The two SRAMs of a pair
 face each other with their pin edges across a channel of 130 um. A 10 um halo on each
-pin edge leaves 110 um of placement rows. Pairs stack back to back with a 30 um gap
+pin edge leaves 110 um of placement rows. The inner end of each SRAM, which faces the
+spine, keeps 5 um free of rows, because a standard-cell n-well closer to the SRAM's own
+well breaks the well spacing rule NW.b1. Pairs stack back to back with a 30 um gap
 under a hard placement blockage. A column is 4 * 118.78 + 2 * 130 + 30 = 765 um high
 and starts at the north edge of the core, so the south band is 1,327 - 765 = 562 um
 high.
@@ -1062,6 +1062,30 @@ flops. The SRAM inputs need up to about 1.0 ns of hold at the slow corner and 0.
 at the fast one, against a launch of 0.17 to 0.37 ns. The early SRAM clock covers
 half of that, the hold cells budgeted in the channels cover the rest, and the read
 path gains the same 0.5 ns.
+
+Clock tree
+----------
+
+The tree is built by the flow's clock-tree stage, with these steps on top of the tree
+builder:
+
+- The root gate stands within 15 um of the ``clk_px`` pin and drives an
+  ``sg13g2_buf_16`` right behind it, because the gate has the drive of the kit's
+  smallest cell.
+- Leaf clusters hold at most eight sinks, the kit's fanout limit. A buffer that the
+  builder still leaves with more loads gets twins on the same input, and the loads
+  are split among them by position.
+- Every fine gate moves to the middle of its registers before the tree is built, and
+  next to the buffers it drives afterwards, so the weak gate drives a short wire.
+- No vertical routing layer crosses an SRAM, so a wire into a channel must enter
+  from the spine. Each clock net that reaches into a channel from outside gets a
+  buffer at the channel's mouth, which drives the net's loads in that channel.
+- Each SRAM clock pin is driven by its own buffer, hung on the tap of its own
+  channel whose arrival comes closest to 0.5 ns ahead of the channel's flops.
+
+Setup and hold are then repaired at both corners with a hold margin of 50 ps, again
+on routed wire estimates after global routing, and twice more on extracted parasitics
+after detailed routing.
 
 Crossings
 ---------

@@ -58,7 +58,7 @@ bench runs in Verilator. Other targets:
 | `make flow-ci` | The flow through global placement with its checks, as CI runs it |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make fourstate`, `make scan-shift` | Four-state reset simulation and scan shift simulation of netlists |
-| `make cts`, `make route`, `make final`, `make gds` | Clock tree, routing, final database with parasitics, GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock tree, global routing with repair, detailed routing, post-route repair on extracted parasitics with incremental routing, final database with parasitics, GDS |
 | `make views` | Hand-off views under build/flow/results/.../views: GDS, abstract LEF, netlist, SPEF, SDC and Liberty for the slow, typical and fast corners |
 | `make signoff` | The flow to GDS, the sign-off command on every check, then the four-state, scan shift and idle ratio checks on the final database |
 
