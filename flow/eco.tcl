@@ -99,29 +99,6 @@ for {set round 1} {$round <= 2} {incr round} {
     # so repair_design estimates the nets that it changes from Steiner trees instead.
     global_route -start_incremental
 
-    # Scan output buffers
-    # The scan outputs come from the flow's own stitching after synthesis, so each is still driven
-    # straight by its gating AND. A buffer at each pin gives them a driver of known strength.
-    if {$round == 1} {
-        set core_bottom [[$block getCoreArea] yMin]
-        foreach bterm [$block getBTerms] {
-            if {![string match {scan_out*} [$bterm getName]]} continue
-            set logic_net [$bterm getNet]
-            lassign [$bterm getFirstPinLocation] - pin_x -
-            set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-            $buffer setLocation $pin_x $core_bottom
-            $buffer setPlacementStatus PLACED
-            set port_net_name [$logic_net getName]
-            $logic_net rename "${name}_in"
-            set port_net [odb::dbNet_create $block $port_net_name]
-            $bterm connect $port_net
-            [$buffer findITerm A] connect $logic_net
-            [$buffer findITerm X] connect $port_net
-        }
-        global_connect
-    }
-
     est::set_parasitics_src placement
     repair_design -slew_margin 20 -cap_margin 20
 
