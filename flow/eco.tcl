@@ -137,7 +137,9 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 
     # Timing repair
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    # Removing a buffer joins two routed nets, and the incremental global route then finds no
+    # segment at the new pins (GRT-0703), so setup repair keeps every buffer.
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin 0.03
     report_repair "round $round, repaired"
 
