@@ -46,6 +46,16 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - -15.75
      - -0.740 slow, -0.267 fast
      - 0
-     - 0 (router)
+     - 2 NW.b1
      - 52,324
      - 60.2% (final)
+   * - `route-02 <route_02.rst>`_
+     - f1a83a4
+     - GDS, whole sign-off run
+     - -0.071
+     - -0.10
+     - +0.024 fast and typical
+     - 0
+     - 0
+     - 52,324
+     - 60.3% (final)

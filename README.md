@@ -9,14 +9,15 @@ controller, so the main pipeline issues one pixel a cycle. The result leaves as 
 4:2:2 YCbCr on AXI4-Stream. The block is one flat macro on IHP SG13G2, with `clk_px` at
 133 MHz and an APB4 register block on `pclk` at 50 MHz.
 
-![Routed macro](runs/route_01.png)
+![Routed macro](runs/route_02.png)
 
-**Status: not signed off.** The macro is routed at full size on its designed floorplan
-and a GDS is written (run route-01). The sign-off command passes every function, logic,
-layout, power and IR-drop check on it, and fails on setup, hold, clock skew at the port
-registers and electrical limits, all caused by the clock tree; those items stand in
-signoff/pending with their figures. DRC and LVS results are in runs/route_01.rst where
-they finished.
+**Status: not signed off.** The macro is routed at full size on its designed floorplan,
+with a GDS and hand-off views (run route-02). One whole sign-off run on it passes every
+function, logic, layout, DRC, LVS, power and IR-drop check and meets hold at every
+corner. Three items stay open in signoff/pending with their figures: setup misses by
+71 ps on one clock-gate enable, the port-register clock skew is 1.02 ns against 0.5 ns
+with 306 ps of clock slew in the SRAM channels, and the eight scan outputs have no port
+buffer.
 
 ## Targets and results
 
@@ -25,14 +26,14 @@ they finished.
 | Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 | bench +test=workload, commit f1a83a4 |
 | Hit latency | at most 12 cycles | 11 | bench +test=latency, commit f1a83a4 |
 | Throughput at 0, 45, 60, 90 degrees (design review R4) | at least 850 | 954, 944, 941, 908 | bench +test=angles, commit f1a83a4 |
-| clk_px setup, slow corner, extracted, 5% OCV | met | -1.82 ns (missed) | runs/route_01.rst |
-| Hold, slow and fast corners | met | -0.74 ns slow, -0.27 ns fast (missed) | runs/route_01.rst |
-| Clock skew at port registers | within 0.5 ns | 2.02 ns (missed) | runs/route_01.rst |
-| Idle power | at most 15% of the workload's standard-cell power | 2.82% | runs/route_01.rst, scripts/idle_ratio |
-| Static IR drop | at most 3% per rail | 0.145% | runs/route_01.rst |
-| Size | about 32,000 cells | 52,324 logic cells at PHASES 16 | runs/route_01.rst |
-| Utilization and outline | 54%, 1.6:1 | 54.3% placed; core 1.604:1, die 2,269.76 x 1,426.16 um (1.592:1) | runs/place_02.rst |
-| Sign-off | SIGNOFF PASS | not passed; open items in signoff/pending | runs/route_01.rst |
+| clk_px setup, slow corner, extracted, 5% OCV | met | -0.071 ns on 2 endpoints (missed) | runs/route_02.rst |
+| Hold, slow, typical and fast corners | met | +0.077, +0.024, +0.024 ns | runs/route_02.rst |
+| Clock skew at port registers | within 0.5 ns | 1.02 ns (missed) | runs/route_02.rst |
+| Idle power | at most 15% of the workload's standard-cell power | 2.95% | runs/route_02.rst, scripts/idle_ratio |
+| Static IR drop | at most 3% per rail | 0.159% | runs/route_02.rst |
+| Size | about 32,000 cells | 52,324 logic cells at PHASES 16 | runs/route_02.rst |
+| Utilization and outline | 54%, 1.6:1 | 54.2% placed; die 2,276.00 x 1,422.38 um (1.600:1) | runs/route_02.rst |
+| Sign-off | SIGNOFF PASS | not passed; open items in signoff/pending | runs/route_02.rst, runs/signoff.csv |
 
 The logic is 1.6 times the planned size. The filter's multipliers, built without a full
 adder cell in the kit, and the front end's tag array and pending search take most of it.
