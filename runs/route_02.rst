@@ -106,6 +106,14 @@ Lines from the command::
     fail port_skew/func/slow_1p08V_125C/clk_px: 1.0159 ns (at most 0.5), u_fill_engine.fill_beat_data[40]$_DFFE_PP_/CLK at 4.513, mean 3.497; 72 of 134 port registers over
     fail slew/func/typ_1p20V_25C: 305.62 ps (at most 150), g_pair[2].u_bank_pair.word_even[13]$_DFF_P_/CLK; 94 of 8369 pins over
     fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+
+The worst hold paths, from the command's reports (``timing/func/CORNER/hold.rpt``)::
+
+    fast: g_pair[2].u_bank_pair.word_even[20]$_DFF_P_ to g_pair[2].u_bank_pair.stage_word[2][30]$_DFFE_PP_, slack 0.0237 ns
+    slow: g_pair[2].u_bank_pair.word_even[42]$_DFF_P_ to g_pair[2].u_bank_pair.stage_word[2][44]$_DFFE_PP_, slack 0.0772 ns
+
+The DRC summary of the same run::
+
     FAIL  drc          3 of 4 items passed, 1606 s
             fail pending/*: nothing fails under the pending row jember_warp:drc: remove the row
 
