@@ -1,8 +1,9 @@
 // Fill engine: queues at most one request a cycle (a demand before a prefetch), turns the
-// oldest into a tile address and keeps up to eight fills in order until they land. Beats
-// are copied to the bank pairs a cycle after acceptance, and the sixteenth starts the
-// two-cycle landing, whose first cycle also writes the tag. The predictor's tiles are
-// compared with every queued and in-flight fill to tell whether they are pending.
+// oldest into a tile address and keeps up to eight fills in order until they land. A beat
+// taken at the port is held for a cycle in the response register beside the pins, copied to
+// the bank pairs the cycle after, and the sixteenth starts the two-cycle landing, whose first
+// cycle also writes the tag. The predictor's tiles are compared with every queued and
+// in-flight fill to tell whether they are pending.
 module jw_fill_engine (
   input  logic        clk,
   input  logic        rst,
@@ -289,17 +290,41 @@ module jw_fill_engine (
   logic       last_accept;
   logic [3:0] beat_count;
   logic [7:0] flight_level;
+  logic [7:0] flight_next;
+  logic       rsp_valid_q;
   logic       launched;
+  logic       launched_q;
   logic       staged_last;
+  logic [63:0] rsp_data_q;
+
+  // The fetch port leaves 3.4 ns of the 7.5 ns cycle inside the macro for its inputs (the
+  // port budget in the constraints), and at the slow corner the beat counter and the fill
+  // count did not fit in it from the west pins. So the port's inputs go only to registers:
+  // a beat taken at the port (valid and ready both 1) is held for a cycle in rsp_valid_q and
+  // rsp_data_q, a taken request in launched_q, and everything behind counts those. The miss
+  // path is one cycle longer; hits do not pass here.
+  assign launched = fetch_req_valid && fetch_req_ready;
+  assign accept = rsp_valid_q;
+  assign last_accept = accept && beat_count == 4'd15;
 
   // Fills in flight are counted as a thermometer code (bit n set while more than n are in
-  // flight), because the fetch handshakes arrive late in the cycle and a shift needs no carry.
-  assign accept = fetch_rsp_valid && fetch_rsp_ready;
-  assign last_accept = accept && beat_count == 4'd15;
-  assign launched = fetch_req_valid && fetch_req_ready;
+  // flight), so that a change is a shift and needs no carry. The count lags the port by a
+  // cycle; fetch_rsp_ready also rises at once on a request taken at the port, so it is 1
+  // whenever a taken request is not fully answered, and stays 1 for one cycle after the last
+  // beat of the last request.
+  always_comb begin
+    flight_next = flight_level;
+    if (launched_q && !last_accept) begin
+      flight_next = {flight_level[6:0], 1'b1};
+    end else if (last_accept && !launched_q) begin
+      flight_next = {1'b0, flight_level[7:1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      rsp_valid_q <= 1'b0;
+      launched_q <= 1'b0;
       flight_level <= 8'd0;
       fetch_rsp_ready <= 1'b0;
       beat_count <= 4'd0;
@@ -309,13 +334,10 @@ module jw_fill_engine (
       land_valid <= 1'b0;
       land_half <= 1'b0;
     end else begin
-      if (launched && !last_accept) begin
-        flight_level <= {flight_level[6:0], 1'b1};
-        fetch_rsp_ready <= 1'b1;
-      end else if (last_accept && !launched) begin
-        flight_level <= {1'b0, flight_level[7:1]};
-        fetch_rsp_ready <= flight_level[1];
-      end
+      rsp_valid_q <= fetch_rsp_valid && fetch_rsp_ready;
+      launched_q <= launched;
+      flight_level <= flight_next;
+      fetch_rsp_ready <= launched || flight_next[0];
       beat_count <= beat_count + 4'(accept);
       fill_beat_valid <= accept;
       staged_last <= last_accept;
@@ -325,11 +347,16 @@ module jw_fill_engine (
     end
   end
 
+  // The data register has no enable, so that no port input reaches a clock gate.
+  always_ff @(posedge clk) begin
+    rsp_data_q <= fetch_rsp_data;
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       fill_beat_row <= beat_count[3:2];
       fill_beat_word <= beat_count[1:0];
-      fill_beat_data <= fetch_rsp_data;
+      fill_beat_data <= rsp_data_q;
     end
     if (staged_last) begin
       land_key <= table_entry[table_read].key;
