@@ -7,8 +7,8 @@ requirements alone: area and pin counts against the floorplan, timing budgets ac
 boundaries and corners, the clock and power plans, and the design's own hazards. Each
 fault below is shown by a case that fails, and each one changed the plan. The
 specification holds the fixed plan. R14 and R15 came from a second pass over the plan,
-R16 from the testbench's angles run after the RTL was written, and R17 from writing the
-commit handshake in RTL. The last column names the testbench run (``+test=NAME``),
+R16 from the testbench's angles run after the RTL was written, R17 from writing the
+commit handshake in RTL, and R18 from the sign-off timing of run route-03. The last column names the testbench run (``+test=NAME``),
 assertion or flow check that covers the fault.
 
 .. list-table::
@@ -220,6 +220,17 @@ assertion or flow check that covers the fault.
        ``clk_px`` has seen the request low.
      - ``+test=resets``: ``rst_px_n``, alone and with ``presetn``, in each cycle of
        the commit handshake.
+   * - R18
+     - serious
+     - A beat at the fetch port with the fill count and beat counter a compare and a
+       shift behind ``fetch_rsp_valid``. About 3.2 ns are left inside the macro for the
+       wire from the west pins and that logic, and in run route-03 the paths missed
+       setup at the slow corner by 0.372 ns.
+     - Every fetch input goes only to registers beside the pins, and the fill engine
+       counts the registered beat and request. A miss lands one cycle later (landing
+       time 4 cycles), a hit is unchanged.
+     - Sign-off setup at the slow corner; ``+test=latency`` and the landing checks of
+       every run; the pipeline model with the response register (``make model``).
 
 R16 changes only how the predictor steps, not the protocol's rules (one request a
 cycle, no request while a tile is pending, at most one fill pending per slot, and a

@@ -271,11 +271,11 @@ The budgets assume the following of the partners.
 - The frame-buffer controller launches and captures on registers clocked with the
   macro's mean ``clk_px`` arrival, and its wire across the die fits in 4.1 ns. It
   answers every request with 16 beats in request order, with at most eight requests
-  outstanding, may insert idle cycles and hold ``fetch_req_ready`` low at will,
-  drops every response owed to this port on ``rst_px_n``, and keeps the old source
-  buffer unchanged until the COMMIT that switches away from it is acknowledged
-  (Jember-WARP interface, Fetch port). A port carries at most one beat of 8 bytes a
-  cycle, 1.06 GB/s at 133 MHz.
+  outstanding, and presents a beat only while one is owed. It may insert idle cycles
+  and hold ``fetch_req_ready`` low at will, drops every response owed to this port on
+  ``rst_px_n``, and keeps the old source buffer unchanged until the COMMIT that
+  switches away from it is acknowledged (Jember-WARP interface, Fetch port). A port
+  carries at most one beat of 8 bytes a cycle, 1.06 GB/s at 133 MHz.
 - The window blender abuts the east edge and gets 3.0 ns on each side. It takes every
   beat of a frame that has started, also after ENABLE is cleared, and drops a frame that
   ends without its last line, which happens only after ``rst_px_n``. It may hold
@@ -361,7 +361,7 @@ A pixel issued in cycle t is presented on ``m_axis`` in cycle t+11 when the stre
 not wait, so the hit latency is 11 ``clk_px`` cycles against a limit of 12. It is fixed
 by the pipeline and does not vary with traffic. The blender aligns its alpha and border
 timing to this depth. Seen from the fetch port, a pixel that waits only for one tile
-whose last beat is taken at the edge that ends cycle B is presented in cycle B+14
+whose last beat is taken at the edge that ends cycle B is presented in cycle B+15
 (Jember-WARP specification, Hit latency). With ``m_axis_tready`` held low the macro
 holds at most 18 finished pixels.
 

@@ -213,9 +213,11 @@ Every taken request is answered with exactly 16 beats, in the order the requests
 taken. A beat is transferred at an edge at which ``fetch_rsp_valid`` and
 ``fetch_rsp_ready`` are both 1. ``fetch_rsp_ready`` is 1 whenever at least one taken
 request is not fully answered and the ``clk_px`` logic is out of reset, so the macro
-takes one beat in every cycle that the controller offers one. The first beat may come
-in the cycle after the request is taken, and the controller may leave any number of
-idle cycles before or between beats. ``fetch_req_ready`` may change in any cycle.
+takes one beat in every cycle that the controller offers one. It may also stay 1 for
+one cycle after the last beat of the last outstanding request, because the macro
+counts beats one cycle behind the port. The first beat may come in the cycle after
+the request is taken, and the controller may leave any number of idle cycles before
+or between beats. ``fetch_req_ready`` may change in any cycle.
 
 The macro never requests a tile outside the source rectangle, and never requests a
 tile again while an earlier request for it has not landed. A tile may be requested
@@ -224,6 +226,7 @@ again later, after it has been evicted or after a frame boundary.
 The frame-buffer controller must:
 
 - answer in request order with 16 beats per request, in the beat order given below,
+  and present ``fetch_rsp_valid`` only while a taken request is not fully answered,
 - on ``rst_px_n``, drop every response still owed to this port, starting from the
   first edge that samples it low, and answer only requests taken after the reset
   ends, because the in-order protocol carries no identifiers,
@@ -411,7 +414,7 @@ Meeting requests
 ================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource. B is the cycle at whose end the last beat of a tile is taken.
+resource. B is the cycle at whose end the last beat of a tile is taken at the port.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +423,9 @@ resource. B is the cycle at whose end the last beat of a tile is taken.
    * - Case
      - Outcome
    * - A landing and a read on one SRAM bank
-     - The landing has the SRAMs in the writes at the ends of cycles B+2 and B+3, and
-       the stepper issues nothing in cycles B+1 and B+2. A pixel issued up to cycle B
-       reads the slot's old tile. A pixel issued from cycle B+3 on reads the new tile
+     - The landing has the SRAMs in the writes at the ends of cycles B+3 and B+4, and
+       the stepper issues nothing in cycles B+2 and B+3. A pixel issued up to cycle B+1
+       reads the slot's old tile. A pixel issued from cycle B+4 on reads the new tile
        whole.
    * - Two requests for one slot, different tiles
      - At most one fill is pending per slot. The later request, predictor or demand,

@@ -109,19 +109,24 @@ Pipeline model
 first flop of the request synchronizer misses a level that changed just before
 the edge. Its tables are the tags, the pending bits, the protection, both SRAM
 halves of every slot, the request register, both queues, the in-flight table
-with the beat count of its head, the beat copy, the four staging words, the
-landing stage, the issue register of C1 and the frame sequence of the clock
-control. Every decision reads the state at the start of the cycle.
+with the beat count of its head, the response register, the beat copy, the
+four staging words, the landing stage, the issue register of C1 and the frame
+sequence of the clock control. Every decision reads the state at the start of
+the cycle.
 
-A tile whose last beat is accepted at the end of cycle B writes words 0 and 1
-and its tag at the end of B+2 and words 2 and 3 at the end of B+3, and its
-in-flight entry retires at the end of B+3. The stepper issues nothing in B+1
-and B+2. The SRAM read of a pixel issued in cycle t happens at the end of t+1
-and is checked against both halves of every slot the pixel needs. The lead is
-counted as in the RTL, from the issue register, so it equals the predictor's
-pixel less the stepper's pixel plus one in the cycle after an issue. The
-stepper holds at a frame start until the registered lead reaches
-``PREDICT_DIST`` or the predictor has passed the last pixel.
+A beat taken at the port waits one cycle in the response register, and the
+beat count sees only that register, as in the RTL. A tile whose last beat is
+taken at the port at the end of cycle B writes words 0 and 1 and its tag at the
+end of B+3 and words 2 and 3 at the end of B+4, and its in-flight entry retires
+at the end of B+4. The stepper issues nothing in B+2 and B+3. The controller
+offers a beat only while a taken request is owed one, so the cycle in which
+``fetch_rsp_ready`` stays 1 after the last beat carries no beat. The SRAM read
+of a pixel issued in cycle t happens at the end of t+1 and is checked against
+both halves of every slot the pixel needs. The lead is counted as in the RTL,
+from the issue register, so it equals the predictor's pixel less the stepper's
+pixel plus one in the cycle after an issue. The stepper holds at a frame start
+until the registered lead reaches ``PREDICT_DIST`` or the predictor has passed
+the last pixel.
 
 The frame boundary is taken from the registered idle report, and a waiting
 copy is made in that cycle, one cycle before the frame start that loads the
@@ -183,10 +188,13 @@ Properties
 Results
 -------
 
-The figures below come from ``make model`` at commit 42f7021 (Rumur
-2025.02.02, verifier compiled with ``-O2 -mcx16``, two threads, deadlock check
-by liveness only), on a machine shared with other jobs. Each verifier ran to
-the end.
+The figures below come from ``make model`` on the models with the response
+register, against the RTL of commit 0a68e87 (Rumur 2025.02.02, verifier
+compiled with ``-O2 -mcx16``, two threads, deadlock check by liveness only), on
+a machine shared with other jobs. Peak memory was read with ``/usr/bin/time``.
+Each verifier ran to the end. The response register adds a cycle to every
+landing, which raised the pipeline model from 505,068 states to the figure
+below.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +213,10 @@ the end.
      - 4 MB
    * - ``fill_pipeline``
      - No error found
-     - 505,068
-     - 4,905,814
-     - 65 s
-     - 38 MB
+     - 870,799
+     - 8,503,976
+     - 132 s
+     - 68 MB
 
 ``make model-faults`` switches on one seeded fault at a time through the
 ``FAULT`` constant of each model and fails unless the model reports an error.
@@ -225,39 +233,39 @@ from run to run, because two threads explore the states.
    * - 1, predictor skips the pending search
      - both
      - tile requested while pending or present
-     - 4 and 5 steps
+     - 4 and 6 steps
    * - 2, predictor ignores protection
      - both
      - fill into a protected slot
-     - 29 and 38 steps
+     - 29 and 43 steps
    * - 3, stepper makes no demand
      - both
      - liveness violated
-     - 48 and 59 steps
+     - 48 and 40 steps
    * - 4, in-flight entry retires before the second landing cycle
      - both
      - pending bits do not match the fills
-     - 6 and 11 steps
+     - 6 and 12 steps
    * - 5, stepper issues during the landing
      - pipeline
      - SRAM read meets a landing write
-     - 20 steps
+     - 22 steps
    * - 6, slot busy and blocked leave out the request register
      - pipeline
      - second fill pending for a slot
-     - 28 steps
+     - 48 steps
    * - 7, COMMIT_PENDING without the settle cycles
      - pipeline
      - COMMIT_PENDING of 0 with the handshake not idle
-     - 169 steps
+     - 93 steps
    * - 8, double step without the lead check
      - pipeline
      - lead above ``PREDICT_DIST``
-     - 39 steps
+     - 49 steps
    * - 9, copy in the frame start cycle
      - pipeline
      - a frame runs on two settings
-     - 74 steps
+     - 79 steps
 
 Fault 6 is not seeded in the message model, because there a walker loads the
 request register only when it is empty, so the register never needs to be
@@ -317,11 +325,11 @@ Findings
   while the request synchronizer still shows the request. Software writes a
   setting, and ``clk_px``, now out of reset, copies it and sets LOADED. With the
   idle checks removed, and copies during the reset left unchecked because they
-  leave LOADED at 0, the data check reports this case after 171 steps. With one
-  settle cycle the model finds no error (505,384 states), because the last copy
-  comes at most three ``clk_px`` edges after the request falls and two
-  ``pclk`` periods hold at least four. The second settle cycle of the
-  specification is margin on this.
+  leave LOADED at 0, the data check reported this case after 171 steps (model
+  without the response register). With one settle cycle the model finds no
+  error (871,115 states), because the last copy comes at most three ``clk_px``
+  edges after the request falls and two ``pclk`` periods hold at least four.
+  The second settle cycle of the specification is margin on this.
 * The queue and the in-flight table are never full together at this size, so
   the stall of a full in-flight table behind a full queue is not covered.
 * Back-to-back responses never overwrite a staging word before it lands.
@@ -335,7 +343,7 @@ Each fault is covered at the ports by a bench run (Jember-WARP verification).
    ``same_slot`` frames of ``+test=latency`` put every tile of a line in one
    slot, so each request waits for the landing before it.
 #. Landing stall (fault 5). The hit latency of ``+test=latency`` has the
-   stepper issue in B+3 after a landing.
+   stepper issue in B+4 after a landing.
 #. Protected slot (fault 2). The protected-slot frame of ``+test=latency``
    holds ``m_axis_tready`` low while the predictor evicts the stepper's tile.
 #. Duplicate request (faults 1 and 6). The ``same_tile`` frame of
@@ -367,5 +375,7 @@ of sixteen.
 The reset comes at most once, only while a COMMIT's handshake runs, and with
 exactly the specified clock ratio. A reset with no COMMIT in flight is not
 modelled. The message model has no cycles, so it does not see the landing
-stall, the read-write collision, the request register's own cycle or the
-commit handshake.
+stall, the read-write collision, the request register's own cycle, the
+response register or the commit handshake. It needed no change for the
+response register, which only delays a response that it already lets arrive
+at any time.

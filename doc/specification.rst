@@ -56,7 +56,7 @@ Structure
    * - ``jw_fill_engine``
      - clk_px
      - Request register, demand and prefetch queues, in-flight table of eight fills,
-       beat distribution, landing
+       response register, beat distribution, landing
    * - ``jw_bank_pair`` (4)
      - clk_px
      - Two SRAMs of one source row mod 4, address and capture registers, staging
@@ -273,17 +273,20 @@ Fill and landing
 ----------------
 
 The fill engine sends the tile address, keeps up to eight fills in flight, and
-receives 16 beats per tile in request order. Every beat goes to all four bank pairs,
-and the pair of its row keeps it in its staging words. A tile lands in two cycles.
-When its last beat is accepted at the edge that ends cycle B:
+receives 16 beats per tile in request order. A beat taken at the port is held for one
+cycle in the response register beside the pins (see Pipeline and latency), and the
+fill engine counts it from there. Every beat then goes to all four bank pairs, and
+the pair of its row keeps it in its staging words. A tile lands in two cycles. When
+its last beat is taken at the port at the edge that ends cycle B:
 
-- all eight SRAMs write words 0 and 1 at the edge that ends cycle B+2,
-- all eight SRAMs write words 2 and 3 at the edge that ends cycle B+3,
-- the tag is valid for checks from cycle B+3,
-- the stepper issues nothing in cycles B+1 and B+2, because their reads would meet
-  these writes, and a stepper that waits only for this tile issues in cycle B+3.
+- all eight SRAMs write words 0 and 1, and the tag is written, at the edge that ends
+  cycle B+3,
+- all eight SRAMs write words 2 and 3 at the edge that ends cycle B+4,
+- the tag is valid for checks from cycle B+4,
+- the stepper issues nothing in cycles B+2 and B+3, because their reads would meet
+  these writes, and a stepper that waits only for this tile issues in cycle B+4.
 
-The landing time is therefore 3 cycles. Beats of the next tile can arrive in every
+The landing time is therefore 4 cycles. Beats of the next tile can arrive in every
 one of these cycles, and the port accepts one beat a cycle without a pause.
 
 Requests and pending tiles
@@ -298,12 +301,12 @@ room, counted before this cycle's send, and a walker whose request was not taken
 presents it again.
 
 A tile is pending from the cycle it sits in the request register until its tag is
-valid in cycle B+3. Its in-flight entry retires only after the second landing cycle,
-so the tile stays pending through the landing cycles B+1 and B+2 and never has a
+valid in cycle B+4. Its in-flight entry retires only at the end of the second landing
+cycle (B+4), so the tile stays pending through cycles B+1 to B+3 and never has a
 cycle in which it is neither pending nor present. The tag array keeps a pending bit
 per slot, but not the tag of the pending tile. The bit is set from the request
 register and cleared when the tag is written with words 0 and 1 at the end of cycle
-B+2, so a slot has at most one pending fill and takes a new request from cycle B+3
+B+3, so a slot has at most one pending fill and takes a new request from cycle B+4
 on. To tell a pending tile from a slot that is busy with another one, the fill engine
 compares the tiles of the predictor's check with the request register and every
 queued and in-flight fill. Both walkers see present and pending tiles, so a tile is
@@ -314,7 +317,7 @@ The stepper
 
 The stepper issues one pixel a cycle when all tiles of the pixel are present, the
 output FIFO has room (see Pipeline and latency) and no landing blocks it. Border
-pixels also wait out cycles B+1 and B+2, because every issue takes the SRAM ports.
+pixels also wait out cycles B+2 and B+3, because every issue takes the SRAM ports.
 When a needed tile is neither present nor pending, the stepper makes a demand request
 as soon as the slot has no pending fill, and stalls. The demanded slot is protected,
 taking no other fill, from the cycle the demand enters the request register until
@@ -510,6 +513,16 @@ the macro, the stream ports 7.52 - 3.0 - 0.23 = 4.29 ns and the APB ports
 20 - 9 - 0.6 = 10.4 ns. Every port is registered next to its pins, and
 ``m_axis_tready`` feeds only the register slice.
 
+Inside the macro, the 3.19 ns of the fetch inputs must cover the wire from the west
+pins as well as the logic. In run route-03 the paths from ``fetch_rsp_valid``
+into the beat counter and the fill count missed setup at the slow corner by up to
+0.372 ns. The fetch inputs therefore reach only registers beside the pins. A beat
+taken at the port (``fetch_rsp_valid`` and ``fetch_rsp_ready`` both 1 at an edge) is
+held for one cycle in ``rsp_valid_q`` and ``rsp_data_q``, a taken request in
+``launched_q``, and the beat counter, the fill count and everything behind them count
+these copies. This costs the miss path one cycle, which is in the landing time of
+Fill and landing, and costs the hits nothing.
+
 Hit latency
 -----------
 
@@ -519,9 +532,9 @@ earlier pixel. The requirement allows 12, which leaves one cycle for a wire stag
 that placement may call for.
 
 At the ports, this is seen from the fetch port. For a pixel that waits only for one
-tile whose last beat is accepted at the edge that ends cycle B, the beat is presented
-in cycle B + 3 + 11 = B + 14. The testbench prints the hit latency as the beat's cycle
-minus B minus 3, which is 11.
+tile whose last beat is taken at the edge that ends cycle B, the beat is presented in
+cycle B + 4 + 11 = B + 15. The testbench prints the hit latency as the beat's cycle
+minus B minus the landing time of 4, which is 11.
 
 
 Throughput

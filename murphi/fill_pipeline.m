@@ -104,7 +104,8 @@ var
   table: array [0..TABLE_DEPTH - 1] of entry_t;
   beats: word_t;
 
-  -- Beat copy, staging words and landing stage
+  -- Response register, beat copy, staging words and landing stage
+  response_held: boolean;
   beat_valid: boolean;
   beat_word: word_t;
   beat_fill: fill_t;
@@ -355,6 +356,7 @@ begin
   table_count := 0;
   undefine table;
   beats := 0;
+  response_held := false;
   beat_valid := false;
   undefine beat_word;
   undefine beat_fill;
@@ -477,8 +479,10 @@ var
   next_request: request_t;
   launch: boolean;
   launch_demand: boolean;
+  taken: boolean;
   accept: boolean;
   receive: 0..1;
+  answered: 0..2;
   last_beat: boolean;
   retire: boolean;
   new_entry: entry_t;
@@ -607,12 +611,16 @@ begin
     end;
 
     -- Launch and beats, both held off while rst_px_q is up
+    -- A beat taken at the port waits a cycle in the response register, and
+    -- the beat count and everything behind it see only that register.
     launch := request_ready & !reset_in & (demand_count > 0 | prefetch_count > 0)
               & table_count < TABLE_DEPTH;
     launch_demand := demand_count > 0;
     receive := (land_phase != 0 & FAULT != 4) ? 1 : 0;
-    accept := response_valid & !reset_in & receive < table_count;
+    accept := response_held;
     last_beat := accept & beats = BEATS - 1;
+    answered := receive + (last_beat ? 1 : 0);
+    taken := response_valid & !reset_in & answered < table_count;
     if last_beat then
       assert land_phase = 0 "landing overlaps the previous landing";
     end;
@@ -664,6 +672,7 @@ begin
     if beat_valid then
       staging[beat_word] := beat_fill;
     end;
+    response_held := taken;
     beat_valid := accept;
     if accept then
       beat_word := beats;

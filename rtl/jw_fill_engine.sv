@@ -297,9 +297,9 @@ module jw_fill_engine (
   logic       staged_last;
   logic [63:0] rsp_data_q;
 
-  // The fetch port leaves 3.4 ns of the 7.5 ns cycle inside the macro for its inputs (the
-  // port budget in the constraints), and at the slow corner the beat counter and the fill
-  // count did not fit in it from the west pins. So the port's inputs go only to registers:
+  // The fetch port leaves about 3.2 ns of the 7.52 ns cycle inside the macro for its inputs
+  // (the port budget in the constraints), and at the slow corner the beat counter and the
+  // fill count did not fit in it from the west pins. So the port's inputs go only to registers:
   // a beat taken at the port (valid and ready both 1) is held for a cycle in rsp_valid_q and
   // rsp_data_q, a taken request in launched_q, and everything behind counts those. The miss
   // path is one cycle longer; hits do not pass here.
