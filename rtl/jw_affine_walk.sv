@@ -29,6 +29,18 @@ module jw_affine_walk (
   logic [11:0] column;
   logic [11:0] line;
 
+  // Carry-select sum: at the slow corner a 32-bit ripple add with its select and enable does not
+  // fit the cycle once placed, so the upper half is summed for both carries beside the lower.
+  function automatic logic [31:0] sum32(input logic [31:0] a, input logic [31:0] b);
+    logic [16:0] low;
+    logic [15:0] high_carry;
+    logic [15:0] high_plain;
+    low = {1'b0, a[15:0]} + {1'b0, b[15:0]};
+    high_plain = a[31:16] + b[31:16];
+    high_carry = a[31:16] + b[31:16] + 16'd1;
+    return {low[16] ? high_carry : high_plain, low[15:0]};
+  endfunction
+
   logic        end_of_line;
   logic        end_of_frame;
   logic [31:0] next_line_x;
@@ -36,8 +48,8 @@ module jw_affine_walk (
 
   assign end_of_line = column == cfg_win_w_m1;
   assign end_of_frame = end_of_line && line == cfg_win_h_m1;
-  assign next_line_x = line_x + cfg_step_ln_x;
-  assign next_line_y = line_y + cfg_step_ln_y;
+  assign next_line_x = sum32(line_x, cfg_step_ln_x);
+  assign next_line_y = sum32(line_y, cfg_step_ln_y);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,8 +79,8 @@ module jw_affine_walk (
         column <= 12'd0;
         line <= line + 12'd1;
       end else begin
-        pix_x <= pix_x + cfg_step_px_x;
-        pix_y <= pix_y + cfg_step_px_y;
+        pix_x <= sum32(pix_x, cfg_step_px_x);
+        pix_y <= sum32(pix_y, cfg_step_px_y);
         column <= column + 12'd1;
       end
     end
