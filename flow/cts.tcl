@@ -447,6 +447,76 @@ global_connect
 detailed_placement
 puts "long clock nets split: $split_nets, with $leaf_buffers buffers"
 
+# Leaf nets across an SRAM
+# In run route-03 eight bank-pair registers just south of the lower SRAMs of channels 2 and 3
+# hung on a leaf buffer inside the channel. The placement estimate saw a short net, but no
+# vertical routing layer crosses an SRAM, so the routed wire went round it through the spine
+# and those clock pins saw 242 ps of slew at the typical corner against 150 ps. Every clock net
+# driven by a buffer has its loads sorted by side: a load outside the driver's channel, or across
+# an SRAM from it, goes to a new buffer among the loads on that side, fed from the driver's own
+# input, so the subtree keeps its depth and no clock pin is served round an SRAM. Nets entering a
+# channel from outside already end on its mouth buffer.
+set side_master [[ord::get_db] findMaster sg13g2_buf_8]
+set side_nets 0
+set side_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_side [channel_at $driver_x $driver_y]
+    set sides {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] - x y
+        set side [channel_at $x $y]
+        if {$driver_side < 0 && $side >= 0} continue
+        if {$side == $driver_side && ![across_macro $driver_x $driver_y $x $y]} continue
+        dict lappend sides "$side,[expr {$y > $driver_y}]" [list $iterm $x $y]
+    }
+    if {![dict size $sides]} continue
+    dict for {side loads} $sides {
+        set name "clock_side_$side_buffers"
+        set buffer [odb::dbInst_create $block $side_master $name]
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        set side_net [odb::dbNet_create $block "${name}_clk"]
+        $side_net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $side_net
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $side_net
+        }
+        incr side_buffers
+    }
+    # A driver left without loads goes.
+    set left_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr left_loads }
+    }
+    if {!$left_loads} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+    incr side_nets
+}
+global_connect
+detailed_placement
+puts "clock nets split by SRAM side: $side_nets, with $side_buffers buffers"
+
 estimate_parasitics -placement
 write_db [stage_file 4_1_tree.odb]
 
@@ -636,8 +706,11 @@ foreach path [find_timing_paths -to [get_ports {fetch_req_valid fetch_req_addr[*
 }
 
 # The pin that a register's branch hangs from: its own clock pin, or that of its fine gate
+# The registers are taken in order of name. Sorted as handles they came in order of memory
+# address, which differs between runs, and two tree runs on one placed database differed here.
+proc compare_names {a b} { string compare [$a getName] [$b getName] }
 set handles {}
-foreach inst [lsort -unique $port_registers] {
+foreach inst [lsort -unique -command compare_names $port_registers] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [$inst findITerm CLK] eq "NULL"} continue
     set pin [$inst findITerm CLK]
     set handle $pin
@@ -713,7 +786,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 set port_pins {}
-foreach inst [lsort -unique $port_registers] {
+foreach inst [lsort -unique -command compare_names $port_registers] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" && [$inst findITerm CLK] ne "NULL"} { lappend port_pins [get_pins "[$inst getName]/CLK"] }
 }
 set worst 0
@@ -722,6 +795,25 @@ foreach pin $port_pins {
     if {$arrival ne ""} { set worst [expr {max($worst, abs($arrival - $register_mean))}] }
 }
 puts [format "port branches moved: %d of %d; port registers at most %.3f ns from the mean" $retapped [dict size $handles] $worst]
+
+# Clock buffers without loads
+# A buffer whose loads were all retapped or split off drives nothing, and its net carries no wire
+# into the hand-off parasitics.
+set idle_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr idle_buffers
+}
+puts "clock buffers without loads removed: $idle_buffers"
 
 # Clock pin slew
 # The sign-off bar on a register's clock pin is 150 ps at the typical corner. A leaf buffer whose
@@ -757,9 +849,9 @@ foreach pin [sta::all_registers -clock_pins] {
 puts "clock pins over 120 ps at the slow corner: $slow_pins"
 
 # Timing repair at both corners
-# Setup is repaired to zero margin and hold with 50 ps to spare, since extraction after routing
-# moves the short paths by a few tens of picoseconds.
-repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+# Extraction after routing took 0.28 ns from the fetch input paths in run route-03 and moves the
+# short paths by a few tens of picoseconds, so setup is repaired to 0.1 ns and hold to 50 ps.
+repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

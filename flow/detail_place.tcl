@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage [stage_file 3_1_global_place.odb]
 
 # Electrical repair
+# Routed wires come out longer than the estimates here, and in run route-03 one net repaired just
+# under its limit drove 351 fF against 300 fF after extraction, so the limits carry a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 15
 
 # Detailed placement
 # The legalizer treats a channel's density cap as a full blockage, so the caps become soft once

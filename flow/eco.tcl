@@ -138,8 +138,9 @@ for {set round 1} {$round <= 2} {incr round} {
 
     # Timing repair
     # Removing a buffer joins two routed nets, and the incremental global route then finds no
-    # segment at the new pins (GRT-0703), so setup repair keeps every buffer.
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+    # segment at the new pins (GRT-0703), so setup repair keeps every buffer. The rerouted nets
+    # come out a little different from their estimates, so setup is repaired to 50 ps.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin 0.03
     report_repair "round $round, repaired"
 

@@ -6,20 +6,16 @@ load_stage [stage_file 2_3_pdn.odb]
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# Global placement
-grt::set_seed $::env(FLOW_SEED)
-global_placement -density $::env(PLACE_DENSITY) -timing_driven \
-    -pad_left 1 -pad_right 1
-
 # Port registers beside their pins
-# Global placement spreads the fetch capture registers along the lowest west channel, where their
-# clock passes a channel mouth and came 1.0 ns after the mean in run route-02. Every register on a
-# path from or to the fetch or stream ports moves into a box beside its edge's pins, below the SRAM
-# columns, so that it hangs on a short branch of the south band's tree. The logic in front of them
-# stays, and the timing repair after the tree buffers the longer wires (a fetch input path missed
-# by 1.69 ns on placement estimates and met after the tree in a trial). A register that serves
-# both edges stays where it is. The APB registers are left alone: every configuration register
-# takes apb_pwdata, and pclk's port skew is under 0.1 ns.
+# Every register on a path from or to the fetch or stream ports is placed in a box beside its
+# edge's pins, below the SRAM columns, before global placement, and held there while it runs, so
+# that the logic around it is placed with it and its clock hangs on a short branch of the south
+# band's tree. In run route-03 these registers were moved after global placement and their logic
+# stayed behind, so the fetch input paths crossed the south band twice and missed setup by
+# 0.372 ns; held in place from the start (tree trial tree9) the same paths met on placement
+# estimates. Each register goes to the row of the pin on its path, in columns 25 um apart from the
+# edge. A register that serves both edges stays where it is. The APB registers are left alone:
+# every configuration register takes apb_pwdata, and pclk's port skew is under 0.1 ns.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -28,6 +24,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { set band_top [expr {min($band_top, [[$inst getBBox] yMin])}] }
 }
 set band_top [expr {$band_top - round(($::env(MACRO_HALO) + 2) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set column [expr {round(25 * $dbu)}]
 set box_width [expr {round(240 * $dbu)}]
 set box_height [expr {round(260 * $dbu)}]
 set port_boxes [dict create \
@@ -37,28 +36,63 @@ set edge_ports [dict create \
     west [list {fetch_req_ready fetch_rsp_valid fetch_rsp_data[*]} {fetch_req_valid fetch_req_addr[*] fetch_rsp_ready}] \
     east [list {m_axis_tready} {m_axis_tvalid m_axis_tdata[*] m_axis_tuser m_axis_tlast}]]
 set register_edges {}
+set register_pin {}
+proc port_pin_y {port} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL"} { error "no port [get_full_name $port]" }
+    lassign [$bterm getFirstPinLocation] - - y
+    return $y
+}
 dict for {edge ports} $edge_ports {
     lassign $ports inputs outputs
     foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        dict lappend register_edges [sta::sta_to_db_inst [[get_property $path endpoint] instance]] $edge
+        set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+        dict lappend register_edges $inst $edge
+        if {![dict exists $register_pin $inst]} {
+            dict set register_pin $inst [port_pin_y [get_property $path startpoint]]
+        }
     }
     foreach path [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        dict lappend register_edges [sta::sta_to_db_inst [[get_property $path startpoint] instance]] $edge
+        set inst [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+        dict lappend register_edges $inst $edge
+        if {![dict exists $register_pin $inst]} {
+            dict set register_pin $inst [port_pin_y [get_property $path endpoint]]
+        }
     }
 }
 set moved [dict create west 0 east 0]
-dict for {inst edges} $register_edges {
-    set edges [lsort -unique $edges]
+set held {}
+set used {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $register_edges]] {
+    set edges [lsort -unique [dict get $register_edges $inst]]
     if {[llength $edges] != 1 || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
     lassign [dict get $port_boxes $edges] left bottom right top
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {min(max($x, $left), $right - $width)}] [expr {min(max($y, $bottom), $top - $height)}]
+    set width [[$inst getMaster] getWidth]
+    set y [expr {min(max([dict get $register_pin $inst], $bottom), $top - $height)}]
+    set row [expr {($y - [$core yMin]) / $row_height}]
+    set y [expr {[$core yMin] + $row * $row_height}]
+    set slot [expr {[dict exists $used $edges,$row] ? [dict get $used $edges,$row] : 0}]
+    dict set used $edges,$row [expr {$slot + 1}]
+    if {$edges eq "west"} {
+        set x [expr {$left + $site_width * 4 + $slot * $column}]
+    } else {
+        set x [expr {$right - $site_width * 4 - $width - $slot * $column}]
+    }
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
     dict incr moved $edges
 }
-puts "port registers moved beside their pins: [dict get $moved west] west, [dict get $moved east] east"
+puts "port registers held beside their pins: [dict get $moved west] west, [dict get $moved east] east"
 if {[dict get $moved west] < 64} { error "expected the 64 fetch data capture registers among the west port registers" }
+
+# Global placement
+grt::set_seed $::env(FLOW_SEED)
+global_placement -density $::env(PLACE_DENSITY) -timing_driven \
+    -pad_left 1 -pad_right 1
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]

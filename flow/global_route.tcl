@@ -34,8 +34,10 @@ report_tns -min -digits 3
 # Clock wires that still detour around an SRAM show only now, and so do the short paths they open.
 # They are repaired here with the hold margin used after the tree. The hold buffers crowd the SRAM
 # pins, where an incremental route overflowed, so the design is routed again in full.
-repair_design
-repair_timing -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100
+# Extraction took 0.28 ns back from the fetch input paths in run route-03 (-0.092 ns after the
+# tree, -0.372 ns at sign-off), so setup is repaired to a margin of 0.1 ns here.
+repair_design -slew_margin 10 -cap_margin 15
+repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100
 detailed_placement
 global_route -congestion_report_file $congestion -congestion_iterations 50
 estimate_parasitics -global_routing
