@@ -452,10 +452,11 @@ puts "long clock nets split: $split_nets, with $leaf_buffers buffers"
 # hung on a leaf buffer inside the channel. The placement estimate saw a short net, but no
 # vertical routing layer crosses an SRAM, so the routed wire went round it through the spine
 # and those clock pins saw 242 ps of slew at the typical corner against 150 ps. Every clock net
-# driven by a buffer has its loads sorted by side: a load outside the driver's channel, or across
-# an SRAM from it, goes to a new buffer among the loads on that side, fed from the driver's own
-# input, so the subtree keeps its depth and no clock pin is served round an SRAM. Nets entering a
-# channel from outside already end on its mouth buffer.
+# driven by a buffer has its register loads sorted by side: a register outside the driver's
+# channel, or across an SRAM from it, goes to a new buffer among the registers on that side, fed
+# from the driver's own input, so the subtree keeps its depth and no clock pin is served round an
+# SRAM. Buffer and gate loads are left alone: nets entering a channel from outside already end on
+# its mouth buffer, and splitting those in a trial added levels (channel 0 came 1.6 ns late).
 set side_master [[ord::get_db] findMaster sg13g2_buf_8]
 set side_nets 0
 set side_buffers 0
@@ -473,6 +474,8 @@ foreach net [$block getNets] {
     set sides {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]
+            || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
         lassign [$iterm getAvgXY] - x y
         set side [channel_at $x $y]
         if {$driver_side < 0 && $side >= 0} continue
