@@ -858,10 +858,155 @@ Area and outline
 ----------------
 
 The outline is a rectangle of 1.6:1, sized for 54% utilization counted as standard
-cells and SRAMs over the core. The cell figures are the budget of the units (about
-7,800 flops and 32,100 logic cells after synthesis, without buffers and ties). They
-are a planned estimate until the first synthesis, and the outline is fixed from the
-synthesized netlist at RTL freeze.
+cells and SRAMs over the core. Before the RTL was written, we sized it from an estimate
+of every unit's cells. The outline is now fixed from the synthesized netlist (At RTL
+freeze), and the plan below, which comes from synthesis of the current RTL, replaces
+the estimate as the budget of the units. A cell here is a standard cell after
+synthesis without buffers and tie cells, and the cell count includes the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Unit
+     - Estimated flops
+     - Estimated cells
+     - Planned flops
+     - Planned cells
+   * - APB register block with the weight table (``jw_apb_regs``)
+     - 1,100
+     - 3,000
+     - 733
+     - 2,499
+   * - Configuration crossing and active set (``jw_config_cdc``)
+     - 1,050
+     - 1,600
+     - 690
+     - 703
+   * - Phase read, mirroring and weight folding (``jw_weights``)
+     - 200
+     - 2,600
+     - 272
+     - 1,743
+   * - Stepper and predictor (``jw_stepper``, ``jw_predictor``)
+     - 550
+     - 3,400
+     - 1,499
+     - 11,963
+   * - Tag array (``jw_tag_array``)
+     - 1,550
+     - 5,000
+     - 1,688
+     - 9,651
+   * - Fill engine (``jw_fill_engine``)
+     - 300
+     - 900
+     - 674
+     - 5,157
+   * - Bank pairs (4 ``jw_bank_pair``)
+     - 1,900
+     - 4,000
+     - 1,872
+     - 6,859
+   * - Filter (``jw_filter``)
+     - 750
+     - 10,500
+     - 757
+     - 19,581
+   * - Output and clock control (``jw_output``, ``jw_clock_ctrl``)
+     - 430
+     - 1,100
+     - 376
+     - 1,287
+   * - Top level (``jember_warp``)
+     -
+     -
+     - 0
+     - 8
+   * - Units summed
+     - 7,830
+     - 32,100
+     - 8,561
+     - 59,451
+   * - Saved across units in the flat netlist
+     -
+     -
+     - -125
+     - -6,737
+   * - Block
+     - about 7,800
+     - about 32,100
+     - 8,436
+     - 52,714
+
+The planned figures come from ``make cell-plan`` on the RTL of commit 522d1ff
+(``PHASES`` = 16). It synthesizes the RTL with the options of the flow's synthesis
+against the slow library, once with every unit kept as a module of its own and once
+flat, as the flow builds the netlist. A unit kept apart cannot simplify logic across
+its ports, so the units sum to 6,737 cells more than the flat netlist. Most of this is
+at the tag array, which costs about 2,400 cells more when it alone is kept apart. The
+block's figures, and the budget below, are those of the flat netlist.
+
+The estimate came close on flops but not on the logic beside them. The walkers, the tag
+array, the fill engine, the bank pairs and the filter have 46,700 cells besides their
+flops, against 18,750 estimated, which is two to seven and a half times as many for
+each of them.
+The estimate took ``PHASES`` as the main lever on size, but none of these units
+depends on it. The APB register block, which holds the weight table, has only 2,499
+cells at ``PHASES`` = 16, so no setting of ``PHASES`` brings the block near 32,100.
+
+The placed design is held to the plan by rows, where the buffers are left out because
+placement and the clock tree add them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Row
+     - Estimate
+     - Plan
+     - Budget
+   * - Scan flops
+     - 7,800
+     - 8,436
+     - 8,604
+   * - Other logic cells, clock gates included
+     - 24,300
+     - 44,278
+     - 45,163
+   * - Tie cells, shared up to a fanout of 8
+     - 1,200
+     - 1,263
+     - 1,288
+   * - Hold cells
+     - 600
+     - 600
+     - 600
+   * - Standard cells without buffers
+     - 33,900
+     - 54,577
+     - 55,655
+
+The tie cells are planned from the constant pins of the flat netlist in groups of
+eight. There are 8,956 pins tied high (the reset pin of every flop, and ``A_DLY`` and
+``A_BM`` of each SRAM) and 1,143 tied low (mostly the SRAMs' BIST inputs), which gives
+1,120 + 143 = 1,263 tie cells.
+The hold cells keep the estimate's 600.
+
+``make check-cell-budget`` fails when the placed design exceeds the budget in any row
+or in total. The budget is the plan plus 2% in every row except the hold cells. The
+margin covers the spread of synthesis and the cells that placement repair adds. Flat
+syntheses of the same RTL that differed only in the order of the netlist gave 44,278
+to 44,646 other logic cells, a spread of 0.8%, and their flops and tie cells did not
+change. On the frozen RTL, the flow's own synthesis gave 43,955 other logic cells
+against 44,121 from the flat synthesis of ``make cell-plan`` with every enable gated,
+as the flow then had it. Placement in run route-03 added 8 logic cells and no flops. Route-03 placed 1,254 tie cells, where its
+netlist's constant pins give 1,255. Its placed database meets every row of the budget
+(8,369 flops, 43,963 other logic cells, 1,254 tie cells), but it was built from the
+frozen RTL, before the fetch response register slice and the walkers' carry-select
+sums.
+
+The first outline was sized from the estimate:
 
 .. list-table::
    :header-rows: 1
@@ -926,9 +1071,9 @@ At RTL freeze
 
 The RTL is frozen at commit f1a83a4 (``PHASES`` = 16). Its netlist has 52,324 logic
 cells without buffers and ties (run route-02), 8,369 of them flops, which is 1.6 times
-the planned 32,100. The table above stays as the plan, and the outline follows the
-synthesized netlist. The flow sizes the die at 1.6:1 for 54% utilization of the
-core, which lies 10 to 14 um inside the die, to whole rows and sites:
+the estimated 32,100. The outline follows the synthesized netlist. The flow sizes the
+die at 1.6:1 for 54% utilization of the core, which lies 10 to 14 um inside the die, to
+whole rows and sites:
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,5 @@
-# Placed standard cells against the budget of the units (openroad)
+# Placed standard cells against the cell plan (openroad)
+# Plan and margins: Jember-WARP specification, Area and outline
 # Usage: STAGE_ODB=placed database
 
 if {![info exists ::env(STAGE_ODB)] || ![file readable $::env(STAGE_ODB)]} {
@@ -44,8 +45,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Budget from the area table (Jember-WARP specification, Area and outline)
-set budget [dict create flops 7800 logic 24300 ties 1200 hold 600]
+# Budget
+# Each planned row gets 2% for the spread of synthesis and for the cells that placement repair
+# adds. The hold cells keep the budget of 600 from the estimate, without margin.
+set plan [dict create flops 8436 logic 44278 ties 1263 hold 600]
+set budget [dict create hold 600]
+foreach row {flops logic ties} {
+    dict set budget $row [expr {int([dict get $plan $row] * 1.02)}]
+}
 set label [dict create flops "scan flops" logic "other logic cells" ties "tie cells" hold "hold cells"]
 set total 0
 set total_budget 0
@@ -54,8 +61,9 @@ foreach row {flops logic ties hold} {
     set limit [dict get $budget $row]
     incr total $cells
     incr total_budget $limit
-    verdict [expr {$cells <= $limit}] cells [format "%s %d (budget %d, %.2f times)" \
-        [dict get $label $row] $cells $limit [expr {double($cells) / $limit}]]
+    set ratio [expr {double($cells) / [dict get $plan $row]}]
+    verdict [expr {$cells <= $limit}] cells [format "%s %d (plan %d, budget %d, %.2f times the plan)" \
+        [dict get $label $row] $cells [dict get $plan $row] $limit $ratio]
 }
 verdict [expr {$total > 0 && $total <= $total_budget}] cells [format "standard cells without buffers %d (budget %d, %.2f times)" \
     $total $total_budget [expr {double($total) / $total_budget}]]

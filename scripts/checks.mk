@@ -29,3 +29,12 @@ check-cell-budget:
 check-sram-hold:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_sram_hold.tcl RUN_LOG_NAME_STEM=check_sram_hold \
 		STAGE_ODB=$(abspath $(SRAM_HOLD_DESIGN)) CORNERS="slow fast" SDC_FILE=$(CURDIR)/constraints/func.sdc
+
+# Cells by unit for the area table, from synthesis of the RTL alone
+CELL_PLAN_DIR ?= build/cell_plan
+
+.PHONY: cell-plan
+
+cell-plan:
+	mkdir -p $(CELL_PLAN_DIR)
+	cd $(CELL_PLAN_DIR) && yosys -q -l cell_plan.log -c $(CURDIR)/scripts/cell_plan.tcl
