@@ -66,6 +66,10 @@ set used {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $register_edges]] {
     set edges [lsort -unique [dict get $register_edges $inst]]
     if {[llength $edges] != 1 || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    # The clock control's own registers run on the clock pin's net, ahead of the root gate, and stay
+    # by the root; held in the west box they drew 445 ps of clock slew in a trial.
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [llength [$clock_net getBTerms]]} continue
     lassign [dict get $port_boxes $edges] left bottom right top
     set height [[$inst getMaster] getHeight]
     set width [[$inst getMaster] getWidth]
