@@ -234,6 +234,25 @@ if {$::env(READBACK_PART) eq "timing"} {
     sta::set_gated_clk_checks_enabled 1
     report_parasitic_annotation
 
+    # Drivers without parasitics, by kind
+    # The tree builder's dummy loads (clkload*) have no net on their outputs, and an input port
+    # without a load has no wire, so neither carries parasitics. Any other driver is listed.
+    with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+    set kinds [dict create "dummy load outputs" 0 "input ports without loads" 0 other 0]
+    foreach line [split $unannotated "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match {Found *} $name]} continue
+        if {[string match {clkload*} $name]} {
+            dict incr kinds "dummy load outputs"
+        } elseif {[get_ports -quiet $name] ne ""} {
+            dict incr kinds "input ports without loads"
+        } else {
+            dict incr kinds other
+            puts "unannotated driver: $name"
+        }
+    }
+    puts "drivers without parasitics: [join [lmap {kind count} $kinds { string cat $count " " $kind }] {, }]"
+
     # Sign-off figures
     set signoff_dir $::env(SIGNOFF_DIR)
     set report [file join $signoff_dir report.json]
