@@ -47,6 +47,25 @@ proc split_by_position {loads size} {
 # cost gate _198165_ (190 registers over 1,244 x 348 um) its setup check by 71 ps. Each gate with
 # more than 96 registers is cloned on the same enable, test enable and clock, and the clones share
 # its registers by position, at most 64 each, which takes two levels off every subtree.
+#
+# The heads of the stepper and the predictor load when their take is decided, in the cycle, from
+# a tag-array read and a compare. Their gates missed setup in route-03 (-0.146 ns) even as clones
+# of 64, and with the take as a multiplexer at D instead, its buffer tree to 190 flops took 0.9 ns
+# and the predictor's head missed by 0.33 ns after the tree (clean run at 1a781f5). Their gates
+# are cloned down to the fanout limit of eight registers, so that each gate stands among its
+# registers with no subtree behind it and its clock comes within a buffer of theirs.
+# They are found by their registers' names, since the enable nets are renamed by synthesis.
+set head_registers {u_stepper.head* u_stepper.step_lookup_* u_predictor.head_* u_predictor.predict_lookup_*}
+proc head_gate {inst} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]
+        foreach pattern $::head_registers {
+            if {[string match $pattern $name]} { return [lindex [split $name .] 0] }
+        }
+    }
+    return ""
+}
 set gate_clones 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] eq [$root_gate getName]} continue
@@ -56,8 +75,13 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] - x y
         lappend loads [list $iterm $x $y]
     }
-    if {[llength $loads] <= 96} continue
-    set groups [split_by_position $loads 64]
+    if {[head_gate $inst] ne ""} {
+        set groups [split_by_position $loads 8]
+    } elseif {[llength $loads] > 96} {
+        set groups [split_by_position $loads 64]
+    } else {
+        continue
+    }
     for {set index 1} {$index < [llength $groups]} {incr index} {
         set name "[$inst getName]_clone$index"
         set clone [odb::dbInst_create $block [$inst getMaster] $name]
@@ -82,6 +106,16 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "clock gate clones: $gate_clones"
+set leaf_gates [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set unit [head_gate $inst]
+    if {$unit ne ""} { dict incr leaf_gates $unit }
+}
+foreach unit {u_stepper u_predictor} {
+    if {![dict exists $leaf_gates $unit]} { error "no clock gate of the $unit head found" }
+    puts "clock gates of the $unit head: [dict get $leaf_gates $unit]"
+}
 
 # Clock gates beside their registers
 # Placement puts a gate by its enable logic and the tree builder puts the gate's subtree by its
