@@ -1149,13 +1149,14 @@ The fetch and stream port registers stand in a box of 240 x 260 um at the west a
 east ends of the south band, beside their pins and right under the SRAM columns. Global
 placement put the fetch capture registers along the lowest west channel, where their
 clock came through a channel mouth and arrived 1.0 ns after the mean (route-02), so the
-placement stage moves every register on a path from or to those ports into its box. A
-register that serves both edges, such as the reset synchronizer, stays where it is.
-The move comes after global placement, so the logic in front of the fetch input
-registers stays where global placement put it, and those input paths missed setup by
-up to 0.372 ns in route-03.
-The APB registers are not moved, because every configuration register takes
-``apb_pwdata``.
+placement stage puts every register on a path from or to those ports into its box, in
+the row of its pin and in columns 25 um apart, and holds it there while global
+placement runs, so that the logic around it is placed with it. In route-03 the
+registers were moved only after global placement, their logic stayed behind, and the
+fetch input paths missed setup by up to 0.372 ns. A register that serves both edges
+stays where it is, and so do the clock control's registers on the ungated clock net,
+which belong beside the root gate. The APB registers are not placed, because every
+configuration register takes ``apb_pwdata``.
 
 The south band keeps room for the clock tree and for buffers that placement adds.
 SRAMs block Metal1 to Metal4, so every vertical route runs through the spine or
@@ -1319,8 +1320,19 @@ builder:
   of its subtree, so a wide gate loses that depth from its enable path. In route-02
   gate ``_198165_`` (190 registers over 1,244 x 348 um, four levels) missed its check
   by 71 ps for that reason. In route-03 the clones of ``_198165_`` still missed by up
-  to 146 ps, because the enable logic now drives three gates, so the cloning has not
-  closed this check.
+  to 146 ps, because the enable logic now drives three gates.
+- The gates of the stepper's and the predictor's heads are cloned further, down to
+  eight registers each (39 and 32 gates), because their enables (each head's take) are
+  decided in the cycle from a tag-array read and a compare. Each gate then stands among
+  its registers with no subtree behind it. With the take as a multiplexer at D
+  instead, its buffer tree to the 190 and 262 flops took 0.9 ns, and the predictor's
+  head missed setup by 0.325 ns after the tree. The gates are found by their
+  registers' names, since synthesis renames the enable nets.
+- Register loads of a clock net that lie outside the driver's channel, or across an
+  SRAM from it, get a buffer of their own on their side, fed from the driver's input.
+  In route-03 eight bank-pair registers just south of a lower SRAM hung on a leaf
+  buffer inside the channel, and their routed clock went round the SRAM (242 ps at the
+  typical corner).
 - Leaf clusters hold at most eight sinks, the kit's fanout limit. A buffer that the
   builder still leaves with more loads gets twins on the same input, and the loads
   are split among them by position.
@@ -1340,11 +1352,15 @@ builder:
   tree, each of them, or the fine gate in front of it, whose arrival lies more than
   0.15 ns from the mean of all registers moves to the nearby tap whose arrival fits
   best, outside the channels and at fewer than eight loads. The port budgets count
-  from that mean, and the bar is 0.5 ns.
+  from that mean, and the bar is 0.5 ns. The registers are taken in order of name, so
+  that two runs on one placed database build the same tree.
+- A clock buffer left without loads by these steps is removed.
 
-Setup and hold are then repaired at both corners with a hold margin of 50 ps, again
-on routed wire estimates after global routing, and twice more on extracted parasitics
-after detailed routing.
+Setup and hold are then repaired at both corners with a hold margin of 50 ps and a
+setup margin of 0.1 ns, again on routed wire estimates after global routing, and twice
+more on extracted parasitics after detailed routing, there with a setup margin of 50 ps.
+The setup margins stand for what extraction takes back from the estimates (0.28 ns on
+the fetch input paths in route-03).
 
 Crossings
 ---------
