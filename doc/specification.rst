@@ -892,7 +892,7 @@ synthesis without buffers and tie cells, and the cell count includes the flops.
      - 550
      - 3,400
      - 1,499
-     - 11,963
+     - 11,194
    * - Tag array (``jw_tag_array``)
      - 1,550
      - 5,000
@@ -927,29 +927,30 @@ synthesis without buffers and tie cells, and the cell count includes the flops.
      - 7,830
      - 32,100
      - 8,561
-     - 59,451
+     - 58,682
    * - Saved across units in the flat netlist
      -
      -
      - -125
-     - -6,737
+     - -6,698
    * - Block
      - about 7,800
      - about 32,100
      - 8,436
-     - 52,714
+     - 51,984
 
 The planned figures come from ``make cell-plan`` on the RTL of commit 522d1ff
-(``PHASES`` = 16). It synthesizes the RTL with the options of the flow's synthesis
+(``PHASES`` = 16), with every enable gated as the flow's synthesis has it since commit
+1ebd14a. It synthesizes the RTL with the options of the flow's synthesis
 against the slow library, once with every unit kept as a module of its own and once
 flat, as the flow builds the netlist. A unit kept apart cannot simplify logic across
-its ports, so the units sum to 6,737 cells more than the flat netlist. Most of this is
+its ports, so the units sum to 6,698 cells more than the flat netlist. Most of this is
 at the tag array, which costs about 2,400 cells more when it alone is kept apart. The
 block's figures, and the budget below, are those of the flat netlist.
 
 The estimate came close on flops but not on the logic beside them. The walkers, the tag
-array, the fill engine, the bank pairs and the filter have 46,700 cells besides their
-flops, against 18,750 estimated, which is two to seven and a half times as many for
+array, the fill engine, the bank pairs and the filter have about 46,000 cells besides
+their flops, against 18,750 estimated, which is two to seven and a half times as many for
 each of them.
 The estimate took ``PHASES`` as the main lever on size, but none of these units
 depends on it. The APB register block, which holds the weight table, has only 2,499
@@ -972,35 +973,46 @@ placement and the clock tree add them:
      - 8,604
    * - Other logic cells, clock gates included
      - 24,300
-     - 44,278
-     - 45,163
+     - 43,548
+     - 44,418
    * - Tie cells, shared up to a fanout of 8
      - 1,200
      - 1,263
      - 1,288
    * - Hold cells
      - 600
-     - 600
-     - 600
+     - 956
+     - 975
    * - Standard cells without buffers
      - 33,900
-     - 54,577
-     - 55,655
+     - 54,203
+     - 55,285
 
 The tie cells are planned from the constant pins of the flat netlist in groups of
 eight. There are 8,956 pins tied high (the reset pin of every flop, and ``A_DLY`` and
 ``A_BM`` of each SRAM) and 1,143 tied low (mostly the SRAMs' BIST inputs), which gives
 1,120 + 143 = 1,263 tie cells.
-The hold cells keep the estimate's 600.
+
+The hold cells are planned from the clock plan. Short paths need delay where they are
+launched earlier than they are captured, and the plan sets two such offsets. Every
+SRAM input that carries data (600: 64 data, 8 address and 3 control pins on each of the
+eight SRAMs) needs up to about 1.0 ns of hold at the slow corner, of which the SRAM
+clock's 0.5 ns lead over its channel covers about half (see Fine gates and SRAM
+clocks), so each gets one cell. The channels' registers are clocked about 0.45 to
+0.5 ns after the south band on average, more than the shortest path into them, so
+each bit that enters a channel from the south band gets one cell: the 64 fill data
+bits, shared by the four staging words of a pair, and about 25 bits of the issue bundle
+(addresses and controls), in each of the four pairs, 4 x 89 = 356. The plan is
+600 + 356 = 956 cells, and the budget adds 2% as in the other rows.
 
 ``make check-cell-budget`` fails when the placed design exceeds the budget in any row
-or in total. The budget is the plan plus 2% in every row except the hold cells. The
-margin covers the spread of synthesis and the cells that placement repair adds. Flat
-syntheses of the same RTL that differed only in the order of the netlist gave 44,278
-to 44,646 other logic cells, a spread of 0.8%, and their flops and tie cells did not
-change. On the frozen RTL, the flow's own synthesis gave 43,955 other logic cells
-against 44,121 from the flat synthesis of ``make cell-plan`` with every enable gated,
-as the flow then had it. Placement in run route-03 added 8 logic cells and no flops. Route-03 placed 1,254 tie cells, where its
+or in total. The budget is the plan plus 2% in every row. The margin covers the spread
+of synthesis and the cells that placement repair adds. Flat syntheses of the same RTL
+that differed only in the order of the netlist gave 44,278 to 44,646 other logic cells
+(with the heads' enables then ungated), a spread of 0.8%, and their flops and tie
+cells did not change. On the frozen RTL, the flow's own synthesis gave 43,955 other
+logic cells against 44,121 from the flat synthesis of ``make cell-plan``. Placement in
+run route-03 added 8 logic cells and no flops, and placed 1,254 tie cells, where its
 netlist's constant pins give 1,255. Its placed database meets every row of the budget
 (8,369 flops, 43,963 other logic cells, 1,254 tie cells), but it was built from the
 frozen RTL, before the fetch response register slice and the walkers' carry-select

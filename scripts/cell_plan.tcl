@@ -21,9 +21,6 @@ set units {
     "Output and clock control" {u_output u_clock_ctrl}
 }
 
-# Enables that the flow's synthesis leaves ungated, by instance
-set ungated_enables {u_stepper take u_predictor take}
-
 # Sources
 read_liberty -overwrite -setattr liberty_cell -lib $liberty $sram_liberty
 read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top jember_warp \
@@ -34,11 +31,9 @@ opt_clean -purge
 design -save elaborated
 
 # Synthesis with the options of the flow's synthesis script
-# The flops behind an ungated enable keep it as a multiplexer. clockgate skips a module that is
-# only partly selected, so those flops lose their enable first and the gates then go everywhere.
 # The gates' test enables stay open, because the flow connects them to scan_en and not to a tie.
 # Every constant pin gets a tie cell of its own here, so that the tie cells count the loads.
-proc synthesize {enables} {
+proc synthesize {} {
     set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
     set dont_use {}
     foreach cell {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} {
@@ -53,13 +48,6 @@ proc synthesize {enables} {
     techmap -map $::env(FLOW_HOME)/platforms/ihp-sg13g2/cells_latch.v
 
     dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01
-    foreach enable $enables {
-        set enabled [list $enable %co1:+\$_DFFE_PP_\[E\] t:\$_DFFE_PP_ %i]
-        set flops [string trim [tee -q -s result.string select -list {*}$enabled]]
-        if {$flops eq ""} { error "ungated enable $enable drives no enabled flop" }
-        puts "ungated enable $enable: [llength [split $flops \n]] flops"
-        dffunmap -ce-only {*}$enabled
-    }
     clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 4
 
     dfflibmap -liberty $::liberty {*}$dont_use
@@ -120,11 +108,7 @@ foreach instance [dict keys $module_of] {
     if {$instance ni $planned} { error "instance $instance is in no unit" }
 }
 
-set enables {}
-foreach {instance wire} $ungated_enables {
-    lappend enables =[dict get $module_of $instance]/w:$wire
-}
-synthesize $enables
+synthesize
 tee -q -o cell_plan_units_stat.txt stat -liberty $liberty -liberty $sram_liberty
 
 # Units
@@ -158,11 +142,7 @@ line "Units summed" "" $summed
 
 # Flat synthesis, as the flow builds the netlist
 design -load elaborated
-set enables {}
-foreach {instance wire} $ungated_enables {
-    lappend enables w:$instance.$wire
-}
-synthesize $enables
+synthesize
 tee -q -o cell_plan_flat_stat.txt stat -liberty $liberty -liberty $sram_liberty
 set flat [count_cells jember_warp]
 set across {}

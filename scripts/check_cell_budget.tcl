@@ -47,10 +47,10 @@ foreach inst [$block getInsts] {
 
 # Budget
 # Each planned row gets 2% for the spread of synthesis and for the cells that placement repair
-# adds. The hold cells keep the budget of 600 from the estimate, without margin.
-set plan [dict create flops 8436 logic 44278 ties 1263 hold 600]
-set budget [dict create hold 600]
-foreach row {flops logic ties} {
+# adds. The hold cells are planned from the clock plan.
+set plan [dict create flops 8436 logic 43548 ties 1263 hold 956]
+set budget [dict create]
+foreach row {flops logic ties hold} {
     dict set budget $row [expr {int([dict get $plan $row] * 1.02)}]
 }
 set label [dict create flops "scan flops" logic "other logic cells" ties "tie cells" hold "hold cells"]

@@ -73,7 +73,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # Hold cells
-# The area table budgets 600 hold cells (Jember-WARP specification, Area and outline). Those in
+# The area table budgets 975 hold cells (Jember-WARP specification, Area and outline). Those in
 # chains that end at an SRAM input are counted too, since the budget was set for them.
 proc hold_cell {inst} {
     return [expr {[string match {sg13g2_dlygate*} [[$inst getMaster] getName]] || [string match {hold*} [$inst getName]]}]
@@ -100,8 +100,8 @@ foreach pin $inputs {
         }
     }
 }
-verdict [expr {$hold_cells <= 600}] cells \
-    "$hold_cells hold cells, [dict size $sram_chains] of them in front of SRAM inputs (budget 600)"
+verdict [expr {$hold_cells <= 975}] cells \
+    "$hold_cells hold cells, [dict size $sram_chains] of them in front of SRAM inputs (budget 975)"
 
 if {$misses} {
     puts "check_sram_hold: $misses misses"
