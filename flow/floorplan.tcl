@@ -37,21 +37,19 @@ foreach inst [$block getInsts] {
 puts [format "area: cells %.0f um2, ties %.0f um2, SRAMs %.0f um2" $cell_area $tie_area $sram_area]
 
 # Outline
-# The specification's 1.6:1 is the outline's, so the die takes the ratio and the core is what lies
-# inside the margins: the core's width is the die's less both margins.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $tie_area + $sram_area) / $utilization}]
+# The outline was fixed at RTL freeze: die 2,276.00 x 1,422.38 um (1.600:1), a core of 4,700 sites
+# by 371 rows inside 10 um margins. Sized from the synthesized area at 54%, it grew by 17,000 um2
+# once the RTL changed, and the sign-off goal on the die area failed (run route-04), so the outline
+# is now given and the utilization follows from it.
 set row_height 3.78
 set site_width 0.48
 set margin $::env(CORE_MARGIN)
-# Core height h solves (aspect * (h + 2m) - 2m) * h = core_area.
-set b [expr {2 * $margin * ($aspect - 1)}]
-set height_exact [expr {(-$b + sqrt($b * $b + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set core_height [expr {$row_height * round($height_exact / $row_height)}]
+set core_height [expr {371 * $row_height}]
+set core_width [expr {4700 * $site_width}]
 set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {$site_width * round(($aspect * $die_height - 2 * $margin) / $site_width)}]
 set die_width [expr {$core_width + 2 * $margin}]
+puts [format "utilization of the core before placement: %.1f%%" \
+    [expr {100 * ($cell_area + $tie_area + $sram_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
