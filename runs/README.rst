@@ -79,3 +79,24 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0
      - 52,324
      - 61% (final)
+   * - `t1, t3, t4 <closure_trials.rst>`_
+     - 0a68e87 to 1a781f5
+     - global route
+     - -0.209 (t4, routed estimates, after repair)
+     - -1.55
+     - -0.166 slow (t4, routed estimates, before the ECO)
+     - 0
+     - not routed
+     - not counted
+     - not measured
+   * - `route-04 <route_04.rst>`_
+     - 522d1ff
+     - GDS, whole sign-off run from a clean checkout (1a781f5)
+     - -0.444
+     - -51.27
+     - +0.016 typical
+     - 0
+     - 0
+     - 52,706
+     - 61.2% (final, die 3,254,155 um2, over its goal)
+
