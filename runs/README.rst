@@ -99,4 +99,14 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0
      - 52,706
      - 61.2% (final, die 3,254,155 um2, over its goal)
+   * - `route-05 <route_05.rst>`_
+     - 522d1ff
+     - GDS, whole sign-off run from a clean checkout (1ebd14a)
+     - -0.583
+     - -25.05
+     - see record
+     - 0
+     - see record
+     - see record
+     - die over its goal, as route-04
 

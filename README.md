@@ -30,6 +30,25 @@ power grid on Metal5 and TopMetal1 as the specification states. The release run
 (`signoff run signoff/jember_warp.toml --release`) gives SIGNOFF FAIL on the same three
 items, since the release bars allow nothing open.
 
+**After release 1.0.** Two more clean runs were made on changed RTL and flow, and
+neither is released: both fail setup, and their die came out 17,000 um2 over the frozen
+outline, because the floorplan stage then sized the core from the synthesized area.
+HEAD gives the outline instead, but no whole run has been made from it.
+
+- route-04 (commit 1a781f5): SIGNOFF FAIL. The fetch response register, the port
+  registers held during global placement and carry-select walkers closed the fetch,
+  request and walker paths, and splitting clock nets by SRAM side closed the clock-pin
+  slew (113 ps at typical). Setup misses by 0.444 ns at slow on 213 endpoints of the
+  predictor's head loop, one placement buffer drives 315.5 fF, two clock buffers have a
+  fanout of 9, and the die area is over its goal.
+- route-05 (commit 1ebd14a): the heads' clock gates cloned down to eight registers each.
+  Setup misses by 0.583 ns at slow on 63 endpoints, the same loop from the tag array to
+  the heads' gate enables, and six clock pins of channel 2 see 279 ps at typical. This
+  is the third attempt on those enables that has missed; the item stays in
+  signoff/pending with route-03's -0.372 ns as its best figure.
+
+Release 1.0 (route-03) stays the current hand-off. The records are in runs/.
+
 ## Targets and results
 
 Figures from run route-03 (commit b65c766) unless the source says otherwise. Power and
@@ -55,8 +74,11 @@ The logic is 1.6 times the planned size. The filter's multipliers, built without
 adder cell in the kit, and the front end's tag array and pending search take most of it.
 `PHASES` is at 16, the setting nearest the plan, and no function was cut.
 
-**RTL freeze:** the RTL is frozen at commit f1a83a4. A later RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit message.
+**RTL freeze:** the RTL was frozen at commit f1a83a4. A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit message. Two have
+been made since: the fetch response register (0a68e87, from route-03's setup report) and
+the walkers' carry-select sums (522d1ff, from the setup report of a trial), with no change
+to the bench figures.
 
 ## Using the repository
 
