@@ -142,9 +142,10 @@ After release 1.0
 Two more runs of ``make signoff`` from clean checkouts were made (route-04 at 1a781f5,
 route-05 at 1ebd14a), with the fetch response register, the carry-select walkers, port
 registers held during global placement and changes to the clock tree. Neither is a
-release: both miss setup at slow (-0.444 and -0.583 ns) on the predictor's head loop, and
-both came out with a die 17,000 um2 larger than the frozen outline, because the
-floorplan stage then sized the core from the synthesized area. The outline is now given
-in the floorplan stage, but no whole run has been made with it, so release 1.0 stays
-the hand-off. The runs' records give their figures.
+release: both miss setup at slow (-0.444 and -0.583 ns) on the predictor's head loop.
+route-04 also came out with a die 17,000 um2 larger than the frozen outline, because the
+floorplan stage then sized the core from the synthesized area, and route-05 has one
+Metal1 spacing marker. The outline is now given in the floorplan stage, but no whole run
+has been made with it, so release 1.0 stays the hand-off. The runs' records give their
+figures.
 

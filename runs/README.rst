@@ -104,9 +104,9 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - GDS, whole sign-off run from a clean checkout (1ebd14a)
      - -0.583
      - -25.05
-     - see record
+     - +0.033 fast
      - 0
-     - see record
-     - see record
-     - die over its goal, as route-04
+     - 1 M1.e
+     - 52,216
+     - 61.1% (final)
 

@@ -15,6 +15,13 @@ Lines from the command::
     fail slew/func/typ_1p20V_25C: 279.47 ps (at most 150), g_pair[2].u_bank_pair.word_odd[15]$_DFF_P_/CLK; 6 of 8436 pins over
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_pair[0].u_bank_pair.sram_odd.macro/A_DOUT[18] 64.91 fF (at most 64)
     fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0__098022_/X 9 (at most 8), clkbuf_0__098037__twin1/X 9 (at most 8)
+    fail rule/M1.e: 1 of '5.16. M1.e Min. space of Metal1 lines ...' at (1649.30, 893.51) in jember_warp
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL jember_warp (not signed off): 24 passed; failed: drc; open: slack, clocks, electrical
+
+Hold is met at every corner (+0.077 / +0.044 / +0.033 ns slow, typical, fast), LVS
+passes, IR drop 0.148%, power 126.4 mW (estimate), idle ratio 2.60%, and
+``make fourstate`` and ``make scan-shift`` pass on the final database.
 
 Flow results
 ------------
@@ -79,5 +86,8 @@ Diagnosis
   trials); ``check-sram-hold`` counts 1,840 hold cells after the tree against 975.
 - ``check-cell-budget`` passes on this placed database: 8,436 flops, 43,788 other logic
   cells, 1,262 tie cells and 53,486 cells without buffers against 55,285.
-- The die area is over its goal as in route-04 (the floorplan of 1ebd14a still sized the
-  core from the synthesized area).
+- The die came out at the frozen outline (3,237,337 um2, the goals pass): with the
+  heads gated again the synthesized area rounded to route-03's core, where route-04's
+  did not.
+- DRC finds one Metal1 spacing marker, ``M1.e`` at (1649.30, 893.51), which was not
+  looked at.

@@ -31,9 +31,9 @@ power grid on Metal5 and TopMetal1 as the specification states. The release run
 items, since the release bars allow nothing open.
 
 **After release 1.0.** Two more clean runs were made on changed RTL and flow, and
-neither is released: both fail setup, and their die came out 17,000 um2 over the frozen
-outline, because the floorplan stage then sized the core from the synthesized area.
-HEAD gives the outline instead, but no whole run has been made from it.
+neither is released: both fail setup. route-04's die came out 17,000 um2 over the
+frozen outline, because the floorplan stage then sized the core from the synthesized
+area. HEAD gives the outline instead, but no whole run has been made from it.
 
 - route-04 (commit 1a781f5): SIGNOFF FAIL. The fetch response register, the port
   registers held during global placement and carry-select walkers closed the fetch,
@@ -43,7 +43,8 @@ HEAD gives the outline instead, but no whole run has been made from it.
   fanout of 9, and the die area is over its goal.
 - route-05 (commit 1ebd14a): the heads' clock gates cloned down to eight registers each.
   Setup misses by 0.583 ns at slow on 63 endpoints, the same loop from the tag array to
-  the heads' gate enables, and six clock pins of channel 2 see 279 ps at typical. This
+  the heads' gate enables, six clock pins of channel 2 see 279 ps at typical, and DRC
+  finds one Metal1 spacing marker (M1.e); the die is at the frozen outline. This
   is the third attempt on those enables that has missed; the item stays in
   signoff/pending with route-03's -0.372 ns as its best figure.
 
