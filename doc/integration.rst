@@ -123,9 +123,9 @@ The timer reports some drivers without parasitics in the SPEF, and none of them 
 wire. On route-03's views there were 649: 644 outputs of the tree builder's dummy loads
 (``clkload*``, cells that only add load to a clock net and whose outputs have no net),
 the 3 bits of ``apb_pprot``, an input with no load, and 2 clock buffers that the tree
-stage had left without loads. The tree stage now removes such buffers, and on the
-views of run route-04 the count was 696 dummy-load outputs and the 3 ``apb_pprot``
-inputs, with nothing else. ``make views-readback`` prints the count by kind and names
+stage had left without loads. The tree stage now removes such buffers. On the views
+of run route-04 the count was 696 dummy-load outputs and the 3 ``apb_pprot`` inputs,
+and on those of route-05 638 and 3, with nothing else. ``make views-readback`` prints the count by kind and names
 any other driver without parasitics.
 
 The models' clock to ``m_axis_tvalid`` came out at 4.967, 3.121 and 2.125 ns from slow

@@ -21,7 +21,9 @@ Lines from the command::
 
 Hold is met at every corner (+0.077 / +0.044 / +0.033 ns slow, typical, fast), LVS
 passes, IR drop 0.148%, power 126.4 mW (estimate), idle ratio 2.60%, and
-``make fourstate`` and ``make scan-shift`` pass on the final database.
+``make fourstate`` and ``make scan-shift`` pass on the final database. ``make views``
+and ``make views-readback`` pass; the SPEF has no parasitics on 638 dummy-load outputs
+and the 3 unused ``apb_pprot`` inputs, and on nothing else.
 
 Flow results
 ------------
