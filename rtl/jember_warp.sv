@@ -113,7 +113,6 @@ module jember_warp #(
     logic [NP*40-1:0] cfg_weights;
 
     // Tag lookups and requests
-    logic [19:0]  step_lookup_index;
     logic [43:0]  step_lookup_tag;
     logic [127:0] step_lookup_select;
     logic [3:0]   step_hit;
@@ -122,8 +121,10 @@ module jember_warp #(
     logic [43:0]  predict_lookup_tag;
     logic [127:0] predict_lookup_select;
     logic [3:0]   predict_hit;
+    logic [3:0]   predict_busy;
     logic [3:0]   predict_pending;
-    logic [3:0]   predict_blocked;
+    logic [19:0]  predict_head_index;
+    logic [3:0]   predict_protected;
     logic         demand_valid;
     logic [6:0]   demand_key;
     logic [10:0]  demand_tag;
@@ -133,6 +134,7 @@ module jember_warp #(
     logic         request_valid;
     logic         request_demand;
     logic [6:0]   request_key;
+    logic [10:0]  request_tag;
     logic         step_done;
     logic         predict_done;
     logic         predict_lead_ok;
@@ -328,11 +330,17 @@ module jember_warp #(
         .cfg_src_w_m1       (cfg_src_w_m1),
         .cfg_src_h_m1       (cfg_src_h_m1),
         .cfg_split          (cfg_split),
-        .step_lookup_index  (step_lookup_index),
         .step_lookup_tag    (step_lookup_tag),
         .step_lookup_select (step_lookup_select),
         .step_hit           (step_hit),
         .step_busy          (step_busy),
+        .request_valid      (request_valid),
+        .request_key        (request_key),
+        .request_tag        (request_tag),
+        .land_valid         (land_valid),
+        .land_half          (land_half),
+        .land_key           (land_key),
+        .land_tag           (land_tag),
         .demand_valid       (demand_valid),
         .demand_key         (demand_key),
         .demand_tag         (demand_tag),
@@ -382,8 +390,17 @@ module jember_warp #(
         .predict_lookup_tag    (predict_lookup_tag),
         .predict_lookup_select (predict_lookup_select),
         .predict_hit           (predict_hit),
+        .predict_busy          (predict_busy),
         .predict_pending       (predict_pending),
-        .predict_blocked       (predict_blocked),
+        .predict_head_index    (predict_head_index),
+        .predict_protected     (predict_protected),
+        .request_valid         (request_valid),
+        .request_key           (request_key),
+        .request_tag           (request_tag),
+        .land_valid            (land_valid),
+        .land_half             (land_half),
+        .land_key              (land_key),
+        .land_tag              (land_tag),
         .predict_valid         (predict_valid),
         .predict_key           (predict_key),
         .predict_tag           (predict_tag),
@@ -395,16 +412,16 @@ module jember_warp #(
         .clk                   (clk),
         .rst                   (rst),
         .frame_start           (frame_start),
-        .step_lookup_index     (step_lookup_index),
         .step_lookup_tag       (step_lookup_tag),
         .step_lookup_select    (step_lookup_select),
         .step_hit              (step_hit),
         .step_busy             (step_busy),
-        .predict_lookup_index  (predict_lookup_index),
         .predict_lookup_tag    (predict_lookup_tag),
         .predict_lookup_select (predict_lookup_select),
         .predict_hit           (predict_hit),
-        .predict_blocked       (predict_blocked),
+        .predict_busy          (predict_busy),
+        .predict_head_index    (predict_head_index),
+        .predict_protected     (predict_protected),
         .request_valid         (request_valid),
         .request_demand        (request_demand),
         .request_key           (request_key),
@@ -433,6 +450,7 @@ module jember_warp #(
         .request_valid        (request_valid),
         .request_demand       (request_demand),
         .request_key          (request_key),
+        .request_tag          (request_tag),
         .predict_lookup_index (predict_lookup_index),
         .predict_lookup_tag   (predict_lookup_tag),
         .predict_pending      (predict_pending),

@@ -2,8 +2,8 @@
 // oldest into a tile address and keeps up to eight fills in order until they land. A beat
 // taken at the port is held for a cycle in the response register beside the pins, copied to
 // the bank pairs the cycle after, and the sixteenth starts the two-cycle landing, whose first
-// cycle also writes the tag. The predictor's tiles are compared with every queued and
-// in-flight fill to tell whether they are pending.
+// cycle also writes the tag. The predictor's next head is compared with every queued and
+// in-flight fill to tell whether its tiles are pending.
 module jw_fill_engine (
   input  logic        clk,
   input  logic        rst,
@@ -25,6 +25,7 @@ module jw_fill_engine (
   output logic        request_valid,
   output logic        request_demand,
   output logic [6:0]  request_key,
+  output logic [10:0] request_tag,
 
   // predictor lookup of pending tiles
   input  logic [19:0] predict_lookup_index,
@@ -86,7 +87,6 @@ module jw_fill_engine (
   endfunction
 
   // request register
-  logic [10:0] request_tag;
   logic [2:0] demand_count;
   logic [2:0] predict_count;
   logic       demand_room;
@@ -365,12 +365,12 @@ module jw_fill_engine (
     end
   end
 
-  // pending tiles of the predictor's pixel
+  // pending tiles of the predictor's next head, the request register aside
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       entry_t lookup;
       lookup = '{key: {2'(p), predict_lookup_index[5*p +: 5]}, tag: predict_lookup_tag[11*p +: 11]};
-      predict_pending[p] = request_valid && request_key == lookup.key && request_tag == lookup.tag;
+      predict_pending[p] = 1'b0;
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         if ((demand_used[e] && demand_queue[e] == lookup) || (predict_used[e] && predict_queue[e] == lookup)) begin
           predict_pending[p] = 1'b1;
@@ -386,6 +386,10 @@ module jw_fill_engine (
 
   assign fe_idle = step_done && predict_done && !request_valid
                 && demand_count == 3'd0 && predict_count == 3'd0 && table_count == 4'd0;
+
+  // The heads take the landing registers for the entry that the second landing cycle frees.
+  a_pop_is_landing: assert property (@(posedge clk) disable iff (rst)
+    !(table_pop && table_entry[table_read] != {land_key, land_tag}));
 
   // every fetch address lies inside the source
   a_fetch_inside: assert property (@(posedge clk) disable iff (rst)

@@ -3,6 +3,8 @@
 // 2 x 2, and steps over both, so it regains its lead after a burst of fills; otherwise it checks
 // pixel i alone. It queues a fill for a tile that is neither present nor pending, and waits while
 // that slot has a pending fill or is protected by a demand. Behind the stepper it skips pixels.
+// The window that becomes the head is looked up a cycle ahead, so the step decision reads
+// only the head's state registers and a compare with the request register.
 module jw_predictor (
   input  logic         clk,
   input  logic         rst,
@@ -27,13 +29,24 @@ module jw_predictor (
   input  logic [2:0]   cfg_split,
   input  logic [9:0]   cfg_predict_dist,
 
-  // tag lookup, one tile per parity sub-array
+  // lookup of the next head, one tile per parity sub-array
   output logic [19:0]  predict_lookup_index,
   output logic [43:0]  predict_lookup_tag,
   output logic [127:0] predict_lookup_select,
   input  logic [3:0]   predict_hit,
+  input  logic [3:0]   predict_busy,
   input  logic [3:0]   predict_pending,
-  input  logic [3:0]   predict_blocked,
+  output logic [19:0]  predict_head_index,
+  input  logic [3:0]   predict_protected,
+
+  // request register and landing
+  input  logic         request_valid,
+  input  logic [6:0]   request_key,
+  input  logic [10:0]  request_tag,
+  input  logic         land_valid,
+  input  logic         land_half,
+  input  logic [6:0]   land_key,
+  input  logic [10:0]  land_tag,
 
   // prefetch request
   output logic         predict_valid,
@@ -361,7 +374,12 @@ module jw_predictor (
   logic [3:0]         head_need_first;
   logic [19:0]        head_index;
   logic [43:0]        head_tag;
-  logic [127:0]       head_select;
+  logic [3:0]         head_hit;
+  logic [3:0]         head_busy;
+  logic [3:0]         head_pending;
+  logic [3:0]         request_slot;
+  logic [3:0]         pending;
+  logic [3:0]         blocked;
   logic signed [11:0] lead_q;
   logic signed [11:0] lead_step [3];
   logic               behind;
@@ -388,15 +406,50 @@ module jw_predictor (
   assign load = two ? after_ready : next_ready;
   assign queue_out = 2'(two) + 2'(load);
 
-  assign predict_lookup_index = head_index;
-  assign predict_lookup_tag = head_tag;
-  assign predict_lookup_select = head_select;
+  assign predict_lookup_index = candidate.index;
+  assign predict_lookup_tag = candidate.tag;
+  assign predict_lookup_select = select_of(candidate.index);
+  assign predict_head_index = head_index;
+
+  jw_head_status u_status (
+    .clk           (clk),
+    .rst           (rst),
+    .frame_start   (frame_start),
+    .take          (take),
+    .next_index    (candidate.index),
+    .next_tag      (candidate.tag),
+    .next_hit      (predict_hit),
+    .next_busy     (predict_busy),
+    .next_pending  (predict_pending),
+    .head_index    (head_index),
+    .head_tag      (head_tag),
+    .request_valid (request_valid),
+    .request_key   (request_key),
+    .request_tag   (request_tag),
+    .land_valid    (land_valid),
+    .land_half     (land_half),
+    .land_key      (land_key),
+    .land_tag      (land_tag),
+    .hit           (head_hit),
+    .busy          (head_busy),
+    .pending       (head_pending)
+  );
+
+  // The request register is not in the state yet, so it is compared here.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      request_slot[p] = request_valid && request_key == {2'(p), head_index[5*p +: 5]};
+      pending[p] = head_pending[p] || (request_slot[p] && request_tag == head_tag[11*p +: 11]);
+      blocked[p] = head_busy[p] || request_slot[p] || predict_protected[p];
+    end
+  end
+
   assign check = use_pair ? head_need : head_need_first;
-  assign ready = (check & ~predict_hit & ~predict_pending) == 4'd0;
+  assign ready = (check & ~head_hit & ~pending) == 4'd0;
   assign step_one = head_valid && (behind || (room && ready && !use_pair));
   assign step_two = two && ready;
   assign take = step_one || step_two || !head_valid;
-  assign miss = check & ~predict_hit & ~predict_pending & ~predict_blocked;
+  assign miss = check & ~head_hit & ~pending & ~blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -406,8 +459,6 @@ module jw_predictor (
     end
   end
 
-  // The slot index is kept twice: binary for the key and the pending compare, and decoded
-  // to one-hot for the tag reads, so that no index bit drives a whole read multiplexer.
   always_ff @(posedge clk) begin
     if (take) begin
       head_pair <= candidate.pair;
@@ -416,7 +467,6 @@ module jw_predictor (
       head_need_first <= candidate.need_first;
       head_index <= candidate.index;
       head_tag <= candidate.tag;
-      head_select <= select_of(candidate.index);
     end
   end
 

@@ -1,8 +1,10 @@
 // Coordinate stepper: walks the window, splits each sample point into tiles, bank addresses,
 // column indices, phases and tap range, and issues one pixel a cycle while its tiles hit.
 // The split runs ahead of the issue decision (C0) on a registered enable, and a one-entry skid
-// catches the pixel that arrives while C0 stalls. A missing tile whose slot has no pending
-// fill is demanded, and after a frame start we wait until the predictor leads.
+// catches the pixel that arrives while C0 stalls. The pixel behind the head is looked up a
+// cycle before it reaches C0, so the issue decision reads only the head's hit registers.
+// A missing tile whose slot has no pending fill is demanded, and after a frame start we wait
+// until the predictor leads.
 module jw_stepper #(
   parameter int PHASES = 32,
   parameter int PB = (PHASES == 64) ? 6 : (PHASES == 32) ? 5 : 4
@@ -28,12 +30,20 @@ module jw_stepper #(
   input  logic [11:0]   cfg_src_h_m1,
   input  logic [2:0]    cfg_split,
 
-  // tag lookup, one tile per parity sub-array
-  output logic [19:0]   step_lookup_index,
+  // lookup of the next head, one tile per parity sub-array
   output logic [43:0]   step_lookup_tag,
   output logic [127:0]  step_lookup_select,
   input  logic [3:0]    step_hit,
   input  logic [3:0]    step_busy,
+
+  // request register and landing
+  input  logic          request_valid,
+  input  logic [6:0]    request_key,
+  input  logic [10:0]   request_tag,
+  input  logic          land_valid,
+  input  logic          land_half,
+  input  logic [6:0]    land_key,
+  input  logic [10:0]   land_tag,
 
   // demand request
   output logic          demand_valid,
@@ -148,9 +158,12 @@ module jw_stepper #(
   split_t      s1;
   logic        skid_valid;
   split_t      skid;
+  logic        look_valid;
+  head_t       look;
+  logic [127:0] look_select;
+  logic        look_take;
   logic        head_valid;
   head_t       head;
-  logic [127:0] head_select;
   logic [127:0] next_select;
   logic        issue;
   logic        take;
@@ -252,7 +265,7 @@ module jw_stepper #(
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
-    end else if (take) begin
+    end else if (look_take) begin
       skid_valid <= 1'b0;
     end else if (advance && s1_valid) begin
       skid_valid <= 1'b1;
@@ -266,7 +279,7 @@ module jw_stepper #(
     end
   end
 
-  // second stage: tiles, tags, slots and columns, computed on the way into the head
+  // second stage: tiles, tags, slots and columns, computed on the way into the lookup stage
   split_t      source;
   head_t       next_head;
   logic [7:0]  tx_left;
@@ -338,36 +351,90 @@ module jw_stepper #(
     next_head.fy8 = source.fy8;
   end
 
+  // lookup stage
+  // The slot index is also kept decoded to one-hot for the tag reads, so that no index bit
+  // drives a whole read multiplexer.
+  assign look_take = take || !look_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_valid <= 1'b0;
+    end else if (look_take) begin
+      look_valid <= skid_valid || (advance && s1_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_take) begin
+      look <= next_head;
+      look_select <= next_select;
+    end
+  end
+
+  assign step_lookup_tag = look.tag;
+  assign step_lookup_select = look_select;
+
   // head
+  logic [3:0] head_hit;
+  logic [3:0] head_busy;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [3:0] head_pending;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0] busy;
+
   assign take = issue || !head_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
     end else if (take) begin
-      head_valid <= skid_valid || (advance && s1_valid);
+      head_valid <= look_valid;
     end
   end
 
-  // The slot index is also kept decoded to one-hot for the tag reads, so that no index bit
-  // drives a whole read multiplexer.
   always_ff @(posedge clk) begin
     if (take) begin
-      head <= next_head;
-      head_select <= next_select;
+      head <= look;
     end
   end
+
+  jw_head_status u_status (
+    .clk           (clk),
+    .rst           (rst),
+    .frame_start   (frame_start),
+    .take          (take),
+    .next_index    (look.index),
+    .next_tag      (look.tag),
+    .next_hit      (step_hit),
+    .next_busy     (step_busy),
+    .next_pending  (4'd0),
+    .head_index    (head.index),
+    .head_tag      (head.tag),
+    .request_valid (request_valid),
+    .request_key   (request_key),
+    .request_tag   (request_tag),
+    .land_valid    (land_valid),
+    .land_half     (land_half),
+    .land_key      (land_key),
+    .land_tag      (land_tag),
+    .hit           (head_hit),
+    .busy          (head_busy),
+    .pending       (head_pending)
+  );
 
   // C0: issue decision
   logic [3:0] miss;
   logic       all_hit;
 
-  assign step_lookup_index = head.index;
-  assign step_lookup_tag = head.tag;
-  assign step_lookup_select = head_select;
-  assign all_hit = (head.need & ~step_hit) == 4'd0;
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      busy[p] = head_busy[p] || (request_valid && request_key == {2'(p), head.index[5*p +: 5]});
+    end
+  end
+
+  assign all_hit = (head.need & ~head_hit) == 4'd0;
   assign issue = head_valid && !hold_q && all_hit && out_credit && !land_hold;
-  assign miss = head.need & ~step_hit & ~step_busy;
+  assign miss = head.need & ~head_hit & ~busy;
 
   // demand for the first missing tile whose slot is free
   always_comb begin

@@ -1,26 +1,27 @@
 // Tags of the 128 cache slots in flops, as four sub-arrays of 32 chosen by the tile's x and
 // y parity, so the tiles of one neighborhood never share a sub-array. A slot is busy from
-// the cycle its request enters the queue until its first landing cycle writes the new tag,
-// and the request register is compared too because its pending bit is not yet written.
-// A demand protects its slot until the stepper issues.
+// the cycle after its request is registered until its first landing cycle writes the new tag.
+// Both lookups are for the window that becomes the head on the next cycle. The heads keep
+// their state in registers and compare the request register themselves. A demand protects
+// its slot until the stepper issues.
 module jw_tag_array (
   input  logic         clk,
   input  logic         rst,
   input  logic         frame_start,
 
   // stepper lookup
-  input  logic [19:0]  step_lookup_index,
   input  logic [43:0]  step_lookup_tag,
   input  logic [127:0] step_lookup_select,
   output logic [3:0]   step_hit,
   output logic [3:0]   step_busy,
 
-  // predictor lookup
-  input  logic [19:0]  predict_lookup_index,
+  // predictor lookup, and the protection of its head
   input  logic [43:0]  predict_lookup_tag,
   input  logic [127:0] predict_lookup_select,
   output logic [3:0]   predict_hit,
-  output logic [3:0]   predict_blocked,
+  output logic [3:0]   predict_busy,
+  input  logic [19:0]  predict_head_index,
+  output logic [3:0]   predict_protected,
 
   // request accepted into the queue
   input  logic         request_valid,
@@ -48,8 +49,7 @@ module jw_tag_array (
   assign land_write = land_valid && !land_half;
 
   // lookups
-  // Both lookups read with one-hot selects from their own registers, as an AND-OR of the
-  // 32 entries of a sub-array. The binary index is used for the compares only.
+  // Both lookups read with one-hot selects, as an AND-OR of the 32 entries of a sub-array.
   for (genvar p = 0; p < 4; p++) begin : g_lookup
     logic [31:0] step_select;
     logic [31:0] predict_select;
@@ -58,11 +58,6 @@ module jw_tag_array (
     logic [31:0] tag_column [11];
     logic [10:0] step_tag_read;
     logic [10:0] predict_tag_read;
-    logic [6:0]  step_entry;
-    logic        step_request_match;
-    logic [6:0]  predict_entry;
-    logic        predict_request_match;
-    logic        predict_protected;
 
     assign step_select = step_lookup_select[32*p +: 32];
     assign predict_select = predict_lookup_select[32*p +: 32];
@@ -79,16 +74,11 @@ module jw_tag_array (
       end
     end
 
-    assign step_entry = {2'(p), step_lookup_index[5*p +: 5]};
-    assign step_request_match = request_valid && request_key == step_entry;
     assign step_hit[p] = |(step_select & valid_column) && step_tag_read == step_lookup_tag[11*p +: 11];
-    assign step_busy[p] = |(step_select & pending_column) || step_request_match;
-
-    assign predict_entry = {2'(p), predict_lookup_index[5*p +: 5]};
-    assign predict_request_match = request_valid && request_key == predict_entry;
-    assign predict_protected = protect_valid_q[p] && protect_index_q[p] == predict_entry[4:0];
+    assign step_busy[p] = |(step_select & pending_column);
     assign predict_hit[p] = |(predict_select & valid_column) && predict_tag_read == predict_lookup_tag[11*p +: 11];
-    assign predict_blocked[p] = |(predict_select & pending_column) || predict_request_match || predict_protected;
+    assign predict_busy[p] = |(predict_select & pending_column);
+    assign predict_protected[p] = protect_valid_q[p] && protect_index_q[p] == predict_head_index[5*p +: 5];
   end
 
   // valid bits
