@@ -307,10 +307,10 @@ cycle in which it is neither pending nor present. The tag array keeps a pending 
 per slot, but not the tag of the pending tile. The bit is set from the request
 register and cleared when the tag is written with words 0 and 1 at the end of cycle
 B+3, so a slot has at most one pending fill and takes a new request from cycle B+4
-on. To tell a pending tile from a slot that is busy with another one, the fill engine
-compares the tiles of the predictor's check with the request register and every
-queued and in-flight fill. Both walkers see present and pending tiles, so a tile is
-requested once. A slot keeps its old tile readable until the new one lands.
+on. To tell a pending tile from a slot that is busy with another one, the tiles of
+the predictor's check are compared with the request register and every queued and
+in-flight fill. Both walkers see present and pending tiles, so a tile is requested
+once. A slot keeps its old tile readable until the new one lands.
 
 The stepper
 -----------
@@ -353,6 +353,72 @@ the predictor advances then at the earliest.
 The predictor can fall behind the stepper, with PREDICT_DIST = 0 or when the stepper
 issues pixel i while the predictor waits on a tile of pixel i+1. It then skips one
 pixel a cycle, without checks or requests, until it is level again.
+
+Head lookups
+------------
+
+Both walkers decide on a head window each cycle: the stepper's pixel at C0 and the
+predictor's check. The tiles of that window are not read from the tag array in the
+cycle of the decision. Each walker looks up the window that becomes its head one cycle
+ahead, and keeps the result for the head in registers, per parity sub-array:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - State
+     - Meaning
+     - Kept by
+   * - ``hit``
+     - the slot is valid and holds the tile's tag
+     - stepper, predictor
+   * - ``busy``
+     - the slot's pending bit is set
+     - stepper, predictor
+   * - ``pending``
+     - the tile is in a queue or in the in-flight table of the fill engine
+     - predictor
+
+The window that becomes the head is already in registers a cycle ahead. For the
+predictor it is the next or the one after the next window of its queue, chosen by
+whether the head takes a double step, which is known from registers. The stepper has
+a lookup stage between the split and C0 for it. The stage holds the next pixel with its
+one-hot slot selects, takes a new pixel whenever the head takes one or the stage is
+empty, and is fed from the skid as before. It adds one cycle ahead of C0 and changes
+neither the hit latency (11 cycles from C0) nor the throughput, since the stage moves
+whenever C0 does. All bench figures are unchanged by it.
+
+In the cycle before a window becomes the head, the lookup reads the tag array and the
+fill engine's queues and table as they stand in that cycle. The same cycle can also
+write the tag array and the fill engine, so the lookup is corrected for this cycle's
+landing and request before it is registered:
+
+- a first landing cycle (``land_valid`` and not ``land_half``) on the tile's slot sets
+  ``hit`` to whether the landing tag is the tile's, and clears ``busy``,
+- a second landing cycle of the tile itself clears ``pending``, since its in-flight
+  entry retires then (the landing registers hold the retiring entry, which the fill
+  engine asserts),
+- a request register holding the tile's slot sets ``busy``, and holding the tile
+  itself also sets ``pending``, since the request enters its queue at the end of the
+  cycle,
+- a frame start clears ``hit``, as it clears every valid bit.
+
+A head that does not move is carried over with the same corrections. A request and a
+first landing on one slot in the same cycle leave ``busy`` set, as in the tag array. The
+correction uses only registers of that cycle (the landing registers and the request
+register), and the choice between the looked-up window and the carried head is the
+last step, so the decision itself selects two ready results.
+
+The registers therefore always equal a lookup of the head in the current cycle's tag
+array and fill engine, with one exception: the request register of the current cycle
+is not yet in them. The decision compares it with the head's tiles itself, which is the
+only compare left in that cycle. So no stale state can reach a decision. A tile whose
+tag was overwritten by another landing in the cycle before loses ``hit`` through the
+first rule, a tile cleared by a frame start through the last, and a tile requested in
+the cycle before is pending through the third. The stepper issues exactly as if it
+read the tag array in C0, and the predictor requests and steps exactly as before. The
+testbench compares the registers of both heads with a direct lookup in every cycle
+with a valid head.
 
 These rules are a protocol between the walkers, the fill engine and the landing. They
 are checked, with both lookups of a cycle, the pending bits and the commit's settle
@@ -456,8 +522,8 @@ than about 1 mm.
      - Place
      - Longest wire
    * - C0
-     - Issue decision (tags, landing block, credit), issue registers loaded at its
-       end
+     - Issue decision (the head's hit registers, landing block, credit), issue
+       registers loaded at its end
      - south band
      - 1 mm to the far channel
    * - C1
