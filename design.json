@@ -10,6 +10,7 @@
     "rtl/jw_config_cdc.sv",
     "rtl/jw_fill_engine.sv",
     "rtl/jw_filter.sv",
+    "rtl/jw_head_status.sv",
     "rtl/jw_output.sv",
     "rtl/jw_predictor.sv",
     "rtl/jw_sram.sv",
