@@ -11,8 +11,15 @@ wrote into ``tests/cases``. Port assertions check fetch addresses against the so
 rectangle, repeated requests for an outstanding tile, handshake stability and the
 outputs during reset. The RTL carries assertions on the tag array (no request for a
 pending tile, a landing only on a pending slot), the fill engine (every fetch inside
-the source) and the clock control (root gate open during reset, closed only when
+the source, and a second landing cycle that frees the entry held in the landing
+registers) and the clock control (root gate open during reset, closed only when
 empty).
+
+A check bound into the RTL bench compares the lookup state that both walkers keep for
+their heads (Head lookups in the specification) with a direct lookup of the head in
+the tag array and the fill engine, in every cycle with a valid head and in every run.
+It was seen to fail, within the first frame of ``+test=workload``, on RTL with the
+landing correction of ``hit`` removed.
 
 Runs
 ====
