@@ -391,6 +391,11 @@ module jw_fill_engine (
   a_pop_is_landing: assert property (@(posedge clk) disable iff (rst)
     !(table_pop && table_entry[table_read] != {land_key, land_tag}));
 
+  // A request is queued at the end of its cycle in the request register, so no queue may be
+  // full while the register holds a request of its kind.
+  a_queue_room: assert property (@(posedge clk) disable iff (rst)
+    !(request_valid && (request_demand ? demand_count : predict_count) == 3'(QUEUE_DEPTH)));
+
   // every fetch address lies inside the source
   a_fetch_inside: assert property (@(posedge clk) disable iff (rst)
     !(a0_valid && ({a0_tx, 4'd0} > cfg_src_w_m1 || {a0_ty, 2'd0} > cfg_src_h_m1)));

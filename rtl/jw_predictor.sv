@@ -355,14 +355,10 @@ module jw_predictor (
   end
 
   // head candidates
-  head_t        window_next;
-  head_t        window_after;
   head_t        candidate;
   logic         next_ready;
   logic         after_ready;
 
-  assign window_next = window_queue[queue_read];
-  assign window_after = window_queue[queue_after(queue_read, 2'd1)];
   assign next_ready = queue_count >= 3'd2 || (queue_count == 3'd1 && !tail_open);
   assign after_ready = queue_count >= 3'd3 || (queue_count == 3'd2 && !tail_open);
 
@@ -402,8 +398,45 @@ module jw_predictor (
   // the head moves. A double step has used q0 already, so the next window starts at q1.
   assign use_pair = head_pair && room_two && !behind;
   assign two = head_valid && use_pair;
-  assign candidate = two ? window_after : window_next;
   assign load = two ? after_ready : next_ready;
+
+  // The candidate's queue position is also kept one-hot in registers, so that the lookup
+  // starts from a flop-driven AND-OR rather than from the step-size logic and the binary
+  // read pointer. It always equals the read pointer plus two.
+  logic [QUEUE_DEPTH-1:0] candidate_position;
+  logic [QUEUE_DEPTH-1:0] candidate_position_next;
+  logic [2:0]             queue_read_next;
+  logic                   head_valid_next;
+  logic                   head_pair_next;
+  logic [2:0]             lead_flags_next;
+  logic                   two_next;
+
+  always_comb begin
+    candidate = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (candidate_position[e]) begin
+        candidate = candidate | window_queue[e];
+      end
+    end
+  end
+
+  assign queue_read_next = take ? queue_after(queue_read, queue_out) : queue_read;
+  assign head_valid_next = take ? load : head_valid;
+  assign head_pair_next = take ? candidate.pair : head_pair;
+  assign two_next = head_valid_next && head_pair_next && lead_flags_next[0] && !lead_flags_next[2];
+
+  always_comb begin
+    candidate_position_next = '0;
+    candidate_position_next[queue_after(queue_read_next, 2'(two_next))] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_position <= QUEUE_DEPTH'(1);
+    end else begin
+      candidate_position <= candidate_position_next;
+    end
+  end
   assign queue_out = 2'(two) + 2'(load);
 
   assign predict_lookup_index = candidate.index;
@@ -476,9 +509,7 @@ module jw_predictor (
       queue_write <= 3'd0;
       queue_count <= 3'd0;
     end else begin
-      if (take) begin
-        queue_read <= queue_after(queue_read, queue_out);
-      end
+      queue_read <= queue_read_next;
       queue_write <= queue_after(queue_write, queue_in);
       if (take) begin
         queue_count <= queue_count + 3'(queue_in) - 3'(queue_out);
@@ -521,17 +552,25 @@ module jw_predictor (
     lead_start_flags = flags_of(12'sd0, cfg_predict_dist);
   end
 
+  always_comb begin
+    if (rst || (frame_start && run)) begin
+      lead_flags_next = lead_start_flags;
+    end else if (step_one || step_two) begin
+      lead_flags_next = two ? lead_flags[2] : lead_flags[1];
+    end else begin
+      lead_flags_next = lead_flags[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || (frame_start && run)) begin
       lead_q <= 12'sd0;
-      {behind, room, room_two} <= lead_start_flags;
     end else if (step_one || step_two) begin
       lead_q <= two ? lead_step[2] : lead_step[1];
-      {behind, room, room_two} <= two ? lead_flags[2] : lead_flags[1];
     end else begin
       lead_q <= lead_step[0];
-      {behind, room, room_two} <= lead_flags[0];
     end
+    {behind, room, room_two} <= lead_flags_next;
   end
 
   always_ff @(posedge clk) begin
@@ -548,5 +587,19 @@ module jw_predictor (
       predict_lead_ok <= predict_done || lead_q >= $signed({2'b00, cfg_predict_dist});
     end
   end
+
+  // The check starts at the first reset, because until then the flops hold power-up values.
+  // verilator lint_off PROCASSINIT
+  logic checked = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  a_candidate_position: assert property (@(posedge clk) disable iff (rst || !checked)
+    candidate_position == QUEUE_DEPTH'(1) << queue_after(queue_read, 2'(two)));
 
 endmodule

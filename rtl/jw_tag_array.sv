@@ -150,4 +150,8 @@ module jw_tag_array (
   a_land_pending: assert property (@(posedge clk) disable iff (rst || !checked)
     !(land_write && !pending_q[land_key]));
 
+  a_prefetch_not_protected: assert property (@(posedge clk) disable iff (rst || !checked)
+    !(request_valid && !request_demand && protect_valid_q[request_key[6:5]]
+      && protect_index_q[request_key[6:5]] == request_key[4:0]));
+
 endmodule
