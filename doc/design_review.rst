@@ -8,7 +8,9 @@ boundaries and corners, the clock and power plans, and the design's own hazards.
 fault below is shown by a case that fails, and each one changed the plan. The
 specification holds the fixed plan. R14 and R15 came from a second pass over the plan,
 R16 from the testbench's angles run after the RTL was written, R17 from writing the
-commit handshake in RTL, and R18 from the sign-off timing of run route-03. The last column names the testbench run (``+test=NAME``),
+commit handshake in RTL, R18 from the sign-off timing of run route-03, R19 from that of
+run route-05, and R20 to R22 from a review of R19's change against the requirements and
+the changed plan alone. The last column names the testbench run (``+test=NAME``),
 assertion or flow check that covers the fault.
 
 .. list-table::
@@ -231,6 +233,51 @@ assertion or flow check that covers the fault.
        time 4 cycles), a hit is unchanged.
      - Sign-off setup at the slow corner; ``+test=latency`` and the landing checks of
        every run; the pipeline model with the response register (``make model``).
+   * - R19
+     - serious
+     - A walker's head decision in the same cycle as its tag read. The predictor read
+       32 tags of 11 bits per sub-array, compared them with the head, combined hit
+       and pending into ready, and its step enabled about 200 head registers. In run
+       route-05 this missed setup at the slow corner by 0.583 ns, and the stepper's
+       issue by 0.114 ns. Three changes to how the step reached its registers did not
+       close it (route-03, route-04, route-05).
+     - Each walker looks up the window that becomes its head a cycle ahead and keeps
+       hit, busy and pending in registers, corrected for the cycle's landing and
+       request (Head lookups). The stepper gains a lookup stage ahead of C0, and the
+       predictor keeps its candidate's queue position one-hot.
+     - The bench's head-state check against a direct lookup in every cycle;
+       ``a_candidate_position``, ``a_pop_is_landing``; every bench figure unchanged;
+       sign-off setup at the slow corner.
+   * - R20
+     - medium
+     - The changed plan named only hit, busy and pending as the head's state, so it
+       gave the predictor no protection state. A head carried since before a demand
+       on its slot would see the slot free after the demanded tile's first landing
+       and prefetch another tile into the protected slot, which evicts the demanded
+       tile.
+     - The predictor compares its head's slots with the protection registers in the
+       decision cycle, as the RTL does. The plan now says so.
+     - ``a_prefetch_not_protected`` in the tag array, seen to fail in
+       ``+test=random_ready`` with the protection compare removed.
+   * - R21
+     - medium
+     - The reset list did not name the slot protections, the stepper's stages or the
+       heads' state. A protection left over from a reset in mid-frame would keep the
+       predictor waiting on its slot at the next frame, while the stepper waits for
+       the predictor's lead.
+     - ``rst`` clears the protections, the skid, the lookup stage, both heads and
+       their lookup state, as the RTL does. The reset list in the plan names them.
+     - ``+test=resets``: each reset in mid-traffic and a frame after it.
+   * - R22
+     - medium
+     - The plan counted the request register's room "before this cycle's send" only,
+       which read as the queued entries alone. With the in-flight table full, two
+       prefetches taken back to back would enter a full queue, and the lost one's
+       slot would stay pending for ever.
+     - The room counts the register's own request of the same kind, as the RTL does.
+       The plan now says so.
+     - ``a_queue_room`` in the fill engine, seen to fail in ``+test=workload`` and
+       ``+test=random_ready`` with the room count one entry too large.
 
 R16 changes only how the predictor steps, not the protocol's rules (one request a
 cycle, no request while a tile is pending, at most one fill pending per slot, and a

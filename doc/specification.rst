@@ -296,9 +296,10 @@ Both walkers request tiles through one request register, which takes one request
 cycle, a demand before a prefetch. From there a demand goes into the demand queue and
 a prefetch into the prefetch queue, 4 entries each. The fill engine sends the oldest
 demand first and otherwise the oldest prefetch, as long as fewer than eight fills are
-in its in-flight table. The request register takes a request only when its queue has
-room, counted before this cycle's send, and a walker whose request was not taken
-presents it again.
+in its in-flight table. The request register takes a request only when its queue,
+counted before this cycle's send and with a request of the same kind still in the
+register, has room. A walker whose request was not taken decides again in the next
+cycle from that cycle's state, so it never repeats a request that was taken.
 
 A tile is pending from the cycle it sits in the request register until its tag is
 valid in cycle B+4. Its in-flight entry retires only at the end of the second landing
@@ -381,12 +382,17 @@ ahead, and keeps the result for the head in registers, per parity sub-array:
 
 The window that becomes the head is already in registers a cycle ahead. For the
 predictor it is the next or the one after the next window of its queue, chosen by
-whether the head takes a double step, which is known from registers. The stepper has
-a lookup stage between the split and C0 for it. The stage holds the next pixel with its
-one-hot slot selects, takes a new pixel whenever the head takes one or the stage is
-empty, and is fed from the skid as before. It adds one cycle ahead of C0 and changes
-neither the hit latency (11 cycles from C0) nor the throughput, since the stage moves
-whenever C0 does. All bench figures are unchanged by it.
+whether the head takes a double step, which is known from registers, and its queue
+position is kept one-hot in registers. The stepper's pixels pass a split stage
+(clamps and tile ranges of the sample point), a one-entry skid that catches a pixel
+arriving while the next stage stalls, and now a lookup stage ahead of C0. The lookup
+stage holds the next pixel with its tiles, slots and one-hot slot selects, and takes a
+new pixel whenever the head takes one or the stage is empty. It adds one cycle between
+the walk and C0, which delays the first issue of a frame by a cycle when the stepper
+does not wait for the predictor's lead (PREDICT_DIST = 0). It changes neither the hit
+latency (11 cycles from C0) nor the throughput, since the stage moves whenever C0
+does. Every bench figure on the RTL of commit 46de389 equals the one before the
+change (Throughput).
 
 In the cycle before a window becomes the head, the lookup reads the tag array and the
 fill engine's queues and table as they stand in that cycle. The same cycle can also
@@ -412,7 +418,10 @@ last step, so the decision itself selects two ready results.
 The registers therefore always equal a lookup of the head in the current cycle's tag
 array and fill engine, with one exception: the request register of the current cycle
 is not yet in them. The decision compares it with the head's tiles itself, which is the
-only compare left in that cycle. So no stale state can reach a decision. A tile whose
+main compare left in that cycle. The predictor also compares its head's slot indices
+with the four protection registers in that cycle (a 5-bit compare per sub-array), so a
+protection set by a demand or released by an issue is seen at once, and no prefetch
+can enter a protected slot. So no stale state can reach a decision. A tile whose
 tag was overwritten by another landing in the cycle before loses ``hit`` through the
 first rule, a tile cleared by a frame start through the last, and a tile requested in
 the cycle before is pending through the third. The stepper issues exactly as if it
@@ -850,8 +859,10 @@ reset opens while ``rst`` is 1. ``fetch_req_valid``, ``fetch_rsp_ready`` and
 ``m_axis_tvalid`` are gated with ``!rst_px_q``, so they are low in every cycle after
 an edge that sampled ``rst_px_n`` low, and no port accepts a transfer until the logic
 behind it is out of reset. ``rst_px_n`` clears LOADED, the acknowledge, the run and
-drain state, the tags, the request register, queues and in-flight table, the pipeline
-valid bits, the output FIFO and the register slice. The window then stays off, and
+drain state, the tags, the slot protections, the request register, queues and
+in-flight table, the pipeline valid bits (the stepper's skid, lookup stage and head,
+and the predictor's queue and head), the heads' lookup state, the output FIFO and the
+register slice. The window then stays off, and
 STATUS.LOADED reads 0, until the next COMMIT completes. A commit whose request is
 still up in ``pclk`` completes after the reset, with the same data, since the shadow
 registers cannot change under it. A frame cut short by the reset is not finished. The
