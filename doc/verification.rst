@@ -21,6 +21,29 @@ the tag array and the fill engine, in every cycle with a valid head and in every
 It was seen to fail, within the first frame of ``+test=workload``, on RTL with the
 landing correction of ``hit`` removed.
 
+The assertions added with the head lookups were each seen to fail once on a seeded
+fault in a copy of the RTL (commit 46de389):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Assertion
+     - Seeded fault
+     - Failing run
+   * - ``a_candidate_position``
+     - candidate position from the old read pointer
+     - ``+test=workload``
+   * - ``a_pop_is_landing``
+     - landing tag taken from the table's write entry
+     - ``+test=workload``
+   * - ``a_prefetch_not_protected``
+     - predictor without its protection compare
+     - ``+test=random_ready``, seed 1
+   * - ``a_queue_room``
+     - request-register room one entry too large
+     - ``+test=workload``
+
 Runs
 ====
 
