@@ -135,6 +135,9 @@ module jember_warp #(
     logic         request_demand;
     logic [6:0]   request_key;
     logic [10:0]  request_tag;
+    logic         request_next_valid;
+    logic [6:0]   request_next_key;
+    logic [10:0]  request_next_tag;
     logic         step_done;
     logic         predict_done;
     logic         predict_lead_ok;
@@ -337,6 +340,9 @@ module jember_warp #(
         .request_valid      (request_valid),
         .request_key        (request_key),
         .request_tag        (request_tag),
+        .request_next_valid (request_next_valid),
+        .request_next_key   (request_next_key),
+        .request_next_tag   (request_next_tag),
         .land_valid         (land_valid),
         .land_half          (land_half),
         .land_key           (land_key),
@@ -397,6 +403,9 @@ module jember_warp #(
         .request_valid         (request_valid),
         .request_key           (request_key),
         .request_tag           (request_tag),
+        .request_next_valid    (request_next_valid),
+        .request_next_key      (request_next_key),
+        .request_next_tag      (request_next_tag),
         .land_valid            (land_valid),
         .land_half             (land_half),
         .land_key              (land_key),
@@ -451,6 +460,9 @@ module jember_warp #(
         .request_demand       (request_demand),
         .request_key          (request_key),
         .request_tag          (request_tag),
+        .request_next_valid   (request_next_valid),
+        .request_next_key     (request_next_key),
+        .request_next_tag     (request_next_tag),
         .predict_lookup_index (predict_lookup_index),
         .predict_lookup_tag   (predict_lookup_tag),
         .predict_pending      (predict_pending),

@@ -26,6 +26,9 @@ module jw_fill_engine (
   output logic        request_demand,
   output logic [6:0]  request_key,
   output logic [10:0] request_tag,
+  output logic        request_next_valid,
+  output logic [6:0]  request_next_key,
+  output logic [10:0] request_next_tag,
 
   // predictor lookup of pending tiles
   input  logic [19:0] predict_lookup_index,
@@ -96,24 +99,23 @@ module jw_fill_engine (
   assign demand_room = {1'b0, demand_count} + 4'(request_valid && request_demand) < 4'(QUEUE_DEPTH);
   assign predict_room = {1'b0, predict_count} + 4'(request_valid && !request_demand) < 4'(QUEUE_DEPTH);
 
+  // The next contents are also given to the heads, which register their compare with them.
+  assign request_next_valid = (demand_valid && demand_room) || (predict_valid && predict_room);
+  assign request_next_key = (demand_valid && demand_room) ? demand_key : predict_key;
+  assign request_next_tag = (demand_valid && demand_room) ? demand_tag : predict_tag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
     end else begin
-      request_valid <= (demand_valid && demand_room) || (predict_valid && predict_room);
+      request_valid <= request_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (demand_valid && demand_room) begin
-      request_demand <= 1'b1;
-      request_key <= demand_key;
-      request_tag <= demand_tag;
-    end else begin
-      request_demand <= 1'b0;
-      request_key <= predict_key;
-      request_tag <= predict_tag;
-    end
+    request_demand <= demand_valid && demand_room;
+    request_key <= request_next_key;
+    request_tag <= request_next_tag;
   end
 
   // queues

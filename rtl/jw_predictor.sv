@@ -43,6 +43,9 @@ module jw_predictor (
   input  logic         request_valid,
   input  logic [6:0]   request_key,
   input  logic [10:0]  request_tag,
+  input  logic         request_next_valid,
+  input  logic [6:0]   request_next_key,
+  input  logic [10:0]  request_next_tag,
   input  logic         land_valid,
   input  logic         land_half,
   input  logic [6:0]   land_key,
@@ -374,6 +377,7 @@ module jw_predictor (
   logic [3:0]         head_busy;
   logic [3:0]         head_pending;
   logic [3:0]         request_slot;
+  logic [3:0]         request_tile;
   logic [3:0]         pending;
   logic [3:0]         blocked;
   logic signed [11:0] lead_q;
@@ -459,23 +463,22 @@ module jw_predictor (
     .request_valid (request_valid),
     .request_key   (request_key),
     .request_tag   (request_tag),
+    .request_next_valid (request_next_valid),
+    .request_next_key   (request_next_key),
+    .request_next_tag   (request_next_tag),
     .land_valid    (land_valid),
     .land_half     (land_half),
     .land_key      (land_key),
     .land_tag      (land_tag),
     .hit           (head_hit),
     .busy          (head_busy),
-    .pending       (head_pending)
+    .pending       (head_pending),
+    .request_slot  (request_slot),
+    .request_tile  (request_tile)
   );
 
-  // The request register is not in the state yet, so it is compared here.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      request_slot[p] = request_valid && request_key == {2'(p), head_index[5*p +: 5]};
-      pending[p] = head_pending[p] || (request_slot[p] && request_tag == head_tag[11*p +: 11]);
-      blocked[p] = head_busy[p] || request_slot[p] || predict_protected[p];
-    end
-  end
+  assign pending = head_pending | request_tile;
+  assign blocked = head_busy | request_slot | predict_protected;
 
   assign check = use_pair ? head_need : head_need_first;
   assign ready = (check & ~head_hit & ~pending) == 4'd0;

@@ -40,6 +40,9 @@ module jw_stepper #(
   input  logic          request_valid,
   input  logic [6:0]    request_key,
   input  logic [10:0]   request_tag,
+  input  logic          request_next_valid,
+  input  logic [6:0]    request_next_key,
+  input  logic [10:0]   request_next_tag,
   input  logic          land_valid,
   input  logic          land_half,
   input  logic [6:0]    land_key,
@@ -377,10 +380,11 @@ module jw_stepper #(
   // head
   logic [3:0] head_hit;
   logic [3:0] head_busy;
+  logic [3:0] request_slot;
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0] head_pending;
+  logic [3:0] request_tile;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0] busy;
 
   assign take = issue || !head_valid;
 
@@ -413,28 +417,27 @@ module jw_stepper #(
     .request_valid (request_valid),
     .request_key   (request_key),
     .request_tag   (request_tag),
+    .request_next_valid (request_next_valid),
+    .request_next_key   (request_next_key),
+    .request_next_tag   (request_next_tag),
     .land_valid    (land_valid),
     .land_half     (land_half),
     .land_key      (land_key),
     .land_tag      (land_tag),
     .hit           (head_hit),
     .busy          (head_busy),
-    .pending       (head_pending)
+    .pending       (head_pending),
+    .request_slot  (request_slot),
+    .request_tile  (request_tile)
   );
 
   // C0: issue decision
   logic [3:0] miss;
   logic       all_hit;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      busy[p] = head_busy[p] || (request_valid && request_key == {2'(p), head.index[5*p +: 5]});
-    end
-  end
-
   assign all_hit = (head.need & ~head_hit) == 4'd0;
   assign issue = head_valid && !hold_q && all_hit && out_credit && !land_hold;
-  assign miss = head.need & ~head_hit & ~busy;
+  assign miss = head.need & ~head_hit & ~head_busy & ~request_slot;
 
   // demand for the first missing tile whose slot is free
   always_comb begin
