@@ -416,18 +416,28 @@ register), and the choice between the looked-up window and the carried head is t
 last step, so the decision itself selects two ready results.
 
 The registers therefore always equal a lookup of the head in the current cycle's tag
-array and fill engine, with one exception: the request register of the current cycle
-is not yet in them. The decision compares it with the head's tiles itself, which is the
-main compare left in that cycle. The predictor also compares its head's slot indices
-with the four protection registers in that cycle (a 5-bit compare per sub-array), so a
-protection set by a demand or released by an issue is seen at once, and no prefetch
-can enter a protected slot. So no stale state can reach a decision. A tile whose
-tag was overwritten by another landing in the cycle before loses ``hit`` through the
-first rule, a tile cleared by a frame start through the last, and a tile requested in
-the cycle before is pending through the third. The stepper issues exactly as if it
-read the tag array in C0, and the predictor requests and steps exactly as before. The
-testbench compares the registers of both heads with a direct lookup in every cycle
-with a valid head.
+array and fill engine. The request register is kept apart: each head also registers
+whether the request register will hold one of its slots, and one of its tiles, on the
+next cycle. This is compared with the register's next contents, which the fill engine
+chooses from the demand and the prefetch of the cycle, and the choice between the
+looked-up window and the carried head is again the last step. So the predictor's step
+decision and the stepper's issue decision read registers only. The predictor also
+compares its head's slot indices with the four protection registers in that cycle (a
+5-bit compare per sub-array) before it requests, so a protection set by a demand or
+released by an issue is seen at once, and no prefetch can enter a protected slot.
+
+No stale state can reach a decision. A tile whose tag was overwritten by another
+landing in the cycle before loses ``hit`` through the first correction, a tile cleared
+by a frame start through the last, and a tile requested in the cycle before is pending
+through the third. The stepper issues exactly as if it read the tag array in C0, and
+the predictor requests and steps exactly as before. The testbench compares the
+registers of both heads with a direct lookup in every cycle with a valid head.
+
+The predictor's lookup starts from its queue rather than from a register of its own,
+so its select arrives late. The tag array therefore compares every entry of a
+sub-array with the window's tag first and lets the select pick one of the 32 results.
+The stepper's lookup stage holds its one-hot selects in registers and reads the tag
+before the compare.
 
 These rules are a protocol between the walkers, the fill engine and the landing. They
 are checked, with both lookups of a cycle, the pending bits and the commit's settle
