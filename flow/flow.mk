@@ -71,7 +71,7 @@ $(FLOW_STAMPS)/synth.stamp: flow-force
 	$(call write_stamp,$(FLOW_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC),$(FLOW_THREADS))
 
 $(FLOW_STAMPS)/scan.stamp: $(FLOW_STAMPS)/synth.stamp flow-force
-	$(call write_stamp,$< flow/load.tcl flow/scan.tcl,$(FLOW_THREADS))
+	$(call write_stamp,$< flow/load.tcl flow/wire_rc.tcl flow/scan.tcl,$(FLOW_THREADS))
 
 $(FLOW_STAMPS)/floorplan.stamp: $(FLOW_STAMPS)/scan.stamp flow-force
 	$(call write_stamp,$< flow/floorplan.tcl,$(FLOW_THREADS))

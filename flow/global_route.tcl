@@ -35,8 +35,10 @@ report_tns -min -digits 3
 # They are repaired here with the hold margin used after the tree. The hold buffers crowd the SRAM
 # pins, where an incremental route overflowed, so the design is routed again in full.
 # Extraction took 0.28 ns back from the fetch input paths in run route-03 (-0.092 ns after the
-# tree, -0.372 ns at sign-off), so setup is repaired to a margin of 0.1 ns here.
-repair_design -slew_margin 10 -cap_margin 15
+# tree, -0.372 ns at sign-off), so setup is repaired to a margin of 0.1 ns here. With the layer
+# capacitance of wire_rc.tcl, long nets still extract up to 20% above their estimate (90th
+# percentile), so capacitance is repaired to a margin of 20%.
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100
 detailed_placement
 global_route -congestion_report_file $congestion -congestion_iterations 50

@@ -1,5 +1,7 @@
 # Session setup shared by the stages
 
+set wire_rc_script [file join [file dirname [file normalize [info script]]] wire_rc.tcl]
+
 proc load_stage {odb} {
     define_corners {*}$::env(CORNERS)
     foreach corner $::env(CORNERS) {
@@ -10,7 +12,7 @@ proc load_stage {odb} {
     read_db $odb
     set_dont_use $::env(DONT_USE_CELLS)
     read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::wire_rc_script
 }
 
 proc stage_file {name} {

@@ -1,5 +1,7 @@
 # Session setup for stages after the clock tree
 
+set wire_rc_script [file join [file dirname [file normalize [info script]]] wire_rc.tcl]
+
 # Parasitics: placement, global_routing or a SPEF file. The
 # SDC is read after them, because its port budgets count from the registers' mean clock arrival.
 proc load_built_stage {odb parasitics} {
@@ -16,7 +18,7 @@ proc read_built_stage {odb} {
     }
     read_db $odb
     set_dont_use $::env(DONT_USE_CELLS)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::wire_rc_script
 }
 
 proc constrain_built_stage {parasitics} {
