@@ -9,11 +9,30 @@ computes tile contents from the image functions of the vectors, and compares eve
 beat on ``m_axis`` with the beats that the reference model (``model/jw_model.py``)
 wrote into ``tests/cases``. Port assertions check fetch addresses against the source
 rectangle, repeated requests for an outstanding tile, handshake stability and the
-outputs during reset. The RTL carries assertions on the tag array (no request for a
-pending tile, a landing only on a pending slot), the fill engine (every fetch inside
-the source, and a second landing cycle that frees the entry held in the landing
-registers) and the clock control (root gate open during reset, closed only when
-empty).
+outputs during reset.
+
+In every run the bench also maps each fetch to its cache slot (Tiles and slots in the
+specification) and fails a request for a slot that still holds a pending fill of
+another tile. A request taken at the port in cycle P sat in the request register by
+cycle P-1, and a slot takes a new request from cycle B+4 of its pending fill, so the
+fill before it must have had its last beat by cycle P-5. Fills never cross a frame
+boundary, so both tiles belong to one frame. The port does not tell which of the
+expected frames that is, and we take the slot under every expected frame whose source
+holds both tiles and report a clash only when all of them agree.
+
+At the start of the four-tile and frame-start frames of ``+test=latency`` the bench
+also times the first issue. The predictor steps at least one pixel a cycle while every
+tile of its check is present or pending, so the port cycles of the requests for the
+lead's tiles bound the cycle by which it has passed its lead. From then on the stepper
+waits only for the tiles of pixel 0. The first beat must therefore be presented no
+later than 11 cycles after cycle B+4 of those tiles or after that bound plus four
+cycles, whichever is later. The check is made only when every tile of the lead has a
+slot of its own, since the predictor would otherwise wait for a landing.
+
+The RTL carries assertions on the tag array (no request for a pending tile, a landing
+only on a pending slot), the fill engine (every fetch inside the source, and a second
+landing cycle that frees the entry held in the landing registers) and the clock
+control (root gate open during reset, closed only when empty).
 
 A check bound into the RTL bench compares the lookup state that both walkers keep for
 their heads (Head lookups in the specification) with a direct lookup of the head in
@@ -47,7 +66,7 @@ fault in a copy of the RTL (commit 46de389):
 Runs
 ====
 
-Each run is one Verilator run of the bench, and together they take about 7 s.
+Each run is one Verilator run of the bench, and together they take about 14 s.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +105,12 @@ Each run is one Verilator run of the bench, and together they take about 7 s.
    * - ``+test=apb``
      - Register map, every strobe on every register, every PSLVERR case.
    * - ``+test=latency``
-     - Hit latency at the ports, the fill order of the protocol models' scenarios and
-       the frame-start lead of the predictor.
+     - Hit latency at the ports, the fill order of the protocol models' scenarios, the
+       frame-start lead of the predictor and the time of its first issue. Then the three
+       frames of ``extreme_steps`` again at split 1 with PREDICT_DIST 1023, which leave
+       the stream unchanged. Each tile row then has two slots, so many requests wait
+       for a pending slot (1,136 within 40 cycles of another tile's last beat in the
+       large-step frame).
 
 Results
 =======
@@ -118,15 +141,50 @@ final database.
      - Passes on all eight chains (733 flops on ``pclk``, 1,090 to 1,091 on each
        ``clk_px`` chain)
 
-Two control mutants survive, and no port behaviour shows either of them:
+The mutant check on the current RTL (``signoff run`` with ``--only mutants``) draws
+30 mutants over all modules and 20 in control logic. The slot check and the first-issue
+check above were added for two survivors, and each was also seen to fail on its
+mutant in a copy of the RTL:
 
-- ``jw_predictor.sv``, ``lead_flags[8]`` stuck at 0. The bit is the predictor's
-  "behind the stepper" flag for a step of zero. It is only read while the predictor
-  neither steps nor has a pixel ready, and any step reloads it. All twelve runs give
-  byte-identical output with and without it. No proof of equivalence was run.
-- ``jw_fill_engine.sv``, the reset value of ``fill_beat_valid`` stuck at 1. It stages
-  one junk beat while the fill engine is in reset. Every landing follows 16 fresh beats
-  that rewrite all four staging words of each row, so the junk never reaches an SRAM.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Mutant
+     - Failing check
+     - Failing run
+   * - ``jw_tag_array.sv``, the pending bit of one slot cleared the cycle after it is
+       set
+     - A request for slot 89 at split 1 while another tile is pending there
+     - ``+test=latency``
+   * - ``jw_head_status.sv``, the predictor's ``land_pop`` inverted
+     - First issue of the second four-tile frame in cycle 135, not 83
+     - ``+test=latency``
+
+The first mutant acts on one slot only (slot 89 at splits 1 and 2), and only when that
+slot is asked for a second tile while its fill is outstanding, which no other run does. The second one clears the
+predictor's ``pending`` for a tile whose tag the landing registers still hold, which
+happens when a frame requests again the tile that landed last in the frame before.
+The predictor then waits for that tile to land before it passes its lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Before the new checks
+     - After
+   * - All modules
+     - 28 of 30
+     - 30 of 30
+   * - Control logic
+     - 19 of 20
+     - 19 of 20
+
+One control mutant survives, and no port behaviour shows it. It is the reset value of
+``fill_beat_valid`` in ``jw_fill_engine.sv`` stuck at 1, which stages one junk beat
+while the fill engine is in reset. Every landing follows 16 fresh beats that rewrite
+all four staging words of each row, so the junk never reaches an SRAM.
 
 Known weaknesses
 ================
@@ -138,6 +196,11 @@ Known weaknesses
 - The frame-start check allows two fills of margin beyond what the specification
   states for fills on their way to the port, because the time from the in-flight table
   to the port is not specified.
+- The time of the first issue allows four cycles from the predictor passing its lead to
+  the issue, which the specification does not give. It is checked only on the
+  four-tile and frame-start frames, whose stream starts empty.
+- The slot check knows the frame of a request only from the expected frames. Where two
+  of them map the tiles to different slots, no clash is reported.
 - The protocol models cover the two-pixel predictor at reduced size (four beats a
   tile) and leave out the filter, the output FIFO, ENABLE and drain, and ``presetn``
   (Tile cache protocol models). The queue and the in-flight table are never full
