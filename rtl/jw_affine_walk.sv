@@ -29,16 +29,25 @@ module jw_affine_walk (
   logic [11:0] column;
   logic [11:0] line;
 
-  // Carry-select sum: at the slow corner a 32-bit ripple add with its select and enable does not
-  // fit the cycle once placed, so the upper half is summed for both carries beside the lower.
+  // Prefix sum: at the slow corner a 32-bit ripple add, and the carry-select one after it, did
+  // not fit the cycle with its select and enable once placed. The carries are formed in five
+  // levels (Sklansky), so synthesis starts from a shallow structure.
   function automatic logic [31:0] sum32(input logic [31:0] a, input logic [31:0] b);
-    logic [16:0] low;
-    logic [15:0] high_carry;
-    logic [15:0] high_plain;
-    low = {1'b0, a[15:0]} + {1'b0, b[15:0]};
-    high_plain = a[31:16] + b[31:16];
-    high_carry = a[31:16] + b[31:16] + 16'd1;
-    return {low[16] ? high_carry : high_plain, low[15:0]};
+    logic [31:0] half;
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
+    half = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = half;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i[level]) begin
+          carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[((i >> level) << level) - 1]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[((i >> level) << level) - 1];
+        end
+      end
+    end
+    return half ^ {carry_generate[30:0], 1'b0};
   endfunction
 
   logic        end_of_line;

@@ -402,13 +402,17 @@ module jw_predictor (
   // the head moves. A double step has used q0 already, so the next window starts at q1.
   assign use_pair = head_pair && room_two && !behind;
   assign two = head_valid && use_pair;
-  assign load = two ? after_ready : next_ready;
-
-  // The candidate's queue position is also kept one-hot in registers, so that the lookup
-  // starts from a flop-driven AND-OR rather than from the step-size logic and the binary
-  // read pointer. It always equals the read pointer plus two.
+  // The candidate is copied from the queue into registers a cycle ahead, with its one-hot
+  // slot selects, so that the lookup starts from flops. Its position is the read pointer plus
+  // two, kept one-hot. A window written into the queue at the same edge as the copy is fresh:
+  // the copy may hold the entry's earlier contents, so the head does not load it in that cycle
+  // and takes the new copy a cycle later.
   logic [QUEUE_DEPTH-1:0] candidate_position;
   logic [QUEUE_DEPTH-1:0] candidate_position_next;
+  head_t                  candidate_next;
+  logic [127:0]           candidate_select;
+  logic                   candidate_fresh;
+  logic                   candidate_fresh_next;
   logic [2:0]             queue_read_next;
   logic                   head_valid_next;
   logic                   head_pair_next;
@@ -416,11 +420,29 @@ module jw_predictor (
   logic                   two_next;
 
   always_comb begin
-    candidate = '0;
+    candidate_next = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (candidate_position[e]) begin
-        candidate = candidate | window_queue[e];
+      if (candidate_position_next[e]) begin
+        candidate_next = candidate_next | window_queue[e];
       end
+    end
+  end
+
+  assign load = (two ? after_ready : next_ready) && !candidate_fresh;
+  assign candidate_fresh_next = insert && ((tail_open && candidate_position_next[tail_slot])
+                                           || candidate_position_next[slot_first]
+                                           || (s1_second && candidate_position_next[slot_second]));
+
+  always_ff @(posedge clk) begin
+    candidate <= candidate_next;
+    candidate_select <= select_of(candidate_next.index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_fresh <= 1'b1;
+    end else begin
+      candidate_fresh <= candidate_fresh_next;
     end
   end
 
@@ -445,7 +467,7 @@ module jw_predictor (
 
   assign predict_lookup_index = candidate.index;
   assign predict_lookup_tag = candidate.tag;
-  assign predict_lookup_select = select_of(candidate.index);
+  assign predict_lookup_select = candidate_select;
   assign predict_head_index = head_index;
 
   jw_head_status u_status (
@@ -604,5 +626,12 @@ module jw_predictor (
 
   a_candidate_position: assert property (@(posedge clk) disable iff (rst || !checked)
     candidate_position == QUEUE_DEPTH'(1) << queue_after(queue_read, 2'(two)));
+
+  a_candidate_copy: assert property (@(posedge clk) disable iff (rst || !checked)
+    candidate_fresh || (candidate == window_queue[queue_after(queue_read, 2'(two))]
+                        && candidate_select == select_of(candidate.index)));
+
+  a_load_settled: assert property (@(posedge clk) disable iff (rst || !checked)
+    !(take && load) || candidate == window_queue[queue_after(queue_read, 2'(two))]);
 
 endmodule
