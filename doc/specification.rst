@@ -382,8 +382,14 @@ ahead, and keeps the result for the head in registers, per parity sub-array:
 
 The window that becomes the head is already in registers a cycle ahead. For the
 predictor it is the next or the one after the next window of its queue, chosen by
-whether the head takes a double step, which is known from registers, and its queue
-position is kept one-hot in registers. The stepper's pixels pass a split stage
+whether the head takes a double step, which is known from registers. Its position in
+the queue is kept one-hot, and the window itself is copied into registers with its
+one-hot slot selects at the end of the cycle before. A window that is written into the
+queue at the same edge as the copy (a tail completed by its next pixel, or a window
+written into an empty queue) is fresh: the copy may hold the entry's earlier contents,
+so the head does not take it in that cycle and takes the new copy one cycle later. This
+costs the predictor a cycle only when its queue runs empty, and in the bench only the
+60 and 90 degree runs moved, by 2 and 1 pixels per 1000 cycles. The stepper's pixels pass a split stage
 (clamps and tile ranges of the sample point), a one-entry skid that catches a pixel
 arriving while the next stage stalls, and now a lookup stage ahead of C0. The lookup
 stage holds the next pixel with its tiles, slots and one-hot slot selects, and takes a
@@ -391,8 +397,7 @@ new pixel whenever the head takes one or the stage is empty. It adds one cycle b
 the walk and C0, which delays the first issue of a frame by a cycle when the stepper
 does not wait for the predictor's lead (PREDICT_DIST = 0). It changes neither the hit
 latency (11 cycles from C0) nor the throughput, since the stage moves whenever C0
-does. Every bench figure on the RTL of commit 46de389 equals the one before the
-change (Throughput).
+does.
 
 In the cycle before a window becomes the head, the lookup reads the tag array and the
 fill engine's queues and table as they stand in that cycle. The same cycle can also
@@ -433,11 +438,10 @@ through the third. The stepper issues exactly as if it read the tag array in C0,
 the predictor requests and steps exactly as before. The testbench compares the
 registers of both heads with a direct lookup in every cycle with a valid head.
 
-The predictor's lookup starts from its queue rather than from a register of its own,
-so its select arrives late. The tag array therefore compares every entry of a
-sub-array with the window's tag first and lets the select pick one of the 32 results.
-The stepper's lookup stage holds its one-hot selects in registers and reads the tag
-before the compare.
+The tag array compares every entry of a sub-array with the predictor's window tag
+first and lets the select pick one of the 32 results, which is shorter than reading
+the tag and comparing it after. The stepper's lookup reads the tag before the compare,
+which has margin.
 
 These rules are a protocol between the walkers, the fill engine and the landing. They
 are checked, with both lookups of a cycle, the pending bits and the commit's settle
@@ -736,13 +740,13 @@ correct frames outside the envelope, only slower.
      - 60
      - 1
      - 512
-     - 941
+     - 939
      - ``+test=angles``
    * - 192 x 192
      - 90
      - 1
      - 512
-     - 908
+     - 907
      - ``+test=angles``
    * - up to 192 wide
      - 50 to 85
@@ -844,8 +848,9 @@ about 49 for a 192-wide window, and the predictor waits there for queue room. A
 predictor that moves one pixel a cycle, like the stepper, regains the lead it loses
 there only while the stepper stalls, and the angles run gave 832 pixels per 1000
 cycles with it. The predictor as built steps over two pixels in a cycle where their
-tiles allow (The predictor), which gives 846 at PREDICT_DIST = 256 and 908 at 512 in
-the angles run.
+tiles allow (The predictor), which gave 846 at PREDICT_DIST = 256 and 908 at 512 in
+the angles run, and 907 at 512 since the predictor's head takes no window written in
+the cycle before (Head lookups).
 
 A full-panel window is fetch-bound under every split. A 1920-wide line at 0 degrees
 needs 122 tile columns in one or two tile rows, 213 tiles on average, while the cache
