@@ -243,11 +243,14 @@ assertion or flow check that covers the fault.
        close it (route-03, route-04, route-05).
      - Each walker looks up the window that becomes its head a cycle ahead and keeps
        hit, busy and pending in registers, corrected for the cycle's landing and
-       request (Head lookups). The stepper gains a lookup stage ahead of C0, and the
-       predictor keeps its candidate's queue position one-hot.
+       request, and their compare with the request register's next contents (Head
+       lookups). The stepper gains a lookup stage ahead of C0, and the predictor
+       copies its candidate window with its one-hot selects into registers a cycle
+       ahead and takes no window written in that cycle.
      - The bench's head-state check against a direct lookup in every cycle;
-       ``a_candidate_position``, ``a_pop_is_landing``; every bench figure unchanged;
-       sign-off setup at the slow corner.
+       ``a_candidate_position``, ``a_candidate_copy``, ``a_load_settled``,
+       ``a_pop_is_landing``; the bench figures (60 and 90 degrees lose 2 and 1 pixels
+       per 1000 cycles, the others unchanged); sign-off setup at the slow corner.
    * - R20
      - medium
      - The changed plan named only hit, busy and pending as the head's state, so it
