@@ -13,6 +13,7 @@
     "rtl/jw_head_status.sv",
     "rtl/jw_output.sv",
     "rtl/jw_predictor.sv",
+    "rtl/jw_prefix_add.sv",
     "rtl/jw_sram.sv",
     "rtl/jw_stepper.sv",
     "rtl/jw_sync.sv",

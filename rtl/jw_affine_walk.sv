@@ -29,36 +29,22 @@ module jw_affine_walk (
   logic [11:0] column;
   logic [11:0] line;
 
-  // Prefix sum: at the slow corner a 32-bit ripple add, and the carry-select one after it, did
-  // not fit the cycle with its select and enable once placed. The carries are formed in five
-  // levels (Sklansky), so synthesis starts from a shallow structure.
-  function automatic logic [31:0] sum32(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] half;
-    logic [31:0] carry_generate;
-    logic [31:0] carry_propagate;
-    half = a ^ b;
-    carry_generate = a & b;
-    carry_propagate = half;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < 32; i++) begin
-        if (i[level]) begin
-          carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[((i >> level) << level) - 1]);
-          carry_propagate[i] = carry_propagate[i] & carry_propagate[((i >> level) << level) - 1];
-        end
-      end
-    end
-    return half ^ {carry_generate[30:0], 1'b0};
-  endfunction
-
   logic        end_of_line;
   logic        end_of_frame;
   logic [31:0] next_line_x;
   logic [31:0] next_line_y;
+  logic [31:0] next_pix_x;
+  logic [31:0] next_pix_y;
 
   assign end_of_line = column == cfg_win_w_m1;
   assign end_of_frame = end_of_line && line == cfg_win_h_m1;
-  assign next_line_x = sum32(line_x, cfg_step_ln_x);
-  assign next_line_y = sum32(line_y, cfg_step_ln_y);
+
+  // At the slow corner a 32-bit ripple add, and a carry-select one after it, did not fit the
+  // cycle with its select and enable once placed.
+  jw_prefix_add u_line_x (.a (line_x), .b (cfg_step_ln_x), .sum (next_line_x));
+  jw_prefix_add u_line_y (.a (line_y), .b (cfg_step_ln_y), .sum (next_line_y));
+  jw_prefix_add u_pix_x (.a (pix_x), .b (cfg_step_px_x), .sum (next_pix_x));
+  jw_prefix_add u_pix_y (.a (pix_y), .b (cfg_step_px_y), .sum (next_pix_y));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,8 +74,8 @@ module jw_affine_walk (
         column <= 12'd0;
         line <= line + 12'd1;
       end else begin
-        pix_x <= sum32(pix_x, cfg_step_px_x);
-        pix_y <= sum32(pix_y, cfg_step_px_y);
+        pix_x <= next_pix_x;
+        pix_y <= next_pix_y;
         column <= column + 12'd1;
       end
     end
