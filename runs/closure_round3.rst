@@ -1,0 +1,147 @@
+Closure, third round: trials t6 to t11
+======================================
+
+Trials on the way from route-05 to the next clean run. Each was built from a fresh clone
+of the commit named, variant ``base``, six flow threads, and taken through global route
+at most. Timing is at the slow corner in ``func``. Placement figures use ideal clocks and
+come before any timing repair. After the tree they are on placement estimates in the
+stage's own timing session (``4_2_timing_slow.log``), and "global route" figures are on
+routed estimates inside the global-route stage.
+
+Setup: the heads' lookups (slack, attempt 1 of a new approach)
+--------------------------------------------------------------
+
+route-05 missed setup by 0.583 ns on the predictor's head loop, from the tag registers
+through the tag read, the compare, ``ready`` and ``take`` into about 200 head registers,
+and by 0.114 ns on the stepper's issue. The three earlier attempts all changed how
+``take`` reached its registers. This one takes the tag read out of the decision cycle
+(Head lookups in the specification, design review R19). Each step was judged at
+placement of a fresh trial and the next cause fixed before going on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 44 36
+
+   * - Trial
+     - Commit
+     - Change
+     - Worst setup, and where
+   * - t6
+     - 628049f
+     - Lookup state registered for the next head, request compared in the decision
+       cycle, stepper lookup stage
+     - placement -0.57 ns at ``u_predictor.u_status.state_q``, from ``head_pair``
+       through the step-size select of the candidate (1.8 ns of buffering) and its tag
+       read
+   * - t7
+     - 46de389
+     - Candidate position one-hot in registers
+     - placement -0.73 ns at ``candidate_position``, from ``request_key`` through the
+       request compare, ``take`` and the position arithmetic; -0.63 ns through the
+       candidate's select and tag read
+   * - t8
+     - 4f9f9ff
+     - Request compare registered from the request register's next contents;
+       compare-first tag match in the predictor's lookup
+     - placement -0.44 ns on the walkers' sums, head state -0.07 ns
+   * - t9
+     - a4e1649
+     - t8 with wire RC fitted to extraction (next section)
+     - placement -0.70 ns; after the tree -0.37 ns at ``state_q`` (candidate select
+       through weak buffers) and -0.36 ns on the walkers' carry-select sums; global
+       route -1.337 ns before repair, -0.201 ns after
+   * - t10
+     - 9096385
+     - Candidate copied into registers with its selects; sums as a prefix function
+     - placement -0.64 ns on ``u_walk.pix_x``: synthesis folded the prefix function
+       into a 35-gate ripple chain
+   * - t11
+     - fc9b974
+     - Prefix adders with their levels kept as nets
+     - placement -1.07 ns at ``u_predictor.window_queue`` (the window function, see
+       below)
+
+The head state paths went from -0.57 ns at t6's placement to -0.07 ns at t8's, and no
+longer appear among t11's worst placed endpoints. ``take`` now comes from registers
+alone.
+
+The estimate-to-extraction gap (item 2)
+---------------------------------------
+
+In route-05 the worst setup on routed estimates after the global-route repair was
+-0.209 ns, and the ECO stage's first extraction gave -2.316 ns. We repeated that
+extraction on route-05's ``5_route.odb`` (same rules, corner and SPEF order; it matches
+the ECO log exactly) and timed the 20 worst endpoints, path by path, against the same
+pins on ``5_1_grt.odb`` with global-route estimates. Summed over the 20 paths the loss
+is 33.6 ns: 59% on the data path, 37% in clock skew and 4% in setup time. Routed
+lengths came out 2 to 7% shorter than the global-route lengths, so detours play no
+part. The sign-off SPEF of route-05 equals this extraction net by net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 10 10 20
+
+   * - Endpoint
+     - Estimate (ns)
+     - Extracted (ns)
+     - Data delta
+     - Skew delta
+     - With fitted RC (ns)
+   * - ``g_pair[1]`` ``stage_word[0][6]/D``
+     - 0.331
+     - -2.317
+     - +1.45
+     - +1.16
+     - -1.774
+   * - ``g_pair[1]`` ``stage_word[3][6]/D``
+     - 0.376
+     - -2.192
+     - +1.45
+     - +1.08
+     - -1.730
+   * - ``_197427_/GATE`` (fill engine gate)
+     - 1.247
+     - -1.523
+     - +1.48
+     - +1.05
+     - -0.684
+   * - ``g_pair[1]`` ``pair_chroma[15]/D``
+     - 1.423
+     - -0.959
+     - +2.34
+     - -0.17
+     - -0.365
+   * - ``_197484__clone24/GATE`` (stepper head)
+     - -0.140
+     - -0.815
+     - +0.23
+     - +0.44
+     - -0.977
+   * - ``u_predictor.room/D``
+     - 0.141
+     - -0.729
+     - +0.88
+     - -0.01
+     - -0.427
+
+The difference enters in the layer capacitance. The kit's wire RC gives Metal5
+0.086 fF/um, about its ground part alone, and route-05's extraction gives 0.205 fF/um
+per routed um at the slow corner, where Metal5 carries the grid straps and the long
+routes. The other layers agree within about 10%. Every path that lost most routes its
+worst stage mostly on Metal5 (69 to 88% of the net), and long nets extracted at 1.99
+times their estimate at the 90th percentile. Weak drivers on such nets then ran past
+the library's limits, with slews of 3.3 to 3.8 ns after extraction. The clock part
+comes from the same Metal5 error on long clock nets, and from the fill engine's gate
+``_197480_``, which drives a 674 um clock net by itself (+0.42 ns of launch delay).
+
+The fix is at the cause. ``flow/wire_rc.tcl`` sets per-layer capacitance fitted to the
+extraction (Metal5 0.185 fF/um nominal, scaled 1.12 at slow and 0.88 at fast, as the
+extraction is) for every estimate from the scan stage on, and the global-route repair
+holds capacitance to a 20% margin, since long nets still extract up to 20% above the
+fitted estimate. On route-05's own global route the fitted estimate gives -1.774 ns
+against -2.316 ns extracted (it gave -0.189 ns before). On endpoints within 0.5 ns of
+failing, the remaining gap is +0.07 ns at the 90th percentile. Resistance and via
+values were also fitted and moved nothing, so they were left as the kit has them.
+
+The gap on the trial's own paths is measured again on the routed database of the next
+clean run.
