@@ -23,6 +23,7 @@ const
   --   7: COMMIT_PENDING without the two settle cycles
   --   8: double step without the lead check
   --   9: copy in the frame start cycle instead of at the boundary
+  --  10: head hit misses the landing correction
   FAULT: 0;
 
 type
@@ -40,6 +41,7 @@ type
   prefetch_count_t: 0..PREFETCH_DEPTH;
   table_count_t: 0..TABLE_DEPTH;
   window_t: enum { OFF, START, FRAME };
+  fill_count_t: array [slot_t] of 0..DEMAND_DEPTH + PREFETCH_DEPTH + TABLE_DEPTH + 1;
 
   fill_t: record
     tile: tile_t;
@@ -74,6 +76,13 @@ type
     tile: tile_t;
   end;
 
+  -- Lookup state of a head in one sub-array (the stepper keeps no pending)
+  head_t: record
+    hit: boolean;
+    busy: boolean;
+    pending: boolean;
+  end;
+
 var
   -- Frame control
   window: window_t;
@@ -86,6 +95,8 @@ var
   predict: pixel_t;
   hold: boolean;
   lead_ok: boolean;
+  step_head: array [lane_t] of head_t;
+  predict_head: array [lane_t] of head_t;
 
   -- Tag array and SRAM halves (words 0/1 and 2/3 of the row)
   tags: array [slot_t] of tag_t;
@@ -208,11 +219,11 @@ begin
 end;
 
 -- Pending search
--- The fill engine compares a tile with the request register, both queues and
--- the in-flight table, whose entry retires after the second landing cycle.
-function pending(t: tile_t): boolean;
+-- The fill engine compares a tile with both queues and the in-flight table,
+-- whose entry retires after the second landing cycle. The request register is
+-- compared by the walkers themselves.
+function queued(t: tile_t): boolean;
 begin
-  if request.valid & request.tile = t then return true; end;
   for i: 0..DEMAND_DEPTH - 1 do
     if i < demand_count & demand_queue[i].tile = t then return true; end;
   end;
@@ -225,15 +236,83 @@ begin
   return false;
 end;
 
-function predictor_pending(t: tile_t): boolean;
+function pending(t: tile_t): boolean;
 begin
-  if FAULT = 1 then return false; end;
-  return pending(t);
+  return (request.valid & request.tile = t) | queued(t);
 end;
 
 function present(t: tile_t): boolean;
 begin
   return tags[slot_of(t)].valid & tags[slot_of(t)].tile = t;
+end;
+
+-- Lookup state on the next cycle, from the state on this one
+-- A first landing cycle writes the tag and clears the pending bit, the second
+-- retires the in-flight entry, the request register enters its queue and a
+-- frame start clears every valid bit.
+procedure advance_head(var h: head_t; t: tile_t; frame_start: boolean);
+var s: slot_t;
+begin
+  s := slot_of(t);
+  if land_phase = 2 then
+    if slot_of(land_entry.tile) = s then
+      if FAULT != 10 then h.hit := land_entry.tile = t; end;
+      h.busy := false;
+    end;
+  elsif land_phase = 3 & !isundefined(h.pending) then
+    if land_entry.tile = t then h.pending := false; end;
+  end;
+  if frame_start then h.hit := false; end;
+  if request.valid then
+    if slot_of(request.tile) = s then
+      h.busy := true;
+      if request.tile = t & !isundefined(h.pending) then h.pending := true; end;
+    end;
+  end;
+end;
+
+-- The registers of a valid head equal a lookup of this cycle, the request
+-- register aside. Invariants are evaluated on every successor, so pair_fits is
+-- called once.
+function step_head_agrees(): boolean;
+var
+  t: need_t;
+  s: slot_t;
+begin
+  if window != FRAME | step = PIXELS then return true; end;
+  for k: lane_t do
+    t := need(step, k);
+    if t < TILES then
+      s := slot_of(t);
+      if step_head[k].hit != (tags[s].valid & tags[s].tile = t)
+         | step_head[k].busy != slot_pending[s] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function predict_head_agrees(): boolean;
+var
+  pair: boolean;
+  t: need_t;
+  s: slot_t;
+begin
+  if window != FRAME | predict = PIXELS then return true; end;
+  pair := pair_fits(predict);
+  for k: lane_t do
+    if pair then t := union_need(predict, k); else t := need(predict, k); end;
+    if t < TILES then
+      s := slot_of(t);
+      if predict_head[k].hit != (tags[s].valid & tags[s].tile = t)
+         | predict_head[k].busy != slot_pending[s]
+         | predict_head[k].pending != queued(t) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 function register_holds(s: slot_t): boolean;
@@ -242,39 +321,69 @@ begin
   return request.valid & slot_of(request.tile) = s;
 end;
 
--- Slot busy for the stepper: pending bit or the request register
-function slot_busy(s: slot_t): boolean;
-begin
-  return slot_pending[s] | register_holds(s);
-end;
-
--- Slot blocked for the predictor: busy or protected
-function slot_blocked(s: slot_t): boolean;
+-- Predictor's pending and blocked, from its head registers and the request
+-- register
+function predictor_pending(k: lane_t; t: tile_t): boolean;
 begin
   if FAULT = 1 then return false; end;
-  if FAULT = 2 then return slot_busy(s); end;
-  return slot_busy(s) | (protect[s % 2].on & protect[s % 2].slot = s);
+  return predict_head[k].pending | (request.valid & request.tile = t);
+end;
+
+function slot_blocked(k: lane_t; s: slot_t): boolean;
+var busy: boolean;
+begin
+  if FAULT = 1 then return false; end;
+  busy := predict_head[k].busy | register_holds(s);
+  if FAULT = 2 then return busy; end;
+  return busy | (protect[k].on & protect[k].slot = s);
 end;
 
 -- Fills per slot that have not yet written their tag
-function fills_for(s: slot_t): 0..DEMAND_DEPTH + PREFETCH_DEPTH + TABLE_DEPTH + 1;
-var n: 0..DEMAND_DEPTH + PREFETCH_DEPTH + TABLE_DEPTH + 1;
+-- All slots are counted in one pass, because invariants are evaluated on
+-- every successor state.
+function fill_counts(): fill_count_t;
+var n: fill_count_t;
 begin
-  n := 0;
-  if request.valid & slot_of(request.tile) = s then n := n + 1; end;
+  for s: slot_t do n[s] := 0; end;
+  if request.valid then n[slot_of(request.tile)] := n[slot_of(request.tile)] + 1; end;
   for i: 0..DEMAND_DEPTH - 1 do
-    if i < demand_count & slot_of(demand_queue[i].tile) = s then n := n + 1; end;
+    if i < demand_count then
+      n[slot_of(demand_queue[i].tile)] := n[slot_of(demand_queue[i].tile)] + 1;
+    end;
   end;
   for i: 0..PREFETCH_DEPTH - 1 do
-    if i < prefetch_count & slot_of(prefetch_queue[i].tile) = s then n := n + 1; end;
+    if i < prefetch_count then
+      n[slot_of(prefetch_queue[i].tile)] := n[slot_of(prefetch_queue[i].tile)] + 1;
+    end;
   end;
   for i: 0..TABLE_DEPTH - 1 do
-    if i < table_count & slot_of(table[i].tile) = s
-       & !(i = 0 & land_phase = 3) then
-      n := n + 1;
+    if i < table_count & !(i = 0 & land_phase = 3) then
+      n[slot_of(table[i].tile)] := n[slot_of(table[i].tile)] + 1;
     end;
   end;
   return n;
+end;
+
+function one_fill_per_slot(): boolean;
+var n: fill_count_t;
+begin
+  n := fill_counts();
+  for s: slot_t do
+    if n[s] > 1 then return false; end;
+  end;
+  return true;
+end;
+
+function pending_bits_match(): boolean;
+var n: fill_count_t;
+begin
+  n := fill_counts();
+  for s: slot_t do
+    if slot_pending[s] != (n[s] = 1 & !(request.valid & slot_of(request.tile) = s)) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- Lead of the predictor as the RTL counts it (issues are seen a cycle late)
@@ -411,6 +520,8 @@ begin
   predict := PIXELS;
   hold := false;
   lead_ok := false;
+  undefine step_head;
+  undefine predict_head;
   clear_fills();
 
   active := 0;
@@ -489,6 +600,14 @@ var
   ack_next: boolean;
   lead_now: lead_t;
   c1_now: boolean;
+  frame_start: boolean;
+  step_take: boolean;
+  step_next: pixel_t;
+  step_next_head: array [lane_t] of head_t;
+  predict_take: boolean;
+  predict_next: pixel_t;
+  predict_next_pair: boolean;
+  predict_next_head: array [lane_t] of head_t;
   h: half_t;
   t: need_t;
   s: slot_t;
@@ -520,6 +639,8 @@ begin
     predict := PIXELS;
     hold := false;
     lead_ok := false;
+    undefine step_head;
+    undefine predict_head;
     ack_next := false;
     loaded := false;
   else
@@ -547,9 +668,9 @@ begin
     if running then
       for k: lane_t do
         t := need(step, k);
-        if t < TILES & !present(t) then
+        if t < TILES & !step_head[k].hit then
           all_hit := false;
-          if !demand & !slot_busy(slot_of(t)) & !hold & FAULT != 3 then
+          if !demand & !step_head[k].busy & !register_holds(slot_of(t)) & !hold & FAULT != 3 then
             demand := true;
             demand_tile := t;
           end;
@@ -576,9 +697,9 @@ begin
     if predicting then
       for k: lane_t do
         if use_pair then t := union_need(predict, k); else t := need(predict, k); end;
-        if t < TILES & !present(t) & !predictor_pending(t) then
+        if t < TILES & !predict_head[k].hit & !predictor_pending(k, t) then
           ready := false;
-          if !predict_valid & !behind & !slot_blocked(slot_of(t)) then
+          if !predict_valid & !behind & !slot_blocked(k, slot_of(t)) then
             predict_valid := true;
             predict_tile := t;
           end;
@@ -608,6 +729,58 @@ begin
     end;
     if next_request.valid then
       check_request(next_request.tile);
+    end;
+
+    -- Head lookups
+    -- A head that moves takes the lookup of its next window, made in this
+    -- cycle, and one that stays carries its own state. Both are corrected for
+    -- this cycle's landing and request before they are registered.
+    frame_start := window = START;
+    step_take := frame_start | issue;
+    if frame_start then
+      step_next := 0;
+    elsif issue then
+      step_next := step + 1;
+    else
+      step_next := step;
+    end;
+    predict_take := frame_start | advance != 0;
+    if frame_start then
+      predict_next := 0;
+    elsif predict_take then
+      predict_next := predict + (use_pair ? 2 : 1);
+    else
+      predict_next := predict;
+    end;
+    predict_next_pair := pair_fits(predict_next);
+    for k: lane_t do
+      undefine step_next_head[k];
+      t := need(step_next, k);
+      if t < TILES & (step_take | window = FRAME) then
+        if step_take then
+          step_next_head[k].hit := present(t);
+          step_next_head[k].busy := slot_pending[slot_of(t)];
+        else
+          step_next_head[k] := step_head[k];
+        end;
+        advance_head(step_next_head[k], t, frame_start);
+      end;
+      undefine predict_next_head[k];
+      if predict_next_pair then
+        t := union_need(predict_next, k);
+      else
+        t := need(predict_next, k);
+      end;
+      if t < TILES & (predict_take | window = FRAME) then
+        if predict_take then
+          predict_next_head[k].hit := present(t);
+          predict_next_head[k].busy := slot_pending[slot_of(t)];
+          predict_next_head[k].pending := queued(t);
+        else
+          predict_next_head[k] := predict_head[k];
+        end;
+        advance_head(predict_next_head[k], t, frame_start);
+      end;
     end;
 
     -- Launch and beats, both held off while rst_px_q is up
@@ -769,6 +942,11 @@ begin
       lead_ok := predict = PIXELS | lead_now >= distance(active);
     end;
     predict := predict + advance;
+    if predict_take & !frame_start then
+      assert predict = predict_next "lookup: predictor head is not the window it looked up";
+    end;
+    step_head := step_next_head;
+    predict_head := predict_next_head;
 
     -- Frame sequence
     frame_idle := fe_idle & !c1_now & window != START;
@@ -920,12 +1098,10 @@ end;
 
 -- Properties
 invariant "ownership: at most one fill per slot before its tag is written"
-  forall s: slot_t do fills_for(s) <= 1 end;
+  one_fill_per_slot();
 
 invariant "ownership: pending bits match the fills in the queues and the table"
-  forall s: slot_t do
-    slot_pending[s] = (fills_for(s) = 1 & !(request.valid & slot_of(request.tile) = s))
-  end;
+  pending_bits_match();
 
 invariant "ownership: a protected slot holds or awaits its own tile"
   forall k: lane_t do
@@ -936,9 +1112,16 @@ invariant "order: a requested tile stays pending until its tag is written"
   forall s: slot_t do owner[s].on -> pending(owner[s].tile) end;
 
 invariant "order: a present tile is pending only in its second landing cycle"
-  forall r: tile_t do
-    (present(r) & pending(r)) -> (land_phase = 3 & land_entry.tile = r)
+  forall s: slot_t do
+    (tags[s].valid & pending(tags[s].tile))
+    -> (land_phase = 3 & land_entry.tile = tags[s].tile)
   end;
+
+invariant "lookup: the stepper's head registers equal a lookup of this cycle"
+  step_head_agrees();
+
+invariant "lookup: the predictor's head registers equal a lookup of this cycle"
+  predict_head_agrees();
 
 invariant "lead: the predictor leads by at most PREDICT_DIST"
   window = FRAME -> lead() <= distance(active);

@@ -8,7 +8,7 @@ MODEL_TIMEOUT := 300
 
 # Seeded faults that each model must catch
 MODEL_FAULTS_fill_messages := 1 2 3 4
-MODEL_FAULTS_fill_pipeline := 1 2 3 4 5 6 7 8 9
+MODEL_FAULTS_fill_pipeline := 1 2 3 4 5 6 7 8 9 10
 
 .PHONY: model model-faults
 
