@@ -2,16 +2,17 @@ Tile cache protocol models
 ==========================
 
 The tile cache is filled by a protocol between the two walkers, the fill engine
-and the tag array. The stepper and the predictor look up the tags every cycle,
-the predictor for a pair of pixels where they fit, and both request missing
-tiles through one request register. From there a demand goes into the demand
-queue and a prefetch into the prefetch queue. The fill engine keeps every sent
-fill in its in-flight table until the second landing cycle, the frame-buffer
-controller answers in order, and a tile lands in two cycles. The tag array
-keeps a pending bit per slot and the protection of the stepper's demands. The
-frame boundary closes the protocol, and the commit handshake decides at which
-boundary a new setting takes effect (Jember-WARP specification, The predictor,
-Requests and pending tiles, Fill and landing, COMMIT and LOADED).
+and the tag array. The stepper and the predictor look up the tags of their next
+head a cycle ahead and keep the result in registers, the predictor for a pair
+of pixels where they fit, and both request missing tiles through one request
+register. From there a demand goes into the demand queue and a prefetch into
+the prefetch queue. The fill engine keeps every sent fill in its in-flight
+table until the second landing cycle, the frame-buffer controller answers in
+order, and a tile lands in two cycles. The tag array keeps a pending bit per
+slot and the protection of the stepper's demands. The frame boundary closes the
+protocol, and the commit handshake decides at which boundary a new setting
+takes effect (Jember-WARP specification, The predictor, Head lookups, Requests
+and pending tiles, Fill and landing, COMMIT and LOADED).
 
 We model the protocol twice in Murphi and check both models with Rumur. The
 message model lets every unit run at any speed and treats each request,
@@ -110,9 +111,41 @@ first flop of the request synchronizer misses a level that changed just before
 the edge. Its tables are the tags, the pending bits, the protection, both SRAM
 halves of every slot, the request register, both queues, the in-flight table
 with the beat count of its head, the response register, the beat copy, the
-four staging words, the landing stage, the issue register of C1 and the frame
-sequence of the clock control. Every decision reads the state at the start of
-the cycle.
+four staging words, the landing stage, the issue register of C1, the lookup
+registers of both heads and the frame sequence of the clock control. Every
+decision reads the state at the start of the cycle.
+
+The walkers decide from the lookup registers of their heads, as in the RTL
+(Jember-WARP specification, Head lookups). Each head keeps ``hit`` and
+``busy`` per sub-array, and the predictor also keeps ``pending``. A head that
+moves takes a lookup of its next window made in the same cycle, from the tags,
+the pending bits, both queues and the in-flight table as they stand before the
+edge. A head that stays carries its registers. Both are then corrected for the
+landing and the request of that cycle, and for a frame start. The decision
+uses the registers and compares the request register with the head's tiles
+itself, for ``busy`` and, in the predictor, for ``pending``. The table below
+gives the next window of each head.
+
+.. list-table:: Next window of a head
+   :header-rows: 1
+
+   * - Head
+     - Moves when
+     - Next window
+   * - Stepper
+     - the pixel issues
+     - the next pixel, which the lookup stage always holds
+   * - Predictor
+     - it steps or skips
+     - two pixels on when the head is a pair, otherwise one, chosen from
+       registers before the step decision
+   * - Both
+     - frame start
+     - pixel 0, looked up in the frame start cycle
+
+The model asserts that the predictor's step lands on the window it looked up,
+and it keeps the registers undefined for a head that is not valid and for a
+sub-array that the head does not need.
 
 A beat taken at the port waits one cycle in the response register, and the
 beat count sees only that register, as in the RTL. A tile whose last beat is
@@ -168,6 +201,10 @@ Properties
        requested while present or pending, also when both walkers look it up in
        one cycle. A requested tile stays pending until its tag is written, and a
        tile is present and pending only in its second landing cycle.
+   * - Lookup
+     - In every state with a valid head, the head's registers equal a direct
+       lookup of its tiles in the current tags, pending bits, queues and
+       in-flight table, the request register aside (pipeline model).
    * - Port
      - No SRAM read meets a landing write (pipeline model).
    * - Lead
@@ -188,13 +225,22 @@ Properties
 Results
 -------
 
-The figures below come from ``make model`` on the models with the response
-register, against the RTL of commit 0a68e87 (Rumur 2025.02.02, verifier
+The figures below come from ``make model`` on the models with the head lookup
+registers, against the RTL of commit 628049f (Rumur 2025.02.02, verifier
 compiled with ``-O2 -mcx16``, two threads, deadlock check by liveness only), on
-a machine shared with other jobs. Peak memory was read with ``/usr/bin/time``.
-Each verifier ran to the end. The response register adds a cycle to every
-landing, which raised the pipeline model from 505,068 states to the figure
-below.
+a machine shared with other jobs (load average 8 to 13). Peak memory was read
+with ``/usr/bin/time``. Each verifier ran to the end. The head registers add
+no states, because in every reachable state they equal a lookup of the rest.
+The count is still that of the response register, which added a cycle to
+every landing and raised the model from 505,068 states. Four runs of the
+pipeline model took 147 s to 165 s, and the model without the head registers
+took 143 s on the same machine on the same day.
+
+Rumur evaluates every invariant on every successor state, about ten times per
+state here, so the invariants are written to be cheap. The fills per slot are
+counted in one pass for all slots, and the lookup invariants call
+``pair_fits`` once. Without this, a first version of the model with the head
+registers took 235 s, too close to the five-minute limit on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +261,8 @@ below.
      - No error found
      - 870,799
      - 8,503,976
-     - 132 s
-     - 68 MB
+     - 165 s
+     - 70 MB
 
 ``make model-faults`` switches on one seeded fault at a time through the
 ``FAULT`` constant of each model and fails unless the model reports an error.
@@ -233,39 +279,43 @@ from run to run, because two threads explore the states.
    * - 1, predictor skips the pending search
      - both
      - tile requested while pending or present
-     - 4 and 6 steps
+     - 4 and 5 steps
    * - 2, predictor ignores protection
      - both
      - fill into a protected slot
-     - 29 and 43 steps
+     - 29 and 38 steps
    * - 3, stepper makes no demand
      - both
      - liveness violated
-     - 48 and 40 steps
+     - 48 and 49 steps
    * - 4, in-flight entry retires before the second landing cycle
      - both
      - pending bits do not match the fills
-     - 6 and 12 steps
+     - 6 and 29 steps
    * - 5, stepper issues during the landing
      - pipeline
      - SRAM read meets a landing write
-     - 22 steps
+     - 21 steps
    * - 6, slot busy and blocked leave out the request register
      - pipeline
      - second fill pending for a slot
-     - 48 steps
+     - 29 steps
    * - 7, COMMIT_PENDING without the settle cycles
      - pipeline
      - COMMIT_PENDING of 0 with the handshake not idle
-     - 93 steps
+     - 179 steps
    * - 8, double step without the lead check
      - pipeline
      - lead above ``PREDICT_DIST``
-     - 49 steps
+     - 41 steps
    * - 9, copy in the frame start cycle
      - pipeline
      - a frame runs on two settings
-     - 79 steps
+     - 80 steps
+   * - 10, head ``hit`` without the landing correction
+     - pipeline
+     - stepper's head registers differ from a lookup
+     - 32 steps
 
 Fault 6 is not seeded in the message model, because there a walker loads the
 request register only when it is empty, so the register never needs to be
@@ -333,6 +383,48 @@ Findings
 * The queue and the in-flight table are never full together at this size, so
   the stall of a full in-flight table behind a full queue is not covered.
 * Back-to-back responses never overwrite a staging word before it lands.
+* With the head lookup registers the pipeline model is again free of errors
+  and deadlocks, so the corrections of the specification are enough at this
+  size. To see what the lookup invariants add, we dropped one correction at a
+  time with both invariants switched off (runs not kept).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Correction dropped
+       - Without the lookup invariants
+       - With them
+     * - first landing sets ``hit`` (fault 10)
+       - tile requested while pending or present, 34 steps
+       - caught, 32 steps
+     * - first landing clears ``busy``
+       - liveness violated, 17 steps
+       - not run
+     * - request sets ``busy``
+       - tile requested while pending or present, 27 steps
+       - not run
+     * - second landing clears ``pending``
+       - no error, 896,298 states
+       - caught, 33 steps
+     * - request sets ``pending``
+       - no error, 667,411 states
+       - caught, 5 steps
+     * - frame start clears ``hit``
+       - no error, 859,498 states
+       - caught, 80 steps
+     * - all of them
+       - tile requested while pending or present, 8 steps
+       - not run
+
+  The three that pass the other properties cost only lead. A stale
+  ``pending`` or ``hit`` keeps the predictor from requesting a tile that the
+  stepper then demands, and a request that does not set ``pending`` makes the
+  predictor wait for the landing. A stale ``hit`` of the stepper after a frame
+  start would read an old tile, but T6 evicts T0 before the end of every frame,
+  so at a frame start only the predictor's head (T1 of the pair 0 and 1) finds
+  a tile of the last frame. Likewise the predictor's own compare of ``pending``
+  with the request register only costs lead when left out (no error, 936,732
+  states), because its ``busy`` compare already stops a second request.
 
 Scenarios for the testbench
 ---------------------------
@@ -357,17 +449,26 @@ Each fault is covered at the ports by a bench run (Jember-WARP verification).
    of the commit handshake.
 #. No demand (fault 3). A stepper that never demands stops every run that
    needs a demand, the protected-slot frame among them.
+#. Head lookups (fault 10). A stale ``hit`` shows at the ports only as a
+   repeated request or a wrong beat, and a stale ``pending`` not at all. The
+   testbench's internal checks therefore compare the registers of both heads
+   with a direct lookup in every cycle with a valid head, in every run.
 
 What the models leave out
 -------------------------
 
-Both models are far below five minutes, so neither was cut down. They leave
+Both models finish within five minutes, the pipeline model in 165 s, so
+neither was cut down. They leave
 out the filter pipeline after C1 (the boundary waits only for C1), the output
 FIFO and credit count (a credit is a free choice each cycle), ENABLE and
 drain (the window stops after the second frame as after a cleared ENABLE),
 ``presetn``, fetch addresses, the slot split and the word selection of a
 neighborhood. The stepper's skid and the predictor's window queue are left
-out, so both heads are valid from the first cycle of a frame. A launch is the
+out, so both heads are valid from the first cycle of a frame. The stepper's
+lookup stage is modelled only as the pixel after the head, which it always
+holds, and the predictor's next windows are always at hand. A head is
+therefore never loaded into an empty C0 or predictor head in mid-frame, and
+the lookup stage's registers are not in the state. A launch is the
 send at the port, without the address stages between them. A tile has four
 beats instead of sixteen, so landings are at least four cycles apart instead
 of sixteen.
@@ -376,6 +477,7 @@ The reset comes at most once, only while a COMMIT's handshake runs, and with
 exactly the specified clock ratio. A reset with no COMMIT in flight is not
 modelled. The message model has no cycles, so it does not see the landing
 stall, the read-write collision, the request register's own cycle, the
-response register or the commit handshake. It needed no change for the
+response register, the commit handshake or the head lookup registers, and its
+walkers still read the tags directly. It needed no change for the
 response register, which only delays a response that it already lets arrive
 at any time.
