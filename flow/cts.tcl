@@ -889,6 +889,10 @@ puts "clock pins over 120 ps at the slow corner: $slow_pins"
 # Extraction after routing took 0.28 ns from the fetch input paths in run route-03 and moves the
 # short paths by a few tens of picoseconds, so setup is repaired to 0.1 ns and hold to 50 ps.
 repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -skip_buffering
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

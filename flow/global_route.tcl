@@ -40,6 +40,10 @@ report_tns -min -digits 3
 # percentile), so capacitance is repaired to a margin of 20%.
 repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -skip_buffering
+}
 detailed_placement
 global_route -congestion_report_file $congestion -congestion_iterations 50
 estimate_parasitics -global_routing

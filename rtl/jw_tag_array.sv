@@ -49,9 +49,9 @@ module jw_tag_array (
   assign land_write = land_valid && !land_half;
 
   // lookups
-  // The stepper's lookup reads the tag with its one-hot select, as an AND-OR of the 32
-  // entries of a sub-array, and compares it. The predictor's select arrives later, from its
-  // queue, so every entry is compared with its tag first and the select picks one match.
+  // Both lookups read the tag with their registered one-hot selects, as an AND-OR of the
+  // 32 entries of a sub-array, and compare it. Comparing every entry first puts 32 loads on
+  // each bit of the looked-up tag, which was slower once placed.
   for (genvar p = 0; p < 4; p++) begin : g_lookup
     logic [31:0] step_select;
     logic [31:0] predict_select;
@@ -59,7 +59,7 @@ module jw_tag_array (
     logic [31:0] pending_column;
     logic [31:0] tag_column [11];
     logic [10:0] step_tag_read;
-    logic [31:0] predict_match;
+    logic [10:0] predict_tag_read;
 
     assign step_select = step_lookup_select[32*p +: 32];
     assign predict_select = predict_lookup_select[32*p +: 32];
@@ -72,15 +72,13 @@ module jw_tag_array (
           tag_column[b][e] = tag_q[32*p + e][b];
         end
         step_tag_read[b] = |(step_select & tag_column[b]);
-      end
-      for (int e = 0; e < 32; e++) begin
-        predict_match[e] = tag_q[32*p + e] == predict_lookup_tag[11*p +: 11];
+        predict_tag_read[b] = |(predict_select & tag_column[b]);
       end
     end
 
     assign step_hit[p] = |(step_select & valid_column) && step_tag_read == step_lookup_tag[11*p +: 11];
     assign step_busy[p] = |(step_select & pending_column);
-    assign predict_hit[p] = |(predict_select & valid_column & predict_match);
+    assign predict_hit[p] = |(predict_select & valid_column) && predict_tag_read == predict_lookup_tag[11*p +: 11];
     assign predict_busy[p] = |(predict_select & pending_column);
     assign predict_protected[p] = protect_valid_q[p] && protect_index_q[p] == predict_head_index[5*p +: 5];
   end
