@@ -1340,23 +1340,40 @@ builder:
   instead, its buffer tree to the 190 and 262 flops took 0.9 ns, and the predictor's
   head missed setup by 0.325 ns after the tree. The gates are found by their
   registers' names, since synthesis renames the enable nets.
+- No vertical routing layer crosses an SRAM, so a clock wire into a channel must
+  enter from the spine. Each channel has one trunk: an ``sg13g2_buf_16`` at its mouth
+  beside the spine. Before the tree is built, every sink of the gated clock that lies in
+  a channel (register or fine gate) moves onto its channel's trunk, so the tree builder
+  builds one tree inside each channel and one for the band (the south band and the
+  spine) outside them, and hangs each mouth on the band's tree. A fine gate whose
+  registers lie in more than one of these regions is cloned, one clone for each
+  region. In route-05 the band's tree had branch points in channel 2, and the
+  registers of ``u_fill_engine.fill_beat_data``, on both sides of the lower SRAM of
+  that channel, were clocked through its mouth three times and came 1.8 ns late.
+- After the tree, every buffer and gate stays in its own tree's region: a channel's
+  inside the channel, and the band's off the SRAM columns. A cell outside its region
+  moves to the nearest place inside it, and a buffer with a load across an SRAM from
+  it moves to the middle of its loads.
+- The tree builder's dummy loads are not used. In route-05 one of them, in the south
+  band, hung on a leaf buffer in channel 2, and its wire round the SRAM gave three
+  registers 279 ps of slew at the typical corner.
 - Register loads of a clock net that lie outside the driver's channel, or across an
   SRAM from it, get a buffer of their own on their side, fed from the driver's input.
   In route-03 eight bank-pair registers just south of a lower SRAM hung on a leaf
   buffer inside the channel, and their routed clock went round the SRAM (242 ps at the
   typical corner).
-- Leaf clusters hold at most eight sinks, the kit's fanout limit. A buffer that the
-  builder still leaves with more loads gets twins on the same input, and the loads
-  are split among them by position.
+- Register loads that span more than 200 um are cut by position into groups of at
+  most 200 um, each with a buffer in its middle.
 - Every fine gate moves to the middle of its registers before the tree is built, and
   next to the buffers it drives afterwards, so the weak gate drives a short wire.
-- No vertical routing layer crosses an SRAM, so a wire into a channel must enter
-  from the spine. Each clock net that reaches into a channel from outside gets an
-  ``sg13g2_buf_16`` at the channel's mouth, which drives a trunk along the channel.
-  The net's loads in the channel are cut into runs of at most 200 um, and each run
-  gets an ``sg13g2_buf_8`` in its middle, fed from the trunk. With one mouth buffer
-  for all of them (route-02) the farthest loads were 785 um away and their clock pins
-  saw 306 ps of slew at the typical corner, against 150 ps.
+- Leaf clusters hold at most eight sinks, the kit's fanout limit. A buffer that still
+  has more loads after all the steps above gets twins on the same input, and the loads
+  are split among them by position. The stage stops with an error if any clock net
+  then has more than eight loads. In route-05 the side buffers were added after the
+  twins, and three clock buffers came out at nine.
+- The band and the four channels are brought to one mean latency (see Latency
+  targets). A group that comes early gets buffers ahead of its mouth, or, for the band,
+  ahead of the tree builder's top buffers.
 - Each SRAM clock pin is driven by its own buffer, hung on the tap of its own
   channel whose arrival comes closest to 0.5 ns ahead of the channel's flops.
 - The port registers of the fetch and stream interfaces are placed in a box of
@@ -1373,6 +1390,34 @@ setup margin of 0.1 ns, again on routed wire estimates after global routing, and
 more on extracted parasitics after detailed routing, there with a setup margin of 50 ps.
 The setup margins stand for what extraction takes back from the estimates (0.28 ns on
 the fetch input paths in route-03).
+
+Latency targets
+~~~~~~~~~~~~~~~
+
+The ``clk_px`` registers fall into five groups by the tree that feeds them: the band
+and channels 0 to 3, each group being the registers placed in that region. The stage
+balances the groups at the slow corner on placement estimates, and the clock report
+of every stage gives each group's latency, spread and worst clock-pin slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Limit
+   * - Spread of the five group means
+     - at most 0.3 ns
+   * - Any register from the mean of its group
+     - at most 0.5 ns
+   * - SRAM clock pin ahead of the mean of its channel
+     - 0.5 ns, the only planned offset
+   * - Clock slew at every register clock pin, typical corner
+     - at most 130 ps (sign-off limit 150 ps)
+
+Balanced groups keep short paths between the band and the channels free of skew, so
+they need no hold cells for it. The stage upsizes a leaf buffer whose registers see
+more than 120 ps at the slow corner on placement estimates, which is about 75 ps at
+the typical corner and leaves room for the routed wire.
 
 Crossings
 ---------

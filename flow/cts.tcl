@@ -41,6 +41,9 @@ proc split_by_position {loads size} {
                    [split_by_position [lrange $sorted $half end] $size]]
 }
 
+# Bank-pair channels
+set channel_boxes [find_channels $block]
+
 # Wide clock gates cloned
 # A gate whose registers spread over the south band gets a subtree four levels deep, so its own
 # clock pin is served 0.76 ns ahead of the registers that drive its enable. In run route-02 that
@@ -55,6 +58,11 @@ proc split_by_position {loads size} {
 # are cloned down to the fanout limit of eight registers, so that each gate stands among its
 # registers with no subtree behind it and its clock comes within a buffer of theirs.
 # They are found by their registers' names, since the enable nets are renamed by synthesis.
+#
+# A gate whose registers lie in more than one channel, or in a channel and the band, gets a clone
+# for each of them, so that every gate belongs to one channel's tree or to the band's. In route-05
+# the gate of u_fill_engine.fill_beat_data served registers on both sides of the lower SRAM of
+# channel 2.
 set head_registers {u_stepper.head* u_stepper.step_lookup_* u_predictor.head_* u_predictor.predict_lookup_*}
 proc head_gate {inst} {
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -67,21 +75,29 @@ proc head_gate {inst} {
     return ""
 }
 set gate_clones 0
+set region_gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] eq [$root_gate getName]} continue
-    set loads {}
+    set regions {}
+    set count 0
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] - x y
-        lappend loads [list $iterm $x $y]
+        dict lappend regions [channel_at $x $y] [list $iterm $x $y]
+        incr count
     }
-    if {[head_gate $inst] ne ""} {
-        set groups [split_by_position $loads 8]
-    } elseif {[llength $loads] > 96} {
-        set groups [split_by_position $loads 64]
-    } else {
-        continue
+    set head [expr {[head_gate $inst] ne ""}]
+    set groups {}
+    dict for {region loads} $regions {
+        if {$head} {
+            lappend groups {*}[split_by_position $loads 8]
+        } elseif {$count > 96} {
+            lappend groups {*}[split_by_position $loads 64]
+        } else {
+            lappend groups $loads
+        }
     }
+    if {[dict size $regions] > 1} { incr region_gates }
     for {set index 1} {$index < [llength $groups]} {incr index} {
         set name "[$inst getName]_clone$index"
         set clone [odb::dbInst_create $block [$inst getMaster] $name]
@@ -105,7 +121,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
-puts "clock gate clones: $gate_clones"
+puts "clock gate clones: $gate_clones; gates with registers in more than one channel or the band: $region_gates"
 set leaf_gates [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -159,8 +175,47 @@ if {[llength $sram_clock_pins] != 8} {
 }
 foreach iterm $sram_clock_pins { $iterm disconnect }
 
+# Channel trunks
+# No vertical routing layer crosses an SRAM, so a clock wire into a channel must enter from the
+# spine. Every sink of the gated clock in a channel, register or fine gate, moves to the trunk of
+# its channel, driven by a strong buffer at the channel's mouth, and the tree builder then builds
+# each trunk's tree inside its channel and the band's tree outside them. In run route-05 the
+# branches for the south band ran through channel 2, and u_fill_engine.fill_beat_data came 1.8 ns
+# late after three trips in and out of its mouth.
+set mouth_master [[ord::get_db] findMaster sg13g2_buf_16]
+set mouths {}
+foreach pair {0 1 2 3} {
+    lassign [dict get $channel_boxes $pair] - - - - mouth_x mouth_y
+    set mouth [odb::dbInst_create $block $mouth_master "channel_mouth_$pair"]
+    $mouth setLocation $mouth_x $mouth_y
+    $mouth setPlacementStatus PLACED
+    set trunk [odb::dbNet_create $block "channel_trunk_$pair"]
+    $trunk setSigType CLOCK
+    [$mouth findITerm A] connect $gated_clock
+    [$mouth findITerm X] connect $trunk
+    dict set mouths $pair $mouth
+}
+set channel_sinks {}
+foreach iterm [$gated_clock getITerms] {
+    if {![$iterm isInputSignal] || [string match channel_mouth_* [[$iterm getInst] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    set pair [channel_at $x $y]
+    if {$pair >= 0} { lappend channel_sinks [list $iterm $pair] }
+}
+foreach sink $channel_sinks {
+    lassign $sink iterm pair
+    $iterm disconnect
+    $iterm connect [[[dict get $mouths $pair] findITerm X] getNet]
+}
+global_connect
+detailed_placement
+puts "sinks moved to the channel trunks: [llength $channel_sinks]"
+
 # Tree
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
+# The tree builder's dummy loads are left out. In route-05 one of them, in the south band, hung on a
+# leaf buffer in channel 2, and its wire round the SRAM gave three registers 279 ps of clock slew at
+# the typical corner.
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
@@ -174,6 +229,7 @@ clock_tree_synthesis \
     -macro_clustering_size 4 \
     -macro_clustering_max_diameter 150 \
     -repair_clock_nets \
+    -dont_use_dummy_load \
     -apply_ndr none
 report_cts
 
@@ -185,62 +241,6 @@ insert_buffer -net [[[$root_gate findITerm GCLK] getNet] getName] -buffer_cell s
     -location [list [expr {($gate_x + $gate_width) / double($dbu) + 2}] [expr {$gate_y / double($dbu)}]]
 detailed_placement
 
-# Clock nets over the fanout limit
-# The tree builder leaves some gated subtrees of 16 registers on a single buffer. Their loads are
-# split by position into groups of at most eight, and each group beyond the first gets a twin of
-# the buffer on the same input, so the subtree keeps its depth.
-
-# A twin adds a load to its parent's net, so the passes repeat up the tree.
-set twins 0
-for {set pass 0} {$pass < 6} {incr pass} {
-    set made 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match {sg13g2_buf_*} [$master getName]]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-        set loads {}
-        foreach iterm [$output getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] - x y
-            lappend loads [list $iterm $x $y]
-        }
-        if {[llength $loads] <= 8} continue
-        set input [[$inst findITerm A] getNet]
-        set groups [split_by_position $loads 8]
-        for {set index 1} {$index < [llength $groups]} {incr index} {
-            set group [lindex $groups $index]
-            set name "[$inst getName]_twin$index"
-            set twin [odb::dbInst_create $block $master $name]
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                incr sum_x [lindex $load 1]
-                incr sum_y [lindex $load 2]
-            }
-            $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-            $twin setPlacementStatus PLACED
-            set net [odb::dbNet_create $block "${name}_clk"]
-            $net setSigType CLOCK
-            [$twin findITerm A] connect $input
-            [$twin findITerm X] connect $net
-            foreach load $group {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            incr made
-        }
-    }
-    incr twins $made
-    if {!$made} break
-}
-if {$twins} {
-    global_connect
-    detailed_placement
-}
-puts "clock buffer twins for the fanout limit: $twins"
-
 # Clock gates beside their subtrees
 # The tree builder puts a gate's subtree root in the middle of the subtree's sinks, which can
 # still lie a few hundred microns from the gate. At global route the fetch-port gate then drove
@@ -249,16 +249,27 @@ puts "clock buffer twins for the fanout limit: $twins"
 set gates_moved [move_gates_to_loads $block $root_gate]
 puts "clock gates moved beside their subtrees: $gates_moved"
 
-# Buffers across an SRAM
+# Clock cells across an SRAM or out of their region
 # The tree builder moves a branch point that falls on an SRAM to the nearest free row, which can lie
 # in the channel on the far side from its loads. No vertical signal layer crosses an SRAM, so that
 # wire detours around the SRAM at routing. Such buffers move to the middle of their loads, and the
 # passes repeat so that a parent follows its moved children.
+#
+# Every buffer and gate also stays in its own tree's region: those of a channel's trunk inside the
+# channel, and those of the band off the SRAM columns. In a trial of this tree the band's branch
+# points landed in channel 2, and gates of channel 2 followed delay buffers into the south band.
+# A cell out of its region moves to the nearest place inside it. The mouths stay where they are.
+# A buffer that drives only registers and stands more than 100 um from their middle moves there
+# too: in the same trial a leaf of channel 2 stood 470 um west of its registers.
 set macro_boxes {}
+set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![dict exists $columns [$box xMin]]} { dict set columns [$box xMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        lassign [dict get $columns [$box xMin]] left bottom right top
+        dict set columns [$box xMin] [list $left [expr {min($bottom, [$box yMin])}] $right [expr {max($top, [$box yMax])}]]
     }
 }
 proc across_macro {x1 y1 x2 y2} {
@@ -269,152 +280,115 @@ proc across_macro {x1 y1 x2 y2} {
     }
     return 0
 }
+
+# Nearest place of a cell's own region: its channel, or the band below and beside the columns
+proc region_location {region x y} {
+    set margin [expr {12 * $::dbu}]
+    if {$region >= 0} {
+        if {[channel_at $x $y] == $region} { return [list $x $y] }
+        lassign [dict get $::channel_boxes $region] left bottom right top
+        set x [expr {min(max($x, $left + $margin), $right - $margin)}]
+        set y [expr {min(max($y, $bottom + $margin), $top - $margin)}]
+        return [list $x $y]
+    }
+    set core [$::block getCoreArea]
+    foreach column [dict values $::columns] {
+        lassign $column left bottom right top
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        set best [list $x [expr {$bottom - $margin}]]
+        set distance [expr {$y - $bottom + $margin}]
+        if {$left - $margin > [$core xMin] && $x - $left + $margin < $distance} {
+            set best [list [expr {$left - $margin}] $y]
+            set distance [expr {$x - $left + $margin}]
+        }
+        if {$right + $margin < [$core xMax] && $right + $margin - $x < $distance} {
+            set best [list [expr {$right + $margin}] $y]
+        }
+        return $best
+    }
+    return [list $x $y]
+}
+
+set regions {}
+dict for {pair mouth} $mouths {
+    set queue [list [[$mouth findITerm X] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match {sg13g2_buf_*} $master]} {
+                set output [[$inst findITerm X] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            dict set regions [$inst getName] $pair
+            if {$output ne "NULL"} { lappend queue $output }
+        }
+    }
+}
+
+set leaf_reach [expr {100 * $dbu}]
 set moved 0
+set regioned 0
 for {set pass 0} {$pass < 8} {incr pass} {
     set moved_now 0
     foreach inst [$block getInsts] {
-        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set master [[$inst getMaster] getName]
+        if {[string match channel_mouth_* [$inst getName]] || $inst eq $root_gate} continue
+        if {[string match {sg13g2_buf_*} $master]} {
+            set output [[$inst findITerm X] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        if {$output eq "NULL" || ($master ne "sg13g2_slgcp_1" && [$output getSigType] ne "CLOCK")} continue
+        set region [expr {[dict exists $regions [$inst getName]] ? [dict get $regions [$inst getName]] : -1}]
         lassign [$inst getLocation] x y
+        lassign [region_location $region $x $y] new_x new_y
+        if {$new_x != $x || $new_y != $y} {
+            $inst setLocation $new_x $new_y
+            incr regioned
+            incr moved_now
+            continue
+        }
+        if {$master eq "sg13g2_slgcp_1"} continue
         set loads {}
         set across 0
+        set leaf 1
         foreach iterm [$output getITerms] {
             if {[$iterm isOutputSignal]} continue
-            lassign [[$iterm getInst] getLocation] load_x load_y
+            set load [$iterm getInst]
+            lassign [$load getLocation] load_x load_y
             lappend loads [list $load_x $load_y]
             if {[across_macro $x $y $load_x $load_y]} { set across 1 }
+            if {[string match {sg13g2_buf_*} [[$load getMaster] getName]] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"} { set leaf 0 }
         }
-        if {!$across || ![llength $loads]} continue
+        if {![llength $loads]} continue
         set sum_x 0
         set sum_y 0
         foreach load $loads {
             incr sum_x [lindex $load 0]
             incr sum_y [lindex $load 1]
         }
-        $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        lassign [region_location $region [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] new_x new_y
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {!$across && !($leaf && $distance > $leaf_reach)} continue
+        if {$distance < 2 * $dbu} continue
+        $inst setLocation $new_x $new_y
+        incr moved
         incr moved_now
     }
-    incr moved $moved_now
     if {!$moved_now} break
     detailed_placement
 }
-puts "clock buffers moved across SRAMs: $moved"
+puts "clock buffers moved across SRAMs: $moved; clock cells moved into their own region: $regioned"
 
-# Channel trunks
-# No vertical routing layer crosses an SRAM, so a clock wire into a channel from elsewhere
-# detours through the spine. At global route that left channels 2 and 3 up to 1.2 ns late
-# against placement estimates. Each clock net that enters a channel from outside gets a strong
-# buffer at the channel's mouth beside the spine, which drives a trunk along the channel. In run
-# route-02 a single mouth buffer drove loads up to 785 um away, with 306 ps of slew at their clock
-# pins, so the net's loads in the channel are now cut by position into runs of at most 200 um,
-# and each run gets a branch buffer in its middle, fed from the trunk.
-set end_halo [expr {round($::env(MACRO_END_HALO) * $dbu)}]
-set reach [expr {$end_halo + 40 * $dbu}]
-set sram_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {g_pair\\?\[(\d+)\\?\]} [$inst getName] -> pair]} {
-        dict lappend sram_boxes $pair [$inst getBBox]
-    }
-}
-set channel_boxes {}
-foreach pair {0 1 2 3} {
-    set boxes [dict get $sram_boxes $pair]
-    if {[llength $boxes] != 2} { error "bank pair $pair: expected two SRAMs, found [llength $boxes]" }
-    lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] lower upper
-    set left [$lower xMin]
-    set right [$lower xMax]
-    if {$pair % 2 == 0} {
-        set right [expr {$right + $reach}]
-        set mouth_x [expr {[$lower xMax] + $end_halo + 4 * $dbu}]
-    } else {
-        set left [expr {$left - $reach}]
-        set mouth_x [expr {[$lower xMin] - $end_halo - 8 * $dbu}]
-    }
-    set bottom [$lower yMax]
-    set top [$upper yMin]
-    dict set channel_boxes $pair [list $left $bottom $right $top $mouth_x [expr {($bottom + $top) / 2}]]
-}
-
-proc channel_at {x y} {
-    dict for {pair box} $::channel_boxes {
-        lassign $box left bottom right top
-        if {$x >= $left && $x <= $right && $y > $bottom && $y < $top} { return $pair }
-    }
-    return -1
-}
-
-set mouth_master [[ord::get_db] findMaster sg13g2_buf_16]
-set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
-set run_length [expr {200 * $dbu}]
-set mouths 0
-set branches 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] - driver_x driver_y
-    set from [channel_at $driver_x $driver_y]
-    set entering {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-        lassign [$iterm getAvgXY] - x y
-        set pair [channel_at $x $y]
-        if {$pair >= 0 && $pair != $from} { dict lappend entering $pair [list $iterm $x $y] }
-    }
-    dict for {pair loads} $entering {
-        lassign [dict get $channel_boxes $pair] - - - - mouth_x mouth_y
-        set name "channel_mouth_${pair}_$mouths"
-        set buffer [odb::dbInst_create $block $mouth_master $name]
-        $buffer setLocation $mouth_x $mouth_y
-        $buffer setPlacementStatus PLACED
-        set trunk [odb::dbNet_create $block "${name}_clk"]
-        $trunk setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $trunk
-        incr mouths
-
-        # Runs along the trunk
-        set runs {}
-        set run {}
-        foreach load [lsort -integer -index 1 $loads] {
-            if {[llength $run] && ([lindex $load 1] - [lindex $run 0 1] > $run_length || [llength $run] == 8)} {
-                lappend runs $run
-                set run {}
-            }
-            lappend run $load
-        }
-        lappend runs $run
-        foreach run $runs {
-            set branch_name "channel_branch_${pair}_$branches"
-            set branch [odb::dbInst_create $block $branch_master $branch_name]
-            set sum_x 0
-            set sum_y 0
-            foreach load $run {
-                incr sum_x [lindex $load 1]
-                incr sum_y [lindex $load 2]
-            }
-            $branch setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
-            $branch setPlacementStatus PLACED
-            set branch_net [odb::dbNet_create $block "${branch_name}_clk"]
-            $branch_net setSigType CLOCK
-            [$branch findITerm A] connect $trunk
-            [$branch findITerm X] connect $branch_net
-            foreach load $run {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $branch_net
-            }
-            incr branches
-        }
-    }
-}
-global_connect
-detailed_placement
-puts "clock buffers at channel mouths: $mouths, branch buffers along the trunks: $branches"
 # Long leaf nets
 # Some buffers that the tree builder leaves at the channels' ends, and some subtrees of the
 # fine gates, drive registers spread over several hundred microns: in a trial of this tree a
@@ -554,6 +528,66 @@ global_connect
 detailed_placement
 puts "clock nets split by SRAM side: $side_nets, with $side_buffers buffers"
 
+# Clock nets over the fanout limit
+# The tree builder leaves some gated subtrees of 16 registers on a single buffer. Their loads are
+# split by position into groups of at most eight, and each group beyond the first gets a twin of
+# the buffer on the same input, so the subtree keeps its depth. This runs after every split above,
+# because a side buffer is fed from its driver's input: in route-05 three nets that this pass had
+# filled to eight came out at nine.
+
+# A twin adds a load to its parent's net, so the passes repeat up the tree.
+set twins 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set made 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match {sg13g2_buf_*} [$master getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {[llength $loads] <= 8} continue
+        set input [[$inst findITerm A] getNet]
+        set groups [split_by_position $loads 8]
+        for {set index 1} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            set name "[$inst getName]_twin$index"
+            set twin [odb::dbInst_create $block $master $name]
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $twin setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "${name}_clk"]
+            $net setSigType CLOCK
+            [$twin findITerm A] connect $input
+            [$twin findITerm X] connect $net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr made
+        }
+    }
+    incr twins $made
+    if {!$made} break
+}
+if {$twins} {
+    global_connect
+    detailed_placement
+}
+puts "clock buffer twins for the fanout limit: $twins"
+set gates_moved [move_gates_to_loads $block $root_gate]
+puts "clock gates moved beside their subtrees after the twins: $gates_moved"
+
 estimate_parasitics -placement
 write_db [stage_file 4_1_tree.odb]
 
@@ -585,6 +619,103 @@ proc driver_pin {net} {
     }
     return ""
 }
+
+# Group latencies
+# The band and each channel are brought to one mean arrival at the slow corner, so that short paths
+# between them need no hold cells for skew. A group that comes early gets buffers at its root:
+# ahead of its mouth for a channel, and ahead of the tree builder's top buffers for the band.
+# The delay of one buffer is measured first, then the rest go in at once.
+proc group_means {} {
+    set groups {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[string match */A_CLK [get_full_name $pin]]} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        dict lappend groups [channel_at $x $y] $arrival
+    }
+    set means {}
+    foreach group [lsort -integer [dict keys $groups]] {
+        set arrivals [dict get $groups $group]
+        dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return $means
+}
+proc means_text {means} {
+    set text {}
+    dict for {group mean} $means {
+        lappend text [format "%s %.3f" [expr {$group < 0 ? "band" : "channel $group"}] $mean]
+    }
+    return [join $text ", "]
+}
+
+foreach iterm [[[$root_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set root_buffer [$iterm getInst] }
+}
+set root_net [[$root_buffer findITerm X] getNet]
+proc group_root {group} {
+    if {$group >= 0} {
+        set input [[dict get $::mouths $group] findITerm A]
+        return [list [$input getNet] [list $input] [dict get $::mouths $group]]
+    }
+    set loads {}
+    foreach iterm [$::root_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match channel_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    return [list $::root_net $loads $::root_buffer]
+}
+
+# A new buffer on a net, ahead of some of its loads
+proc buffer_ahead {net loads master name x y} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block "${name}_clk"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $buffer
+}
+
+set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
+set delay_buffers 0
+proc delay_group {group count} {
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [group_root $group] net loads beside
+        lassign [$beside getLocation] x y
+        set name [expr {$group < 0 ? "band_delay_$::delay_buffers" : "channel_delay_${group}_$::delay_buffers"}]
+        buffer_ahead $net $loads $::delay_master $name $x [expr {$y + 8 * $::dbu}]
+        incr ::delay_buffers
+    }
+}
+
+set means [group_means]
+puts "group means before balancing: [means_text $means]"
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set early {}
+dict for {group mean} $means {
+    if {$target - $mean > 0.08} {
+        dict set early $group $mean
+        delay_group $group 1
+    }
+}
+if {[dict size $early]} {
+    detailed_placement
+    estimate_parasitics -placement
+    set measured [group_means]
+    dict for {group mean} $early {
+        set step [expr {max(0.05, [dict get $measured $group] - $mean)}]
+        set count [expr {int(round(($target - [dict get $measured $group]) / $step))}]
+        if {$count > 0} { delay_group $group $count }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "group means after $delay_buffers delay buffers: [means_text [group_means]]"
 
 # Ungated registers of the clock control
 # The tree builder delays the few registers ahead of the root gate with a chain of buffers, sized
@@ -653,10 +784,10 @@ puts "taps in the register tree: [llength $tap_nets]"
 
 set channel_pins {}
 foreach pin [sta::all_registers -clock_pins] {
-    if {[regexp {^g_pair\[(\d+)\]\.u_bank_pair\.} [sta::get_full_name [$pin instance]] -> pair]
-        && ![string match */A_CLK [get_full_name $pin]]} {
-        dict lappend channel_pins $pair $pin
-    }
+    if {[string match */A_CLK [get_full_name $pin]]} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set pair [channel_at $x $y]
+    if {$pair >= 0} { dict lappend channel_pins $pair $pin }
 }
 
 foreach iterm $sram_clock_pins {
@@ -670,9 +801,11 @@ foreach iterm $sram_clock_pins {
     set buffer_y [expr {$pin_y + $facing * 14 * $dbu}]
 
     # Candidate taps: about a buffer and its wire ahead of the target
-    # Only taps driven from the SRAM's own channel or its mouth, so the wire stays in the channel
+    # Only taps driven from the SRAM's own channel or its mouth, so the wire stays in the channel,
+    # and with a load to spare under the fanout limit
     set ranked {}
     foreach net $tap_nets {
+        if {[llength [$net getITerms]] > 8} continue
         set driver [driver_pin $net]
         if {$driver eq ""} continue
         foreach net_iterm [$net getITerms] {
@@ -856,13 +989,36 @@ puts "clock buffers without loads removed: $idle_buffers"
 # The sign-off bar on a register's clock pin is 150 ps at the typical corner. A leaf buffer whose
 # registers see more than 120 ps at the slow corner on placement estimates moves up a size, since
 # routed wires add to it: in a trial of this tree, buf_4 leaves with eight registers over 200 um
-# reached 225 ps.
+# reached 225 ps. A buffer whose buffer or gate loads see more than 250 ps moves up as well, since
+# a slow edge inside the tree spreads the latencies below it.
+set tree_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match {sg13g2_buf_*} $master]} {
+        set input [$inst findITerm A]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+        set input [$inst findITerm CLK]
+    } else {
+        continue
+    }
+    if {[$input getNet] eq "NULL" || [$input getNet] eq $gated_clock} continue
+    if {[[$input getNet] getSigType] eq "CLOCK"} { lappend tree_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] }
+}
+proc slow_clock_pins {} {
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > 0.120} { lappend pins $pin }
+    }
+    foreach pin $::tree_pins {
+        if {[get_property $pin slew_max] > 0.250} { lappend pins $pin }
+    }
+    return $pins
+}
 set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -placement
     set upsized {}
-    foreach pin [sta::all_registers -clock_pins] {
-        if {[get_property $pin slew_max] <= 0.120} continue
+    foreach pin [slow_clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
         foreach driver_iterm [[$iterm getNet] getITerms] {
@@ -874,16 +1030,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
             dict set upsized [$driver getName] 1
         }
     }
-    puts "clock pin slew, pass $pass: [dict size $upsized] leaf buffers upsized"
+    puts "clock pin slew, pass $pass: [dict size $upsized] buffers upsized"
     if {![dict size $upsized]} break
     detailed_placement
 }
 estimate_parasitics -placement
-set slow_pins 0
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > 0.120} { incr slow_pins }
-}
-puts "clock pins over 120 ps at the slow corner: $slow_pins"
+puts "clock pins over 120 ps (registers) or 250 ps (tree) at the slow corner: [llength [slow_clock_pins]]"
 
 # Timing repair at both corners
 # Extraction after routing took 0.28 ns from the fetch input paths in run route-03 and moves the
@@ -897,6 +1049,43 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Clock fanout
+# Every pass above that adds a load to a clock net comes before the fanout pass or checks the
+# count itself. A clock driver over the kit's limit of eight stops the stage here.
+set clock_nets {}
+set queue [list [$clock_port getNet] [[$block findBTerm pclk] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $clock_nets $net]} continue
+    dict set clock_nets $net 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master]} {
+            set output [[$inst findITerm X] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        if {$output ne "NULL"} { lappend queue $output }
+    }
+}
+set over {}
+set widest 0
+foreach net [dict keys $clock_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    set widest [expr {max($widest, $loads)}]
+    if {$loads > 8} { lappend over "[$net getName] ($loads)" }
+}
+puts "clock nets: [dict size $clock_nets], largest fanout $widest"
+if {[llength $over]} { error "clock nets over a fanout of 8: [join $over {, }]" }
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -48,3 +48,46 @@ proc constrain_built_stage {parasitics} {
 proc stage_file {name} {
     return [file join $::env(RESULTS_DIR) $name]
 }
+
+# Bank-pair channels, as boxes in database units with the mouth's location
+# A channel lies between the two SRAMs of its pair and reaches 45 um into the spine at its mouth.
+# Everything outside the channels, the south band and the spine, is the band.
+proc find_channels {block} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set end_halo [expr {round($::env(MACRO_END_HALO) * $dbu)}]
+    set reach [expr {$end_halo + 40 * $dbu}]
+    set sram_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp {g_pair\\?\[(\d+)\\?\]} [$inst getName] -> pair]} {
+            dict lappend sram_boxes $pair [$inst getBBox]
+        }
+    }
+    set ::channel_boxes {}
+    foreach pair {0 1 2 3} {
+        set boxes [dict get $sram_boxes $pair]
+        if {[llength $boxes] != 2} { error "bank pair $pair: expected two SRAMs, found [llength $boxes]" }
+        lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] lower upper
+        set left [$lower xMin]
+        set right [$lower xMax]
+        if {$pair % 2 == 0} {
+            set right [expr {$right + $reach}]
+            set mouth_x [expr {[$lower xMax] + $end_halo + 4 * $dbu}]
+        } else {
+            set left [expr {$left - $reach}]
+            set mouth_x [expr {[$lower xMin] - $end_halo - 8 * $dbu}]
+        }
+        set bottom [$lower yMax]
+        set top [$upper yMin]
+        dict set ::channel_boxes $pair [list $left $bottom $right $top $mouth_x [expr {($bottom + $top) / 2}]]
+    }
+    return $::channel_boxes
+}
+
+# The channel at a location, or -1 in the band
+proc channel_at {x y} {
+    dict for {pair box} $::channel_boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y > $bottom && $y < $top} { return $pair }
+    }
+    return -1
+}
