@@ -6,7 +6,8 @@ load_built_stage $::env(STAGE_ODB) $::env(STAGE_PARASITICS)
 set corner $::env(CORNERS)
 
 # Latency of a clock pin in ns, midway between early and late, as the port budgets count it.
-# The last column is the worst transition at the group's clock pins.
+# The column "off" is the farthest pin from the group's mean, and the last column the worst
+# transition at the group's clock pins.
 proc latency {pin clock} {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $arrivals $clock $::corner]} { return "" }
@@ -15,6 +16,7 @@ proc latency {pin clock} {
 
 set lines {}
 set missing 0
+set offsets {}
 proc row {clock group pins} {
     set values {}
     set slew 0
@@ -31,8 +33,10 @@ proc row {clock group pins} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    lappend ::lines [format "%-7s %-22s %6d %8.3f %8.3f %8.3f %8.3f %8.0f" $clock $group [llength $values] \
-        $low $mean $high [expr {$high - $low}] $slew]
+    set offset [expr {max($high - $mean, $mean - $low)}]
+    dict set ::offsets $clock,$group $offset
+    lappend ::lines [format "%-7s %-22s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.0f" $clock $group [llength $values] \
+        $low $mean $high [expr {$high - $low}] $offset $slew]
     return $mean
 }
 
@@ -78,19 +82,29 @@ foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1
 set port_registers [lsort -unique $port_registers]
 
 # Groups
+# The clk_px registers are grouped as the tree feeds them, by position: each channel from its own
+# mouth, and the band from the root, that is the spine above the SRAM columns' lower edge and the
+# south band below it.
+set block [ord::get_db_block]
+find_channels $block
+set column_bottom ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bottom [[$inst getBBox] yMin]
+    if {$column_bottom eq "" || $bottom < $column_bottom} { set column_bottom $bottom }
+}
 foreach clock {clk_px pclk} {
     set all [dict get $registers $clock]
-    set groups [dict create channels {} spine {} "south band" {} "port registers" {}]
+    set groups [dict create band {} "south band" {} spine {} "port registers" {}]
     foreach pin $all {
         set inst [sta::get_full_name [$pin instance]]
-        if {[string match {g_pair*u_bank_pair.*} $inst]} {
-            dict lappend groups channels $pin
-            regexp {g_pair\\?\[(\d)} $inst -> pair
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        set pair [channel_at $x $y]
+        if {$pair >= 0} {
             dict lappend groups "channel $pair" $pin
-        } elseif {[string match {u_filter.*} $inst]} {
-            dict lappend groups spine $pin
         } else {
-            dict lappend groups "south band" $pin
+            dict lappend groups band $pin
+            dict lappend groups [expr {$y > $column_bottom ? "spine" : "south band"}] $pin
         }
         if {$inst in $port_registers} { dict lappend groups "port registers" $pin }
     }
@@ -99,16 +113,59 @@ foreach clock {clk_px pclk} {
         row $clock "port registers" [dict get $groups "port registers"]
         continue
     }
-    foreach group {channels spine "south band" "port registers"} {
+    set tree_means [list [row $clock band [dict get $groups band]]]
+    foreach group {"south band" spine "port registers"} {
         row $clock $group [dict get $groups $group]
     }
     foreach pair {0 1 2 3} {
         if {[dict exists $groups "channel $pair"]} {
             set channel($pair) [row $clock "channel $pair" [dict get $groups "channel $pair"]]
+            lappend tree_means $channel($pair)
         } else {
             set channel($pair) [row $clock "channel $pair" {}]
         }
     }
+}
+set tree_offset 0
+foreach group {band "channel 0" "channel 1" "channel 2" "channel 3"} {
+    if {[dict exists $offsets clk_px,$group]} { set tree_offset [expr {max($tree_offset, [dict get $offsets clk_px,$group])}] }
+}
+set tree_means [lsearch -all -inline -not $tree_means ""]
+set balance [format "clk_px band and channel means %.3f to %.3f ns (%.3f apart); farthest register %.3f ns from its group's mean" \
+    [tcl::mathfunc::min {*}$tree_means] [tcl::mathfunc::max {*}$tree_means] \
+    [expr {[tcl::mathfunc::max {*}$tree_means] - [tcl::mathfunc::min {*}$tree_means]}] $tree_offset]
+
+# Clock tree pins
+# The inputs of the tree's buffers and gates, found from the clock ports through them
+set tree_lines {}
+foreach clock {clk_px pclk} {
+    set queue [list [[$block findBTerm $clock] getNet]]
+    set seen {}
+    set slew 0
+    set count 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match {sg13g2_buf_*} $master]} {
+                set output [[$inst findITerm X] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max($slew, 1000 * [get_property $pin slew_max])}]
+            incr count
+            if {$output ne "NULL"} { lappend queue $output }
+        }
+    }
+    lappend tree_lines [format "%-7s %-22s %6d %44s %8.0f" $clock "clock tree pins" $count "" $slew]
 }
 
 # SRAM clock pins against their channel
@@ -130,8 +187,10 @@ set report [file join $::env(REPORTS_DIR) "clock_[file rootname [file tail $::en
 set out [open $report w]
 foreach channel_id [list stdout $out] {
     puts $channel_id "clock latency at $corner, ns (midway between early and late), parasitics $::env(STAGE_PARASITICS)"
-    puts $channel_id [format "%-7s %-22s %6s %8s %8s %8s %8s %8s" clock group pins min mean max skew "slew ps"]
+    puts $channel_id [format "%-7s %-22s %6s %8s %8s %8s %8s %8s %8s" clock group pins min mean max skew off "slew ps"]
     foreach line $lines { puts $channel_id $line }
+    foreach line $tree_lines { puts $channel_id $line }
+    puts $channel_id $balance
     puts $channel_id "SRAM clock against the mean of its channel's registers:"
     foreach line $leads { puts $channel_id $line }
 }
