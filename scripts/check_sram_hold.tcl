@@ -100,8 +100,33 @@ foreach pin $inputs {
         }
     }
 }
+
+# The others by the register that they feed: in a channel or in the band
+find_channels $block
+set fed [dict create channel 0 band 0]
+foreach inst [$block getInsts] {
+    if {![hold_cell $inst] || [dict exists $sram_chains [$inst getName]]} continue
+    set load ""
+    set cell $inst
+    for {set depth 0} {$depth < 64 && $cell ne ""} {incr depth} {
+        set next ""
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach sink [[$iterm getNet] getITerms] {
+                if {![$sink isInputSignal]} continue
+                if {[hold_cell [$sink getInst]]} { set next [$sink getInst] } elseif {$load eq ""} { set load $sink }
+            }
+        }
+        if {$load ne ""} break
+        set cell $next
+    }
+    if {$load eq ""} continue
+    lassign [$load getAvgXY] - x y
+    dict incr fed [expr {[channel_at $x $y] >= 0 ? "channel" : "band"}]
+}
 verdict [expr {$hold_cells <= 975}] cells \
-    "$hold_cells hold cells, [dict size $sram_chains] of them in front of SRAM inputs (budget 975)"
+    [format "%d hold cells (budget 975): %d in front of SRAM inputs, %d at channel registers, %d at band registers" \
+        $hold_cells [dict size $sram_chains] [dict get $fed channel] [dict get $fed band]]
 
 if {$misses} {
     puts "check_sram_hold: $misses misses"
