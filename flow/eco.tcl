@@ -71,6 +71,10 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 
+# Metal1 keep-out under the SRAMs' pin edges
+# On a database routed before the keep-out existed, the router moves the wires that now short to it.
+keep_metal1_off_sram_edges
+
 # New buffers drive routed wires that can detour, so the weakest one is left out.
 set_dont_use sg13g2_buf_1
 

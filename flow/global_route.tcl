@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
+keep_metal1_off_sram_edges
 
 # Global routing
 # global_route stops with an error where overflow is left after its congestion iterations, so

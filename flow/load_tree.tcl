@@ -48,3 +48,33 @@ proc constrain_built_stage {parasitics} {
 proc stage_file {name} {
     return [file join $::env(RESULTS_DIR) $name]
 }
+
+# Metal1 keep-out under each SRAM's pin edge
+# The macro's GDS carries a Metal1 band wider than 0.3 um along its pin edge, and M1.e keeps a
+# parallel wire longer than 1 um 0.22 um away from it. The router takes the macro's Metal1
+# obstruction at minimum width (the technology LEF leaves USEMINSPACING OBS at its default of ON)
+# and keeps only 0.18 um. A strip of 0.04 um along that edge, with the 0.18 um that the router keeps
+# from the strip, makes up the 0.22 um. The pins sit on the master's bottom edge, which an MX
+# placement turns to the top.
+proc keep_metal1_off_sram_edges {} {
+    set block [ord::get_db_block]
+    set metal1 [[ord::get_db_tech] findLayer Metal1]
+    set depth [ord::microns_to_dbu 0.04]
+    set present {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        dict set present [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] in {MX R180}} {
+            set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+        } else {
+            set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+        }
+        if {![dict exists $present $strip]} {
+            odb::dbObstruction_create $block $metal1 {*}$strip
+        }
+    }
+}
