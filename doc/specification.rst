@@ -969,7 +969,7 @@ synthesis without buffers and tie cells, and the cell count includes the flops.
      - 1,100
      - 3,000
      - 733
-     - 2,479
+     - 2,466
    * - Configuration crossing and active set (``jw_config_cdc``)
      - 1,050
      - 1,600
@@ -983,13 +983,13 @@ synthesis without buffers and tie cells, and the cell count includes the flops.
    * - Stepper and predictor (``jw_stepper``, ``jw_predictor``)
      - 550
      - 3,400
-     - 1,545
-     - 12,330
+     - 1,730
+     - 13,606
    * - Tag array (``jw_tag_array``)
      - 1,550
      - 5,000
      - 1,688
-     - 10,265
+     - 9,554
    * - Fill engine (``jw_fill_engine``)
      - 300
      - 900
@@ -1004,12 +1004,12 @@ synthesis without buffers and tie cells, and the cell count includes the flops.
      - 750
      - 10,500
      - 757
-     - 19,537
+     - 19,581
    * - Output and clock control (``jw_output``, ``jw_clock_ctrl``)
      - 430
      - 1,100
      - 376
-     - 1,299
+     - 1,279
    * - Top level (``jember_warp``)
      -
      -
@@ -1018,35 +1018,36 @@ synthesis without buffers and tie cells, and the cell count includes the flops.
    * - Units summed
      - 7,830
      - 32,100
-     - 8,607
-     - 60,213
+     - 8,792
+     - 60,789
    * - Saved across units in the flat netlist
      -
      -
      - -125
-     - -5,945
+     - -5,947
    * - Block
      - about 7,800
      - about 32,100
-     - 8,482
-     - 54,268
+     - 8,667
+     - 54,842
 
-The planned figures come from ``make cell-plan`` on the RTL of commit 4f9f9ff
-(``PHASES`` = 16, the heads' lookups a cycle ahead), with every enable gated as the
+The planned figures come from ``make cell-plan`` on the RTL of commit 13299b1
+(``PHASES`` = 16, the heads' lookups a cycle ahead, prefix adders in the walkers), with every enable gated as the
 flow's synthesis has it since commit 1ebd14a. It synthesizes the RTL with the options
 of the flow's synthesis against the slow library, once with every unit kept as a module of its own and once
 flat, as the flow builds the netlist. A unit kept apart cannot simplify logic across
-its ports, so the units sum to 5,945 cells more than the flat netlist. On the RTL of
+its ports, so the units sum to 5,947 cells more than the flat netlist. On the RTL of
 commit 522d1ff most of this was at the tag array, which cost about 2,400 cells more
 when it alone was kept apart. The
 block's figures, and the budget below, are those of the flat netlist.
 
 The estimate came close on flops but not on the logic beside them. The walkers, the tag
-array, the fill engine, the bank pairs and the filter have about 47,000 cells besides
+array, the fill engine, the bank pairs and the filter have about 48,000 cells besides
 their flops, against 18,750 estimated, which is two to seven times as many for each of
-them. The heads' lookups a cycle ahead (Head lookups) added 2,238 logic cells and 46
-flops to the flat netlist against commit 522d1ff's plan, most of them for the
-predictor's compare-first lookup and the stepper's lookup stage.
+them. Against commit 522d1ff's plan, the heads' lookups a cycle ahead (Head lookups)
+and the walkers' prefix adders added 2,627 logic cells and 231 flops to the flat
+netlist, most of them for the stepper's lookup stage, the predictor's candidate copy and
+the adders.
 The estimate took ``PHASES`` as the main lever on size, but none of these units
 depends on it. The APB register block, which holds the weight table, has only 2,499
 cells at ``PHASES`` = 16, so no setting of ``PHASES`` brings the block near 32,100.
@@ -1064,29 +1065,29 @@ placement and the clock tree add them:
      - Budget
    * - Scan flops
      - 7,800
-     - 8,482
-     - 8,652
+     - 8,667
+     - 8,840
    * - Other logic cells, clock gates included
      - 24,300
-     - 45,786
-     - 46,702
+     - 46,175
+     - 47,098
    * - Tie cells, shared up to a fanout of 8
      - 1,200
-     - 1,269
      - 1,294
+     - 1,319
    * - Hold cells
      - 600
      - 956
      - 975
    * - Standard cells without buffers
      - 33,900
-     - 56,493
-     - 57,623
+     - 57,092
+     - 58,232
 
 The tie cells are planned from the constant pins of the flat netlist in groups of
-eight. There are 9,002 pins tied high (the reset pin of every flop, and ``A_DLY`` and
-``A_BM`` of each SRAM) and 1,143 tied low (mostly the SRAMs' BIST inputs), which gives
-1,126 + 143 = 1,269 tie cells.
+eight. There are 9,187 pins tied high (the reset pin of every flop, and ``A_DLY`` and
+``A_BM`` of each SRAM) and 1,155 tied low (mostly the SRAMs' BIST inputs), which gives
+1,149 + 145 = 1,294 tie cells.
 
 The hold cells are planned from the clock plan. Short paths need delay where they are
 launched earlier than they are captured, and the plan sets two such offsets. Every

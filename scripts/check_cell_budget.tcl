@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 # Budget
 # Each planned row gets 2% for the spread of synthesis and for the cells that placement repair
 # adds. The hold cells are planned from the clock plan.
-set plan [dict create flops 8482 logic 45786 ties 1269 hold 956]
+set plan [dict create flops 8667 logic 46175 ties 1294 hold 956]
 set budget [dict create]
 foreach row {flops logic ties hold} {
     dict set budget $row [expr {int([dict get $plan $row] * 1.02)}]
