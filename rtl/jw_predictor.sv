@@ -404,9 +404,11 @@ module jw_predictor (
   assign two = head_valid && use_pair;
   // The candidate is copied from the queue into registers a cycle ahead, with its one-hot
   // slot selects, so that the lookup starts from flops. Its position is the read pointer plus
-  // two, kept one-hot. A window written into the queue at the same edge as the copy is fresh:
-  // the copy may hold the entry's earlier contents, so the head does not load it in that cycle
-  // and takes the new copy a cycle later.
+  // two. Whether the next step is double depends on the lead after this cycle's step and
+  // issue, which comes too late for the copy, so the copy is made at the position that this
+  // cycle's lead flags give. The copy is fresh, and is not loaded in the next cycle, when that
+  // guess was wrong or when the window was written into the queue at the same edge as the
+  // copy, since it may then hold the entry's earlier contents.
   logic [QUEUE_DEPTH-1:0] candidate_position;
   logic [QUEUE_DEPTH-1:0] candidate_position_next;
   head_t                  candidate_next;
@@ -418,6 +420,7 @@ module jw_predictor (
   logic                   head_pair_next;
   logic [2:0]             lead_flags_next;
   logic                   two_next;
+  logic                   two_guess;
 
   always_comb begin
     candidate_next = '0;
@@ -429,9 +432,10 @@ module jw_predictor (
   end
 
   assign load = (two ? after_ready : next_ready) && !candidate_fresh;
-  assign candidate_fresh_next = insert && ((tail_open && candidate_position_next[tail_slot])
-                                           || candidate_position_next[slot_first]
-                                           || (s1_second && candidate_position_next[slot_second]));
+  assign candidate_fresh_next = (two_guess != two_next)
+                                || (insert && ((tail_open && candidate_position_next[tail_slot])
+                                               || candidate_position_next[slot_first]
+                                               || (s1_second && candidate_position_next[slot_second])));
 
   always_ff @(posedge clk) begin
     candidate <= candidate_next;
@@ -450,10 +454,11 @@ module jw_predictor (
   assign head_valid_next = take ? load : head_valid;
   assign head_pair_next = take ? candidate.pair : head_pair;
   assign two_next = head_valid_next && head_pair_next && lead_flags_next[0] && !lead_flags_next[2];
+  assign two_guess = head_valid_next && head_pair_next && room_two && !behind;
 
   always_comb begin
     candidate_position_next = '0;
-    candidate_position_next[queue_after(queue_read_next, 2'(two_next))] = 1'b1;
+    candidate_position_next[queue_after(queue_read_next, 2'(two_guess))] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -625,7 +630,7 @@ module jw_predictor (
   end
 
   a_candidate_position: assert property (@(posedge clk) disable iff (rst || !checked)
-    candidate_position == QUEUE_DEPTH'(1) << queue_after(queue_read, 2'(two)));
+    candidate_fresh || candidate_position == QUEUE_DEPTH'(1) << queue_after(queue_read, 2'(two)));
 
   a_candidate_copy: assert property (@(posedge clk) disable iff (rst || !checked)
     candidate_fresh || (candidate == window_queue[queue_after(queue_read, 2'(two))]
