@@ -38,10 +38,12 @@ A check bound into the RTL bench compares the lookup state that both walkers kee
 their heads (Head lookups in the specification) with a direct lookup of the head in
 the tag array and the fill engine, in every cycle with a valid head and in every run.
 It was seen to fail, within the first frame of ``+test=workload``, on RTL with the
-landing correction of ``hit`` removed.
+landing correction of ``hit`` removed, and in ``+test=random_ready`` and
+``+test=geometry`` with the registered request compare ignoring the tag or the
+choice between the next window and the carried head.
 
 The assertions added with the head lookups were each seen to fail once on a seeded
-fault in a copy of the RTL (commit 46de389):
+fault in a copy of the RTL (commits 46de389 to 6d2281c):
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,15 @@ fault in a copy of the RTL (commit 46de389):
      - Seeded fault
      - Failing run
    * - ``a_candidate_position``
-     - candidate position from the old read pointer
+     - candidate position from the old read pointer; a wrong guess of the step size
+       not marked fresh
+     - ``+test=workload``
+   * - ``a_candidate_copy``
+     - candidate select registered from the copy of the cycle before
+     - ``+test=workload``
+   * - ``a_load_settled``
+     - a fresh candidate loaded; a window written at the edge of the copy not marked
+       fresh
      - ``+test=workload``
    * - ``a_pop_is_landing``
      - landing tag taken from the table's write entry
