@@ -246,11 +246,12 @@ assertion or flow check that covers the fault.
        request, and their compare with the request register's next contents (Head
        lookups). The stepper gains a lookup stage ahead of C0, and the predictor
        copies its candidate window with its one-hot selects into registers a cycle
-       ahead and takes no window written in that cycle.
+       ahead and takes no fresh copy (a window written in that cycle, or a wrong
+       guess of the step size).
      - The bench's head-state check against a direct lookup in every cycle;
        ``a_candidate_position``, ``a_candidate_copy``, ``a_load_settled``,
-       ``a_pop_is_landing``; the bench figures (60 and 90 degrees lose 2 and 1 pixels
-       per 1000 cycles, the others unchanged); sign-off setup at the slow corner.
+       ``a_pop_is_landing``; the bench figures (60 and 90 degrees lose 2 pixels per
+       1000 cycles each, the others unchanged); sign-off setup at the slow corner.
    * - R20
      - medium
      - The changed plan named only hit, busy and pending as the head's state, so it

@@ -384,12 +384,16 @@ The window that becomes the head is already in registers a cycle ahead. For the
 predictor it is the next or the one after the next window of its queue, chosen by
 whether the head takes a double step, which is known from registers. Its position in
 the queue is kept one-hot, and the window itself is copied into registers with its
-one-hot slot selects at the end of the cycle before. A window that is written into the
-queue at the same edge as the copy (a tail completed by its next pixel, or a window
-written into an empty queue) is fresh: the copy may hold the entry's earlier contents,
-so the head does not take it in that cycle and takes the new copy one cycle later. This
-costs the predictor a cycle only when its queue runs empty, and in the bench only the
-60 and 90 degree runs moved, by 2 and 1 pixels per 1000 cycles. The stepper's pixels pass a split stage
+one-hot slot selects at the end of the cycle before. Whether the next step is double
+depends on the lead after the current cycle's step and issue, which is known too late
+for the copy, so the copy is made at the position that the current lead flags give.
+The copy is fresh, and the head does not take it in the next cycle, when that guess was
+wrong or when its window is written into the queue at the same edge as the copy (a tail
+completed by its next pixel, or a window written into an empty queue), since the copy
+may then hold the entry's earlier contents. The head then takes the new copy one cycle
+later. The guess changes only where the lead crosses PREDICT_DIST, and a fresh copy
+costs a cycle only when the head is ready to move. In the bench only the 60 and 90
+degree runs moved, by 2 and 2 pixels per 1000 cycles. The stepper's pixels pass a split stage
 (clamps and tile ranges of the sample point), a one-entry skid that catches a pixel
 arriving while the next stage stalls, and now a lookup stage ahead of C0. The lookup
 stage holds the next pixel with its tiles, slots and one-hot slot selects, and takes a
@@ -746,7 +750,7 @@ correct frames outside the envelope, only slower.
      - 90
      - 1
      - 512
-     - 907
+     - 906
      - ``+test=angles``
    * - up to 192 wide
      - 50 to 85
@@ -849,8 +853,8 @@ predictor that moves one pixel a cycle, like the stepper, regains the lead it lo
 there only while the stepper stalls, and the angles run gave 832 pixels per 1000
 cycles with it. The predictor as built steps over two pixels in a cycle where their
 tiles allow (The predictor), which gave 846 at PREDICT_DIST = 256 and 908 at 512 in
-the angles run, and 907 at 512 since the predictor's head takes no window written in
-the cycle before (Head lookups).
+the angles run, and 906 at 512 since the predictor's head takes no fresh copy of its
+next window (Head lookups).
 
 A full-panel window is fetch-bound under every split. A 1920-wide line at 0 degrees
 needs 122 tile columns in one or two tile rows, 213 tiles on average, while the cache
