@@ -63,7 +63,46 @@ placement of a fresh trial and the next cause fixed before going on.
 
 The head state paths went from -0.57 ns at t6's placement to -0.07 ns at t8's, and no
 longer appear among t11's worst placed endpoints. ``take`` now comes from registers
-alone.
+alone. Two more causes were then fixed without a trial of their own, from t11's tree
+and the first placement of a clean start at 13299b1: the compare-first match put 32
+loads on each bit of the looked-up tag (-0.36 ns after t11's tree), so the lookup reads
+with its registered select again, and the candidate copy waited for the lead arithmetic
+of the next step size (-0.94 ns at that placement), so it is made at a guessed position
+and marked fresh when the guess was wrong (commit 6d2281c). After t11's tree, 68 of 123
+rebuffer cells drove only another rebuffer, 17 of them in a row on a queue path; the
+tree and global-route stages now remove such chains after their setup repair, which
+took the tree database's TNS from -7.48 to -4.30 ns.
+
+Bench figures before (RTL of route-05, commit 1ebd14a) and after (commit 6d2281c),
+pixels per 1000 cycles, all from ``make bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 0 degrees
+     - 30 degrees (workload)
+     - 45 degrees
+     - 60 degrees
+     - 90 degrees
+     - Hit latency
+   * - Before
+     - 954
+     - 949
+     - 944
+     - 941
+     - 908
+     - 11
+   * - After
+     - 954
+     - 949
+     - 944
+     - 939
+     - 906
+     - 11
+
+The stepper's lookup stage sits ahead of C0, so the hit latency stays at 11 cycles. The
+predictor loses a cycle only on a fresh copy, which shows at 60 and 90 degrees.
 
 The estimate-to-extraction gap (item 2)
 ---------------------------------------
