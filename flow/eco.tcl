@@ -34,17 +34,40 @@ proc report_repair {stage} {
     report_tns -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -min -digits 3
-    foreach check {slew capacitance fanout} {
+    foreach check {slew fanout} {
         with_output_to_variable violators [list report_check_types -max_$check -violators]
         puts "$check violators [regexp -all {VIOLATED} $violators]"
     }
+    puts "capacitance overloads [llength [overloaded_pins]]"
+}
+
+# Pins over their capacitance limit, and SRAM outputs over 85% of theirs
+# report_check_types -violators leaves out overshoots under 1 fF, because its tolerance is absolute
+# and in farads (64.91 fF against 64 fF passed unseen in run route-05), so the pins are read by
+# slack instead. The SRAM outputs must stay 10% under their limit after extraction.
+proc overloaded_pins {} {
+    set pins {}
+    with_output_to_variable checks {report_check_types -max_capacitance -max_count 1000 -digits 6 -no_line_splits}
+    foreach {line name limit load} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(\w+\)$} $checks] {
+        if {$load > $limit} { lappend pins $name }
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        with_output_to_variable check [list report_check_types -max_capacitance -net $net -digits 6 -no_line_splits]
+        if {[regexp -line {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(\w+\)$} $check -> name limit load] && $load > 0.85 * $limit} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
 }
 
 # Drivers of the pins that break a slew or capacitance limit at either corner
 proc overloaded_drivers {} {
-    with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set names [lmap {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] { set name }]
     set drivers {}
-    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] {
+    foreach name [concat $names [overloaded_pins]] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -109,8 +132,8 @@ for {set round 1} {$round <= 2} {incr round} {
     # Drivers still over a limit
     # Steiner trees miss the detours of the routed wires, so repair_design leaves some drivers over
     # their limits on the extracted load. Each is sized up where the kit has a larger version of
-    # its cell, and otherwise gets a buffer at its pin. A tie cell gets the buffer beside each load
-    # that is over its slew limit, since its own slew means nothing.
+    # its cell, and otherwise gets a buffer at its pin, as an SRAM output does. A tie cell gets the
+    # buffer beside each load that is over its slew limit, since its own slew means nothing.
     dict for {driver loads} [overloaded_drivers] {
         set inst [get_cells -of_objects [get_pins $driver]]
         set master [get_property $inst ref_name]
@@ -233,4 +256,6 @@ for {set round 1} {$round <= 2} {incr round} {
     set overloaded [dict size [overloaded_drivers]]
     if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $overloaded == 0} break
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $::env(REPORTS_DIR) 5_3_eco_checks.rpt]
+set checks [file join $::env(REPORTS_DIR) 5_3_eco_checks.rpt]
+report_check_types -max_slew -max_fanout -violators > $checks
+report_check_types -max_capacitance -max_count 20 -digits 6 -no_line_splits >> $checks
