@@ -1,4 +1,4 @@
-Closure, third round: trials t6 to t11
+Closure, third round: trials t6 to t13
 ======================================
 
 Trials on the way from route-05 to the next clean run. Each was built from a fresh clone
@@ -184,3 +184,49 @@ values were also fitted and moved nothing, so they were left as the kit has them
 
 The gap on the trial's own paths is measured again on the routed database of the next
 clean run.
+
+After route-06's tree and global route (trials t12 to t13)
+-----------------------------------------------------------
+
+route-06 (the clean run at 5f909690, recorded in this folder) showed two setup causes after its
+tree, and on its own global route with routed estimates 244 of its 246 failing endpoints
+were ``u_predictor.window_queue`` (worst -0.562 ns, TNS -60.1 ns). Both were fixed on the
+branch after it and judged on fresh trials.
+
+- The window queue's writes come from the pair compares, which added one to each
+  pixel's tile column and row with 8- and 10-bit incrementers that synthesis made into
+  a 16-gate chain. The first stage now registers the next column and row with each
+  pixel (``a_next_tiles`` checks them), commit 0df2a78.
+- The root gate's enable keeps about 3 ns of the cycle, since its registers are clocked
+  at the tree's full latency and the gate at the root. Its last gate, a ``nand3_1``,
+  drove 0.17 pF across the die with 2.4 ns of slew, under the library's limit, so no
+  repair touched it. The tree stage now places the enable's last gate, and the logic
+  that feeds only it, beside the root gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Trial
+     - Build
+     - Result
+   * - t12d
+     - route-06's placed database, tree stage of the branch
+     - the root gate's enable off the failing list, WNS after the tree -0.374 to
+       -0.248 ns (the rest on the window queue of route-06's RTL)
+   * - t12
+     - fresh clone of the branch with the registered next tiles (ed6c350), first root
+       gate fix only, through global route
+     - after the tree -0.078 ns on the root gate's enable alone, TNS -0.078 ns, hold
+       +0.027 ns; on routed estimates after repair -0.682 ns, TNS -1.69 ns, on three
+       filter paths from ``u_weights`` and two queue endpoints near zero
+   * - t13
+     - t12 with both root gate fixes and slew repaired to half the limit at global
+       route (6badba4)
+     - see below
+
+The window queue paths close in t12. Its worst path after global route runs from
+``u_weights.wt_chroma_row[1]`` through an ``a22oi_1`` with 2.31 ns of slew on 0.18 pF and an
+``xor2_1`` with 1.94 ns on 0.15 pF into ``u_filter.chroma_step_c5``. Both slews are under the
+library's 2.5 ns limit, so the electrical repair left them. The global-route stage now
+repairs slew to half the limit (t13).
