@@ -63,14 +63,18 @@ module jw_predictor (
   localparam int QUEUE_DEPTH = 6;
 
   // tile range of one pixel, the right column and bottom row as one more or not
+  // The tile after the first one in each direction is registered with it, so that the
+  // window compares need no incrementer behind the first stage.
   typedef struct packed {
-    logic       border;
-    logic       eol;
-    logic       last;
-    logic [7:0] tx;
-    logic       wide;
-    logic [9:0] ty;
-    logic       tall;
+    logic        border;
+    logic        eol;
+    logic        last;
+    logic [7:0]  tx;
+    logic [8:0]  tx_next;
+    logic        wide;
+    logic [9:0]  ty;
+    logic [10:0] ty_next;
+    logic        tall;
   } pixel_t;
 
   // window at the check
@@ -140,10 +144,10 @@ module jw_predictor (
     logic        in_source;
     head_t       window;
 
-    a_right = {1'b0, a.tx} + 9'd1;
-    b_right = {1'b0, b.tx} + 9'd1;
-    a_below = {1'b0, a.ty} + 11'd1;
-    b_below = {1'b0, b.ty} + 11'd1;
+    a_right = a.tx_next;
+    b_right = b.tx_next;
+    a_below = a.ty_next;
+    b_below = b.ty_next;
     columns_fit = a.tx == b.tx || ({1'b0, b.tx} == a_right && !b.wide) || ({1'b0, a.tx} == b_right && !a.wide);
     rows_fit = a.ty == b.ty || ({1'b0, b.ty} == a_below && !b.tall) || ({1'b0, a.ty} == b_below && !a.tall);
     window.pair = !a.eol && (a.border || b.border || (columns_fit && rows_fit));
@@ -266,6 +270,8 @@ module jw_predictor (
       split[n].last = lane_last[n];
       split[n].tx = (xu == 12'd0) ? 8'd0 : 8'((xu - 12'd1) >> 4);
       split[n].ty = (yu == 12'd0) ? 10'd0 : 10'((yu - 12'd1) >> 2);
+      split[n].tx_next = (xu == 12'd0) ? 9'd1 : 9'(({1'b0, xu} + 13'd15) >> 4);
+      split[n].ty_next = (yu == 12'd0) ? 11'd1 : 11'(({1'b0, yu} + 13'd3) >> 2);
       split[n].wide = tx_right != split[n].tx;
       split[n].tall = ty_bottom != split[n].ty;
     end
@@ -628,6 +634,10 @@ module jw_predictor (
       checked <= 1'b1;
     end
   end
+
+  a_next_tiles: assert property (@(posedge clk) disable iff (rst || !checked)
+    !s1_valid || (s1[0].tx_next == {1'b0, s1[0].tx} + 9'd1 && s1[0].ty_next == {1'b0, s1[0].ty} + 11'd1
+                  && s1[1].tx_next == {1'b0, s1[1].tx} + 9'd1 && s1[1].ty_next == {1'b0, s1[1].ty} + 11'd1));
 
   a_candidate_position: assert property (@(posedge clk) disable iff (rst || !checked)
     candidate_fresh || candidate_position == QUEUE_DEPTH'(1) << queue_after(queue_read, 2'(two)));
