@@ -1368,9 +1368,10 @@ builder:
   next to the buffers it drives afterwards, so the weak gate drives a short wire.
 - Leaf clusters hold at most eight sinks, the kit's fanout limit. A buffer that still
   has more loads after all the steps above gets twins on the same input, and the loads
-  are split among them by position. The stage stops with an error if any clock net
-  then has more than eight loads. In route-05 the side buffers were added after the
-  twins, and three clock buffers came out at nine.
+  are split among them by position. A twin of a buffer that a fine gate drives stands
+  beside it, so that the weak gate drives a short wire. The stage stops with an error
+  if any clock net then has more than eight loads. In route-05 the side buffers were
+  added after the twins, and three clock buffers came out at nine.
 - The band and the four channels are brought to one mean latency (see Latency
   targets). A group that comes early gets buffers ahead of its mouth, or, for the band,
   ahead of the tree builder's top buffers.

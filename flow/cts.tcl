@@ -533,7 +533,10 @@ puts "clock nets split by SRAM side: $side_nets, with $side_buffers buffers"
 # split by position into groups of at most eight, and each group beyond the first gets a twin of
 # the buffer on the same input, so the subtree keeps its depth. This runs after every split above,
 # because a side buffer is fed from its driver's input: in route-05 three nets that this pass had
-# filled to eight came out at nine.
+# filled to eight came out at nine. A twin of a buffer that a fine gate drives stands beside it,
+# so that the weak gate drives a short wire and the twins the long ones. Placed among their
+# loads, such twins left the gates of the staging words driving two buffers up to 300 um apart,
+# with 373 ps of slew at their inputs at the typical corner after global routing.
 
 # A twin adds a load to its parent's net, so the passes repeat up the tree.
 set twins 0
@@ -552,18 +555,26 @@ for {set pass 0} {$pass < 6} {incr pass} {
         }
         if {[llength $loads] <= 8} continue
         set input [[$inst findITerm A] getNet]
+        set gated 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { set gated 1 }
+        }
         set groups [split_by_position $loads 8]
         for {set index 1} {$index < [llength $groups]} {incr index} {
             set group [lindex $groups $index]
             set name "[$inst getName]_twin$index"
             set twin [odb::dbInst_create $block $master $name]
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                incr sum_x [lindex $load 1]
-                incr sum_y [lindex $load 2]
+            if {$gated} {
+                $twin setLocation {*}[$inst getLocation]
+            } else {
+                set sum_x 0
+                set sum_y 0
+                foreach load $group {
+                    incr sum_x [lindex $load 1]
+                    incr sum_y [lindex $load 2]
+                }
+                $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             }
-            $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             $twin setPlacementStatus PLACED
             set net [odb::dbNet_create $block "${name}_clk"]
             $net setSigType CLOCK
