@@ -28,6 +28,24 @@ puts [format "root gate %s at %.1f %.1f um, %.1f um from the clk_px pin" [$root_
     [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
 $root_gate setPlacementStatus FIRM
 
+# Root gate enable beside the gate
+# The enable's registers are clocked at the tree's full latency and the gate at the root, so
+# the enable keeps about 3 ns of the cycle. Placed with the clock control's other logic, its
+# last gate, a weak NAND, drove a wire across the die to the pin (-0.38 ns after the tree in
+# route-06), where the slew stayed under the library limit and no repair touched it. That gate
+# moves beside the root gate, so that the long wires are its inputs, which timing repair buffers.
+set enable_driver ""
+foreach iterm [[[$root_gate findITerm GATE] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set enable_driver [$iterm getInst] }
+}
+if {$enable_driver eq ""} { error "root gate [$root_gate getName] has no enable driver" }
+$enable_driver setLocation $gate_x [expr {$gate_y + round(3.78 * $dbu)}]
+$enable_driver setPlacementStatus PLACED
+detailed_placement
+lassign [$enable_driver getLocation] driver_x driver_y
+puts [format "root gate enable %s (%s) at %.1f %.1f um" [$enable_driver getName] \
+    [[$enable_driver getMaster] getName] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+
 # Loads split by position into groups of at most size, halving along the wider side
 proc split_by_position {loads size} {
     if {[llength $loads] <= $size} { return [list $loads] }
