@@ -32,19 +32,39 @@ $root_gate setPlacementStatus FIRM
 # The enable's registers are clocked at the tree's full latency and the gate at the root, so
 # the enable keeps about 3 ns of the cycle. Placed with the clock control's other logic, its
 # last gate, a weak NAND, drove a wire across the die to the pin (-0.38 ns after the tree in
-# route-06), where the slew stayed under the library limit and no repair touched it. That gate
-# moves beside the root gate, so that the long wires are its inputs, which timing repair buffers.
-set enable_driver ""
-foreach iterm [[[$root_gate findITerm GATE] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set enable_driver [$iterm getInst] }
+# route-06), where the slew stayed under the library limit and no repair touched it. Moving
+# that gate alone left the same wire on the NOR in front of it, so the gate and every
+# combinational cell that feeds only the enable move beside the root gate. Shared buffers and
+# registers stay, and their long wires are left to timing repair.
+proc enable_logic {iterm depth} {
+    set cells {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} { return $cells }
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] } elseif {[$other isInputSignal]} { incr loads }
+    }
+    if {$driver eq "" || $loads != 1 || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        return $cells
+    }
+    lappend cells $driver
+    foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { lappend cells {*}[enable_logic $input [expr {$depth - 1}]] }
+    }
+    return $cells
 }
-if {$enable_driver eq ""} { error "root gate [$root_gate getName] has no enable driver" }
-$enable_driver setLocation $gate_x [expr {$gate_y + round(3.78 * $dbu)}]
-$enable_driver setPlacementStatus PLACED
+set enable_cells [enable_logic [$root_gate findITerm GATE] 4]
+if {![llength $enable_cells]} { error "root gate [$root_gate getName] has no enable logic of its own" }
+set slot 0
+foreach inst $enable_cells {
+    $inst setLocation [expr {$gate_x + ($slot % 3) * round(8 * $dbu)}] \
+        [expr {$gate_y + (1 + $slot / 3) * round(3.78 * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr slot
+}
 detailed_placement
-lassign [$enable_driver getLocation] driver_x driver_y
-puts [format "root gate enable %s (%s) at %.1f %.1f um" [$enable_driver getName] \
-    [[$enable_driver getMaster] getName] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+puts "root gate enable: [join [lmap inst $enable_cells { format "%s (%s)" [$inst getName] [[$inst getMaster] getName] }] {, }] beside the gate"
 
 # Loads split by position into groups of at most size, halving along the wider side
 proc split_by_position {loads size} {
