@@ -39,7 +39,10 @@ report_tns -min -digits 3
 # tree, -0.372 ns at sign-off), so setup is repaired to a margin of 0.1 ns here. With the layer
 # capacitance of wire_rc.tcl, long nets still extract up to 20% above their estimate (90th
 # percentile), so capacitance is repaired to a margin of 20%.
-repair_design -slew_margin 10 -cap_margin 20
+# Weak cells on long nets stay under the library's 2.5 ns slew limit and are left alone, and
+# in trial t12 an a22oi_1 and an xor2_1 with about 2 ns of slew on 0.15 to 0.18 pF still cost a
+# weights-to-filter path 0.68 ns after the repair. Slew is therefore repaired to half the limit.
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 if {[remove_rebuffer_chains] > 0} {
