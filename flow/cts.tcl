@@ -28,6 +28,44 @@ puts [format "root gate %s at %.1f %.1f um, %.1f um from the clk_px pin" [$root_
     [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]
 $root_gate setPlacementStatus FIRM
 
+# Root gate enable beside the gate
+# The enable's registers are clocked at the tree's full latency and the gate at the root, so
+# the enable keeps about 3 ns of the cycle. Placed with the clock control's other logic, its
+# last gate, a weak NAND, drove a wire across the die to the pin (-0.38 ns after the tree in
+# route-06), where the slew stayed under the library limit and no repair touched it. Moving
+# that gate alone left the same wire on the NOR in front of it, so the gate and every
+# combinational cell that feeds only the enable move beside the root gate. Shared buffers and
+# registers stay, and their long wires are left to timing repair.
+proc enable_logic {iterm depth} {
+    set cells {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} { return $cells }
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] } elseif {[$other isInputSignal]} { incr loads }
+    }
+    if {$driver eq "" || $loads != 1 || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        return $cells
+    }
+    lappend cells $driver
+    foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { lappend cells {*}[enable_logic $input [expr {$depth - 1}]] }
+    }
+    return $cells
+}
+set enable_cells [enable_logic [$root_gate findITerm GATE] 4]
+if {![llength $enable_cells]} { error "root gate [$root_gate getName] has no enable logic of its own" }
+set slot 0
+foreach inst $enable_cells {
+    $inst setLocation [expr {$gate_x + ($slot % 3) * round(8 * $dbu)}] \
+        [expr {$gate_y + (1 + $slot / 3) * round(3.78 * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr slot
+}
+detailed_placement
+puts "root gate enable: [join [lmap inst $enable_cells { format "%s (%s)" [$inst getName] [[$inst getMaster] getName] }] {, }] beside the gate"
+
 # Loads split by position into groups of at most size, halving along the wider side
 proc split_by_position {loads size} {
     if {[llength $loads] <= $size} { return [list $loads] }
@@ -533,7 +571,10 @@ puts "clock nets split by SRAM side: $side_nets, with $side_buffers buffers"
 # split by position into groups of at most eight, and each group beyond the first gets a twin of
 # the buffer on the same input, so the subtree keeps its depth. This runs after every split above,
 # because a side buffer is fed from its driver's input: in route-05 three nets that this pass had
-# filled to eight came out at nine.
+# filled to eight came out at nine. A twin of a buffer that a fine gate drives stands beside it,
+# so that the weak gate drives a short wire and the twins the long ones. Placed among their
+# loads, such twins left the gates of the staging words driving two buffers up to 300 um apart,
+# with 373 ps of slew at their inputs at the typical corner after global routing.
 
 # A twin adds a load to its parent's net, so the passes repeat up the tree.
 set twins 0
@@ -552,18 +593,26 @@ for {set pass 0} {$pass < 6} {incr pass} {
         }
         if {[llength $loads] <= 8} continue
         set input [[$inst findITerm A] getNet]
+        set gated 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { set gated 1 }
+        }
         set groups [split_by_position $loads 8]
         for {set index 1} {$index < [llength $groups]} {incr index} {
             set group [lindex $groups $index]
             set name "[$inst getName]_twin$index"
             set twin [odb::dbInst_create $block $master $name]
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                incr sum_x [lindex $load 1]
-                incr sum_y [lindex $load 2]
+            if {$gated} {
+                $twin setLocation {*}[$inst getLocation]
+            } else {
+                set sum_x 0
+                set sum_y 0
+                foreach load $group {
+                    incr sum_x [lindex $load 1]
+                    incr sum_y [lindex $load 2]
+                }
+                $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             }
-            $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             $twin setPlacementStatus PLACED
             set net [odb::dbNet_create $block "${name}_clk"]
             $net setSigType CLOCK
