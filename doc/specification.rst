@@ -1403,6 +1403,12 @@ holds:
 With the window off, the whole ``clk_px`` tree below this gate stops while the APB
 side stays live.
 
+The gate's clock arrives at the root and its enable comes from registers clocked at the
+tree's full latency, so the enable logic keeps only about 3 ns of the cycle at the slow
+corner. The tree stage therefore places the enable's last gate, and the logic that feeds
+only it, beside the root gate, and leaves the long wires on the registers' side to timing
+repair.
+
 Fine gates and SRAM clocks
 --------------------------
 
