@@ -110,3 +110,24 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 52,216
      - 61.1% (final)
 
+   * - `closure round 3 <closure_round3.rst>`_, trial t13
+     - 0df2a78
+     - routed trial of the flow after route-06 (6badba4), through the ECO's first round
+     - +0.070 after the ECO's first repair (+0.024 extracted before it; -0.066 on
+       routed estimates after global route)
+     - 0 (extracted, before repair)
+     - +0.030 after the ECO's repair
+     - 0
+     - router 0
+     - not counted
+     - not measured
+   * - `route-06 <route_06.rst>`_
+     - 6d2281c
+     - GDS, whole sign-off run from a clean checkout (5f909690)
+     - -0.703
+     - -146.2
+     - +0.030 fast
+     - 0
+     - 0
+     - 54,569
+     - 62.4% (final)
