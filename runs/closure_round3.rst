@@ -222,11 +222,16 @@ branch after it and judged on fresh trials.
        filter paths from ``u_weights`` and two queue endpoints near zero
    * - t13
      - t12 with both root gate fixes and slew repaired to half the limit at global
-       route (6badba4)
-     - see below
+       route (6badba4), through detailed routing and the ECO
+     - after the tree -0.085 ns, TNS -0.39 ns; on routed estimates after the
+       global-route repair -0.066 ns, TNS -0.25 ns, hold -0.040 ns; the ECO's extraction
+       of the routed database +0.024 ns before repair and +0.070 ns setup, +0.030 ns
+       hold after its first round (flow sessions, slow corner); no sign-off run
 
 The window queue paths close in t12. Its worst path after global route runs from
 ``u_weights.wt_chroma_row[1]`` through an ``a22oi_1`` with 2.31 ns of slew on 0.18 pF and an
 ``xor2_1`` with 1.94 ns on 0.15 pF into ``u_filter.chroma_step_c5``. Both slews are under the
 library's 2.5 ns limit, so the electrical repair left them. The global-route stage now
-repairs slew to half the limit (t13).
+repairs slew to half the limit (t13). t13 is the first routed and extracted trial of
+this round in which setup is met at the slow corner. It has not been through the
+sign-off command; the next clean run is of its flow.
