@@ -149,3 +149,12 @@ Metal1 spacing marker. The outline is now given in the floorplan stage, but no w
 has been made with it, so release 1.0 stays the hand-off. The runs' records give their
 figures.
 
+A third, route-06 at 5f909690, has the heads' lookups a cycle ahead, the walkers' prefix
+adders, wire RC fitted to extraction and one clock trunk per channel, and it is built
+at the frozen outline. Its clock-pin slew (67 ps at typical), clock fanout and DRC pass,
+and the head loop is closed. It is not a release either: setup misses by 0.703 ns at
+slow on the predictor's window queue, more than route-03's 0.372 ns, and one flop
+output drives 307.2 fF. The window queue is fixed after it (commit 0df2a78), and a
+routed trial of that flow met setup after the ECO's first round, but no clean run of it
+has been made.
+

@@ -30,23 +30,32 @@ power grid on Metal5 and TopMetal1 as the specification states. The release run
 (`signoff run signoff/jember_warp.toml --release`) gives SIGNOFF FAIL on the same three
 items, since the release bars allow nothing open.
 
-**After release 1.0.** Two more clean runs were made on changed RTL and flow, and
-neither is released: both fail setup. route-04's die came out 17,000 um2 over the
-frozen outline, because the floorplan stage then sized the core from the synthesized
-area. HEAD gives the outline instead, but no whole run has been made from it.
+**After release 1.0.** Three more clean runs were made on changed RTL and flow, and
+none is released: all three miss setup at the slow corner by more than route-03.
 
 - route-04 (commit 1a781f5): SIGNOFF FAIL. The fetch response register, the port
   registers held during global placement and carry-select walkers closed the fetch,
   request and walker paths, and splitting clock nets by SRAM side closed the clock-pin
   slew (113 ps at typical). Setup misses by 0.444 ns at slow on 213 endpoints of the
-  predictor's head loop, one placement buffer drives 315.5 fF, two clock buffers have a
-  fanout of 9, and the die area is over its goal.
+  predictor's head loop, and the die area is over its goal.
 - route-05 (commit 1ebd14a): the heads' clock gates cloned down to eight registers each.
-  Setup misses by 0.583 ns at slow on 63 endpoints, the same loop from the tag array to
-  the heads' gate enables, six clock pins of channel 2 see 279 ps at typical, and DRC
-  finds one Metal1 spacing marker (M1.e); the die is at the frozen outline. This
-  is the third attempt on those enables that has missed; the item stays in
-  signoff/pending with route-03's -0.372 ns as its best figure.
+  Setup misses by 0.583 ns on 63 endpoints of the same loop, six clock pins of channel 2
+  see 279 ps at typical, and DRC finds one Metal1 spacing marker.
+- route-06 (commit 5f909690): each walker looks up its next head a cycle ahead and keeps
+  the result in registers, the walkers add with prefix adders, estimates use wire RC
+  fitted to extraction (the gap on the 20 worst paths fell from up to 2.6 ns to under
+  0.1 ns), and each bank-pair channel has a clock trunk of its own. The head loop is
+  closed, clock-pin slew is 67 ps at typical, the clock groups lie within 0.17 ns,
+  DRC is clean and the die is at the frozen outline. Setup misses by 0.703 ns on 341
+  endpoints of the predictor's window queue, one flop output drives 307.2 fF against
+  300 fF, and 1,529 hold cells stand against 975 budgeted.
+
+After route-06 the window queue's tile incrementers moved into the first stage, the
+root gate's enable logic sits beside the gate, and the global-route stage repairs slew
+to half the library limit. A routed and extracted trial of that flow (t13) met setup
+at +0.070 ns and hold at +0.030 ns after the ECO's first round, in the flow's own
+sessions; it has not been through the sign-off command, and no clean run of HEAD has
+been made. signoff/pending lists the open items with route-06's figures.
 
 Release 1.0 (route-03) stays the current hand-off. The records are in runs/.
 
