@@ -960,6 +960,12 @@ freeze), and the plan below, which comes from synthesis of the current RTL, repl
 the estimate as the budget of the units. A cell here is a standard cell after
 synthesis without buffers and tie cells, and the cell count includes the flops.
 
+The outline stays at its frozen size after the RTL changes that followed the freeze.
+With the heads' lookups a cycle ahead and the walkers' prefix adders, the placed cells
+without buffers fill 55.6% of the core (placement of commit 179e056), against 54.3%
+for the frozen RTL, and the floorplan check holds placement to 55.6% within one point.
+With buffers the ceiling stays at 60% (56.9% there).
+
 .. list-table::
    :header-rows: 1
    :widths: 36 16 16 16 16
