@@ -113,10 +113,10 @@ cells and SRAMs over the core. Each run has a record in this folder.
    * - `closure round 3 <closure_round3.rst>`_, trial t13
      - 0df2a78
      - routed trial of the flow after route-06 (6badba4), through the ECO's first round
-     - +0.070 after the ECO's first repair (+0.024 extracted before it; -0.066 on
+     - +0.058 extracted after the ECO's first round (+0.024 before it; -0.066 on
        routed estimates after global route)
      - 0 (extracted, before repair)
-     - +0.030 after the ECO's repair
+     - +0.017 (extracted, after the first round)
      - 0
      - router 0
      - not counted

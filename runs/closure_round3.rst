@@ -225,8 +225,9 @@ branch after it and judged on fresh trials.
        route (6badba4), through detailed routing and the ECO
      - after the tree -0.085 ns, TNS -0.39 ns; on routed estimates after the
        global-route repair -0.066 ns, TNS -0.25 ns, hold -0.040 ns; the ECO's extraction
-       of the routed database +0.024 ns before repair and +0.070 ns setup, +0.030 ns
-       hold after its first round (flow sessions, slow corner); no sign-off run
+       of the routed database +0.024 ns before repair, +0.070 ns setup and +0.030 ns
+       hold after its first repair, and +0.058 ns setup, +0.017 ns hold extracted
+       again after that round's routing (flow sessions); no sign-off run
 
 The window queue paths close in t12. Its worst path after global route runs from
 ``u_weights.wt_chroma_row[1]`` through an ``a22oi_1`` with 2.31 ns of slew on 0.18 pF and an

@@ -53,8 +53,8 @@ none is released: all three miss setup at the slow corner by more than route-03.
 After route-06 the window queue's tile incrementers moved into the first stage, the
 root gate's enable logic sits beside the gate, and the global-route stage repairs slew
 to half the library limit. A routed and extracted trial of that flow (t13) met setup
-at +0.070 ns and hold at +0.030 ns after the ECO's first round, in the flow's own
-sessions; it has not been through the sign-off command, and no clean run of HEAD has
+at +0.058 ns and hold at +0.017 ns on extraction after the ECO's first round, in the
+flow's own sessions; it has not been through the sign-off command, and no clean run of HEAD has
 been made. signoff/pending lists the open items with route-06's figures.
 
 Release 1.0 (route-03) stays the current hand-off. The records are in runs/.
