@@ -235,4 +235,6 @@ The window queue paths close in t12. Its worst path after global route runs from
 library's 2.5 ns limit, so the electrical repair left them. The global-route stage now
 repairs slew to half the limit (t13). t13 is the first routed and extracted trial of
 this round in which setup is met at the slow corner. It has not been through the
-sign-off command; the next clean run is of its flow.
+sign-off command; the next clean run is of its flow. Its ECO stage ended after one round and reports
+three signal buffers (``fanout18817``, ``fanout18827``, ``fanout18829``) driving nine loads
+against eight, which the next run must close, and the worst SRAM output at 53.4 fF.
