@@ -28,46 +28,133 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
 
-proc report_repair {stage} {
-    puts "$stage:"
-    report_worst_slack -max -digits 3
-    report_tns -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -min -digits 3
-    foreach check {slew fanout} {
-        with_output_to_variable violators [list report_check_types -max_$check -violators]
-        puts "$check violators [regexp -all {VIOLATED} $violators]"
+# Targets that a round must meet before the stage ends, on the routed and extracted result
+# Setup and hold keep a margin over zero that a later round's routing or sign-off's extraction
+# does not eat. No capacitance figure may come within 5% of its limit (the kit's limit, 300 fF on
+# a flop's output, 64 fF on an SRAM output), and no net may drive more loads than the kit's
+# fanout limit.
+set ::setup_target 0.05
+set ::hold_target 0.02
+set ::cap_ratio_target 0.95
+set ::fanout_limit 8
+set ::max_rounds 3
+
+# Capacitance of every pin that has a limit, as {ratio pin limit load}, worst ratio first
+# report_check_types -violators leaves out overshoots under 1 fF, because its tolerance is absolute
+# and in farads (64.91 fF against 64 fF passed unseen in run route-05), and it ranks pins by slack,
+# which puts a 64 fF SRAM output ahead of a 300 fF flop output nearer its limit. So every pin is
+# read, and ranked by its load over its limit, as the sign-off check judges them.
+proc cap_ratios {} {
+    with_output_to_variable checks {report_check_types -max_capacitance -max_count 10000000 -digits 6 -no_line_splits}
+    set rows {}
+    foreach {line name limit load} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(\w+\)$} $checks] {
+        if {$limit > 0} { lappend rows [list [expr {$load / $limit}] $name $limit $load] }
     }
-    puts "capacitance overloads [llength [overloaded_pins]]"
+    if {[llength $rows] == 0} {
+        error "the capacitance report of [llength [split $checks \n]] lines gave no pin"
+    }
+    return [lsort -real -decreasing -index 0 $rows]
 }
 
-# Pins over their capacitance limit, and SRAM outputs over 85% of theirs
-# report_check_types -violators leaves out overshoots under 1 fF, because its tolerance is absolute
-# and in farads (64.91 fF against 64 fF passed unseen in run route-05), so the pins are read by
-# slack instead. The SRAM outputs must stay 10% under their limit after extraction.
-proc overloaded_pins {} {
-    set pins {}
-    with_output_to_variable checks {report_check_types -max_capacitance -max_count 1000 -digits 6 -no_line_splits}
-    foreach {line name limit load} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(\w+\)$} $checks] {
-        if {$load > $limit} { lappend pins $name }
+# Drivers whose nets have more loads than the limit, counted as sign-off counts them: antenna
+# diodes add capacitance but no fanout. STA counts the diodes, so its own fanout report names
+# nets that sign-off passes (fanout18817 in trial t13 drove four flops and five diodes).
+proc fanout_rows {} {
+    set rows {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        if {$driver ne ""} { lappend rows [list $loads $driver [$net getName]] }
     }
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        with_output_to_variable check [list report_check_types -max_capacitance -net $net -digits 6 -no_line_splits]
-        if {[regexp -line {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(\w+\)$} $check -> name limit load] && $load > 0.85 * $limit} {
-            lappend pins $name
+    if {[llength $rows] == 0} { error "no driven net found for the fanout count" }
+    return [lsort -integer -decreasing -index 0 $rows]
+}
+
+proc slew_violators {} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    return [lmap {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] { set name }]
+}
+
+# Figures of the loaded state: slacks, the ten worst capacitance pins, the fanout count and the
+# number of pins over an electrical limit, as a dictionary.
+proc figures {} {
+    set caps [cap_ratios]
+    set fanouts [fanout_rows]
+    set over_cap 0
+    foreach row $caps { if {[lindex $row 0] > 1.0} { incr over_cap } }
+    set over_fanout 0
+    foreach row $fanouts { if {[lindex $row 0] > $::fanout_limit} { incr over_fanout } }
+    set slews [llength [slew_violators]]
+    # sta::worst_slack_cmd gives seconds; the targets are in ns.
+    dict create setup [expr {[sta::worst_slack_cmd max] * 1e9}] hold [expr {[sta::worst_slack_cmd min] * 1e9}] \
+        caps [lrange $caps 0 9] fanouts [lrange $fanouts 0 4] \
+        over [expr {$over_cap + $over_fanout + $slews}] over_cap $over_cap over_fanout $over_fanout over_slew $slews \
+        worst_cap_ratio [lindex $caps 0 0] worst_fanout [lindex $fanouts 0 0]
+}
+
+# Distance of a state from the targets: its worst slack over the setup and hold targets. A state
+# with fewer pins over an electrical limit is better; with as many, the larger distance is better.
+proc better_than {a b} {
+    if {[dict get $a over] != [dict get $b over]} { return [expr {[dict get $a over] < [dict get $b over]}] }
+    set da [expr {min([dict get $a setup] - $::setup_target, [dict get $a hold] - $::hold_target)}]
+    set db [expr {min([dict get $b setup] - $::setup_target, [dict get $b hold] - $::hold_target)}]
+    return [expr {$da > $db}]
+}
+
+proc targets_met {f} {
+    expr {[dict get $f setup] >= $::setup_target && [dict get $f hold] >= $::hold_target
+          && [dict get $f over] == 0 && [dict get $f worst_cap_ratio] <= $::cap_ratio_target}
+}
+
+proc figures_text {stage f} {
+    set lines [list "$stage:"]
+    lappend lines [format "worst slack max %.3f ns, min %.3f ns" [dict get $f setup] [dict get $f hold]]
+    lappend lines "pins over a limit: capacitance [dict get $f over_cap], fanout [dict get $f over_fanout] (antenna diodes not counted), slew [dict get $f over_slew]"
+    lappend lines "worst capacitance over limit [format %.3f [dict get $f worst_cap_ratio]], largest fanout [dict get $f worst_fanout]"
+    lappend lines "ten worst capacitance pins (load and limit in fF, their ratio; worst corner):"
+    foreach row [dict get $f caps] {
+        lassign $row ratio name limit load
+        lappend lines [format "  %-60s %8.2f %8.2f %6.3f" $name [expr {$load * 1e3}] [expr {$limit * 1e3}] $ratio]
+    }
+    lappend lines "largest fanouts:"
+    foreach row [dict get $f fanouts] { lappend lines "  [lindex $row 1] [lindex $row 0]" }
+    join $lines \n
+}
+
+proc report_figures {stage f} {
+    puts [figures_text $stage $f]
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+}
+
+# Drivers of the pins that break a slew limit, or that come within the margin of their
+# capacitance limit (85% on an SRAM output, whose outputs must stay 10% under their limit after
+# extraction; 90% elsewhere, so that rerouting and the later extraction keep 5%). Nets over the
+# fanout limit are left to repair_design, whose count includes the diodes. Read on the extracted
+# parasitics, before the repair
+# switches to estimates: in route-06 this list was read after the switch, on Steiner estimates
+# that put g_pair[1].u_bank_pair.pair_chroma[5]$_DFF_P_/Q under its limit, and its 307.2 fF
+# after extraction was never repaired.
+proc overloaded_drivers {} {
+    set names [slew_violators]
+    foreach row [cap_ratios] {
+        lassign $row ratio name limit load
+        if {$ratio > 0.85 && [string match *A_DOUT* $name] && [string match *.macro/* $name]} {
+            lappend names $name
+        } elseif {$ratio > 0.90} {
+            lappend names $name
         }
     }
-    return [lsort -unique $pins]
-}
-
-# Drivers of the pins that break a slew or capacitance limit at either corner
-proc overloaded_drivers {} {
-    with_output_to_variable violators {report_check_types -max_slew -violators}
-    set names [lmap {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $violators] { set name }]
     set drivers {}
-    foreach name [concat $names [overloaded_pins]] {
+    foreach name $names {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -77,6 +164,25 @@ proc overloaded_drivers {} {
     return $drivers
 }
 
+# The stage's checks report: the figures of the state, beside the stage's database
+proc write_checks {f} {
+    set text [figures_text "checks" $f]
+    set file [open [stage_file 5_3_eco_checks.rpt] w]
+    puts $file $text
+    close $file
+}
+
+# Round files: each round's database, constraints and parasitics are kept under the round's
+# number, and the kept round's are copied to the stage's own names at the end.
+proc round_file {round name} {
+    stage_file [string map [list 5_3_eco 5_3_eco_round$round] $name]
+}
+proc save_round {round} {
+    foreach name {5_3_eco.odb 5_3_eco.sdc 5_3_eco_slow.spef 5_3_eco_fast.spef 5_3_eco_checks.rpt} {
+        file copy -force [stage_file $name] [round_file $round $name]
+    }
+}
+
 # Parasitics of the routed database
 set slow_spef [stage_file 5_3_eco_slow.spef]
 set fast_spef [stage_file 5_3_eco_fast.spef]
@@ -84,7 +190,15 @@ extract_corners [stage_file 5_route.odb] $slow_spef $fast_spef
 read_built_stage [stage_file 5_route.odb]
 constrain_built_stage $slow_spef
 read_spef -corner fast $fast_spef
-report_repair "routed"
+# Capacitance is read and reported in pF, the Liberty unit, and printed in fF.
+set_cmd_units -capacitance pF
+set chosen [figures]
+report_figures "routed" $chosen
+write_db [stage_file 5_3_eco.odb]
+write_sdc [stage_file 5_3_eco.sdc]
+write_checks $chosen
+save_round 0
+set kept 0
 
 # Layers as for routing
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
@@ -103,10 +217,15 @@ set_dont_use sg13g2_buf_1
 
 # Repair rounds
 # The repair sees estimated wires on the nets that it changes, and their routed wires can come out
-# much longer. A second round repairs what the first one left on the extracted result.
+# much longer. A further round repairs what the one before left on the extracted result, until
+# the targets are met. Each round is routed and extracted, and one whose result is worse than the
+# best before it (the routed input counts as round 0) ends the stage: the best round is kept. In
+# route-06 the second round ended at -0.703 ns after -0.683 ns, and was kept.
 set block [ord::get_db_block]
 set drc_report [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]
-for {set round 1} {$round <= 2} {incr round} {
+set last_round 0
+for {set round 1} {$round <= $::max_rounds && ![targets_met $chosen]} {incr round} {
+    set last_round $round
 
     # Cells and connections before repair
     remove_fillers
@@ -121,23 +240,24 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 
     # Electrical repair
-    # Nets that the repair leaves alone keep their extracted parasitics. The global router treats
-    # every routed net as done, and a tree built from its stale guides can miss a pin (RSZ-0074),
-    # so repair_design estimates the nets that it changes from Steiner trees instead.
+    # The global router records every change from here on, so that only changed nets get routed
+    # again.
     global_route -start_incremental
 
-    est::set_parasitics_src placement
-    repair_design -slew_margin 20 -cap_margin 20
-
-    # Drivers still over a limit
-    # Steiner trees miss the detours of the routed wires, so repair_design leaves some drivers over
-    # their limits on the extracted load. Each is sized up where the kit has a larger version of
-    # its cell, and otherwise gets a buffer at its pin, as an SRAM output does. A tie cell gets the
-    # buffer beside each load that is over its slew limit, since its own slew means nothing.
-    dict for {driver loads} [overloaded_drivers] {
+    # Drivers over a limit on the extracted load
+    # Steiner trees miss the detours of the routed wires, so repair_design alone leaves some
+    # drivers over their limits on the extracted load, and the list is read before it switches
+    # to estimates. Each driver is sized up where the kit has a larger version of its cell (which
+    # doubles the limit: 300 to 600 fF on a flop's output), and otherwise gets a buffer at its pin,
+    # as an SRAM output does. A tie cell gets the buffer beside each load that is over its slew
+    # limit, since its own slew means nothing.
+    set drivers [overloaded_drivers]
+    puts "round $round: drivers over a margin on the extracted load [dict size $drivers]"
+    dict for {driver loads} $drivers {
         set inst [get_cells -of_objects [get_pins $driver]]
         set master [get_property $inst ref_name]
         set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+        puts "  $driver ($master): [lsort -unique $loads]"
         if {[string match sg13g2_tie* $master]} {
             foreach load [lsort -unique $loads] {
                 if {$load ne $driver} {
@@ -163,13 +283,23 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
 
+    # Nets that the repair leaves alone keep their extracted parasitics. The global router treats
+    # every routed net as done, and a tree built from its stale guides can miss a pin (RSZ-0074),
+    # so repair_design estimates the nets that it changes from Steiner trees instead.
+    est::set_parasitics_src placement
+    repair_design -slew_margin 20 -cap_margin 20
+
     # Timing repair
     # Removing a buffer joins two routed nets, and the incremental global route then finds no
     # segment at the new pins (GRT-0703), so setup repair keeps every buffer. The rerouted nets
-    # come out a little different from their estimates, so setup is repaired to 50 ps.
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.03
-    report_repair "round $round, repaired"
+    # come out different from their estimates: in trial t13 a hold repair to 30 ps ended at 17 ps
+    # once routed and extracted, and a setup repair to 50 ps at 58 ps. So each is repaired to its
+    # target plus 30 ps.
+    repair_timing -setup -setup_margin [expr {$::setup_target + 0.03}] -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin [expr {$::hold_target + 0.03}]
+    puts "round $round, repaired:"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
 
     # Placement of new and resized cells
     # Unchanged cells are locked, so only the new and resized ones move.
@@ -240,10 +370,11 @@ for {set round 1} {$round <= 2} {incr round} {
     set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
     close $drc_file
     puts "round $round: router violations $drc_count, antenna violations $antennas"
+    # A round whose routing is not clean is worse than any before it.
     if {$drc_count > 0 || $antennas > 0} {
-        file delete [stage_file 5_3_eco.odb] [stage_file 5_3_eco.sdc]
         write_db [stage_file 5_3_eco_failed.odb]
-        error "ECO routing left $drc_count router violations and $antennas antenna violations"
+        puts "round $round left $drc_count router violations and $antennas antenna violations: round $kept is kept"
+        break
     }
     write_db [stage_file 5_3_eco.odb]
     write_sdc [stage_file 5_3_eco.sdc]
@@ -252,10 +383,24 @@ for {set round 1} {$round <= 2} {incr round} {
     extract_corners [stage_file 5_3_eco.odb] $slow_spef $fast_spef
     read_spef $slow_spef
     read_spef -corner fast $fast_spef
-    report_repair "round $round, routed"
-    set overloaded [dict size [overloaded_drivers]]
-    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $overloaded == 0} break
+    set result [figures]
+    report_figures "round $round, routed" $result
+    write_checks $result
+    save_round $round
+    if {![better_than $result $chosen]} {
+        puts "round $round is worse than round $kept: round $kept is kept"
+        break
+    }
+    set chosen $result
+    set kept $round
 }
-set checks [file join $::env(REPORTS_DIR) 5_3_eco_checks.rpt]
-report_check_types -max_slew -max_fanout -violators > $checks
-report_check_types -max_capacitance -max_count 20 -digits 6 -no_line_splits >> $checks
+
+# The kept round
+foreach name {5_3_eco.odb 5_3_eco.sdc 5_3_eco_slow.spef 5_3_eco_fast.spef 5_3_eco_checks.rpt} {
+    file copy -force [round_file $kept $name] [stage_file $name]
+}
+puts "kept round $kept of rounds 0 to $last_round (round 0 is the routed input)"
+report_figures "kept round $kept" $chosen
+if {![targets_met $chosen]} {
+    puts "ECO targets not met: setup >= $::setup_target ns, hold >= $::hold_target ns, no pin over a limit, capacitance at most [expr {$::cap_ratio_target * 100}]% of its limit"
+}
