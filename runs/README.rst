@@ -131,3 +131,13 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0
      - 54,569
      - 62.4% (final)
+   * - `closure round 4 <closure_round4.rst>`_, trial t13 with the changed ECO
+     - 0df2a78
+     - t13's routed database through the ECO stage of f30867e (round 1 kept), final and GDS
+     - +0.092 (sign-off command, ``--only``)
+     - 0
+     - +0.049 fast (sign-off command)
+     - 0
+     - 0 (sign-off command, ``--only drc``)
+     - not counted
+     - not measured
