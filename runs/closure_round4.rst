@@ -10,6 +10,11 @@ sign-off command judged the database that it wrote, through ``make final gds``, 
 ``signoff run signoff/jember_warp.toml --only slack,clocks,electrical`` and ``--only drc``,
 each with an ``--out`` of its own.
 
+.. image:: closure_round4.png
+
+The final database of the trial after the changed ECO (``6_final_base.png`` of the final
+stage, colors reduced to 256).
+
 Figures in the first table are the ECO stage's own (its extraction, capacitance scaled by
 1.12 at slow and 0.88 at fast, the flow's SDC), and in the second the sign-off command's.
 
