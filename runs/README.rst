@@ -141,3 +141,13 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0 (sign-off command, ``--only drc``)
      - not counted
      - not measured
+   * - `route-07 <route_07.rst>`_
+     - 0df2a78
+     - GDS, whole sign-off run from a clean checkout (9253726); SIGNOFF PASS, release 1.1
+     - +0.092
+     - 0
+     - +0.049 fast
+     - 0
+     - 0
+     - 54,923
+     - 62.0% (final)

@@ -4,33 +4,33 @@ jember_warp,bench_angle0_px_per_kcycle,954
 jember_warp,bench_angle45_fills,684
 jember_warp,bench_angle45_px_per_kcycle,944
 jember_warp,bench_angle60_fills,679
-jember_warp,bench_angle60_px_per_kcycle,941
+jember_warp,bench_angle60_px_per_kcycle,939
 jember_warp,bench_angle90_fills,700
-jember_warp,bench_angle90_px_per_kcycle,908
+jember_warp,bench_angle90_px_per_kcycle,906
 jember_warp,bench_hit_latency_cycles,11
-jember_warp,bench_idle_end_ns,337490
-jember_warp,bench_idle_start_ns,297491
-jember_warp,bench_sustained_end_ns,586410
+jember_warp,bench_idle_end_ns,337573
+jember_warp,bench_idle_start_ns,297574
+jember_warp,bench_sustained_end_ns,586560
 jember_warp,bench_sustained_fills,677
 jember_warp,bench_sustained_px_per_kcycle,949
-jember_warp,bench_sustained_stall_cycles,1280
-jember_warp,bench_sustained_stalled_requests,6
-jember_warp,bench_sustained_start_ns,294401
+jember_warp,bench_sustained_stall_cycles,1278
+jember_warp,bench_sustained_stalled_requests,7
+jember_warp,bench_sustained_start_ns,294476
 jember_warp,bench_wide1920_fills,1648
 jember_warp,bench_wide1920_px_per_kcycle,574
 jember_warp,bench_wide512_fills,204
 jember_warp,bench_wide512_px_per_kcycle,897
-jember_warp,cell_area_um2,1.16575e+06
+jember_warp,cell_area_um2,1.20914e+06
 jember_warp,core_area_um2,3.15457e+06
 jember_warp,die_area_um2,3.23734e+06
 jember_warp,die_aspect,1.60013
 jember_warp,excepted_endpoints,2764
 jember_warp,exceptions,5
-jember_warp,hold_slack_ns,0.033508
+jember_warp,hold_slack_ns,0.048786
 jember_warp,max_delays_ns,47.52
 jember_warp,period_ns,7.52
-jember_warp,power_mw,120.655
-jember_warp,setup_slack_ns,-0.372061
-jember_warp,synth_cells,108139
-jember_warp,timed_endpoints,35456
-jember_warp,wire_length_um,4.41494e+06
+jember_warp,power_mw,125.171
+jember_warp,setup_slack_ns,0.091636
+jember_warp,synth_cells,116361
+jember_warp,timed_endpoints,37008
+jember_warp,wire_length_um,4.55642e+06
