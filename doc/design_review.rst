@@ -292,3 +292,9 @@ models, which abstract pixels and were not rerun.
 Two budget figures were also corrected. The fetch port keeps about 3.2 ns inside the
 macro rather than 3.4 ns, and the SRAM read stage leaves about 1.3 ns rather than
 1.8 ns.
+
+At release 1.1 (run route-07, commit 9253726, SIGNOFF PASS) the sign-off checks that
+cover R18 and R19 pass: setup at the slow corner is +0.092 ns, and its worst path runs
+inside the predictor's window queue, not through the fetch port's registers or the
+heads' lookups. The bench runs named in the last column pass in that run (16 of 16
+items of the bench check), with the bench figures of the release page.

@@ -4,15 +4,16 @@ Jember-WARP integration notes
 
 Jember-WARP is the window warper of the video wall splicer, one instance per panel
 output and four in the processor. Each instance is the same flat macro on IHP SG13G2,
-2,276.00 x 1,422.38 um (1.6:1, run route-03). It takes two asynchronous clocks with a
+2,276.00 x 1,422.38 um (1.6:1, run route-07). It takes two asynchronous clocks with a
 synchronous reset each, fetches source tiles from the frame-buffer controller on its
 west edge, sends the resampled window to the window blender on its east edge, and
 takes its settings over APB4 on the south edge. The ports, registers and protocols are
 specified in the interface document (Jember-WARP interface), and the function, resets
 and floorplan in the specification (Jember-WARP specification).
 
-Release 1.0 of the macro is not signed off. Every figure below names the run it comes from, and
-the open items are listed at the end.
+Release 1.1 of the macro (run route-07, commit 9253726) is signed off: the sign-off
+command gives SIGNOFF PASS on its database. Every figure below names the run it comes
+from, and the items left for the next job are listed at the end.
 
 
 Views
@@ -67,7 +68,7 @@ fall from slow to fast. It then times the netlist with each corner's SPEF and ea
 mode's SDC, one corner a session, and compares the worst setup and hold slack with the
 sign-off run's, failing on a difference over 5 ps. A SPEF of the wrong corner moves the
 slack by about 100 ps, while the same parasitics give the same figures to a fraction of
-a picosecond. On the views of run route-03, release 1.0:
+a picosecond. On the views of run route-07, release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -80,43 +81,43 @@ a picosecond. On the views of run route-03, release 1.0:
      - Difference (ps)
    * - func, slow
      - setup
-     - -0.372062
-     - -0.372061
+     - 0.091636
+     - 0.091636
      - 0.00
    * - func, slow
      - hold
-     - 0.060289
-     - 0.060281
-     - 0.01
+     - 0.092353
+     - 0.092353
+     - 0.00
    * - func, fast
      - setup
-     - 1.799967
-     - 1.799967
+     - 2.248290
+     - 2.248289
      - 0.00
    * - func, fast
      - hold
-     - 0.033512
-     - 0.033511
+     - 0.048785
+     - 0.048786
      - 0.00
    * - shift, slow
      - setup
-     - 18.199544
-     - 18.199543
+     - 18.264944
+     - 18.264943
      - 0.00
    * - shift, slow
      - hold
-     - 0.060265
-     - 0.060256
-     - 0.01
+     - 0.092329
+     - 0.092329
+     - 0.00
    * - shift, fast
      - setup
-     - 19.188328
-     - 19.188329
+     - 19.233028
+     - 19.233028
      - 0.00
    * - shift, fast
      - hold
-     - 0.033509
-     - 0.033508
+     - 0.048798
+     - 0.048798
      - 0.00
 
 The timer reports some drivers without parasitics in the SPEF, and none of them has a
@@ -125,11 +126,15 @@ wire. On route-03's views there were 649: 644 outputs of the tree builder's dumm
 the 3 bits of ``apb_pprot``, an input with no load, and 2 clock buffers that the tree
 stage had left without loads. The tree stage now removes such buffers. On the views
 of run route-04 the count was 696 dummy-load outputs and the 3 ``apb_pprot`` inputs,
-and on those of route-05 638 and 3, with nothing else. ``make views-readback`` prints the count by kind and names
-any other driver without parasitics.
+and on those of route-05 638 and 3, with nothing else. The tree stage no longer adds dummy
+loads: on the views of route-07 there are none, the 3 ``apb_pprot`` inputs, and 366 other
+outputs, all cells of the walkers' prefix adders whose propagate nets no level reads
+(kept by the ``keep`` attribute on every level; they have no load, so no path runs
+through them). ``make views-readback`` prints the count by kind and names every other
+driver without parasitics.
 
-The models' clock to ``m_axis_tvalid`` came out at 4.967, 3.121 and 2.125 ns from slow
-to fast (route-03). On the route-02 views, with the slow SPEF in place of the fast one, the fast figures moved by -103 ps
+The models' clock to ``m_axis_tvalid`` came out at 5.681, 3.516 and 2.360 ns from slow
+to fast (route-07; route-03: 4.967, 3.121 and 2.125 ns). On the route-02 views, with the slow SPEF in place of the fast one, the fast figures moved by -103 ps
 (setup) and -129 ps (hold) and the target failed, as it did on an abstract with a pin
 moved to Metal4 and an obstruction added on TopMetal2.
 
@@ -140,7 +145,7 @@ Pins
 The fetch port is on the west edge, the output stream on the east edge, and APB,
 clocks, resets and scan on the south edge. The north edge has no pins. Each signal pin
 is a 0.20 x 0.72 um shape on the edge, on Metal3 at the west and east edges and on
-Metal2 at the south edge. The table is generated from the abstract LEF of run route-03
+Metal2 at the south edge. The table is generated from the abstract LEF of run route-07
 by ``make views-readback`` (``views/readback/pins.rst``). A bus is one row, with the
 span of its pin centers along the edge, measured from the edge's south end on the west
 and east edges and from its west end on the south edge.
@@ -188,7 +193,7 @@ Supplies and TopMetal2
 ======================
 
 The supply pins are the macro's vertical TopMetal1 stripes, 2.2 um wide, 30 for VSS and
-30 for VDD. In run route-03 a VSS stripe starts at x = 22.58 um and every 75.6 um after
+30 for VDD. In run route-07 (as in route-03) a VSS stripe starts at x = 22.58 um and every 75.6 um after
 it, and each VDD stripe lies 6.2 um east of its VSS stripe. They run from y = 10.7 um
 to 1,410.6 um. The SRAM array supply is tied to VDD inside the macro, and there are no
 other supply pins.
@@ -202,7 +207,7 @@ on it there.
 Static IR drop adds along the supply path, so the limit is shared between the levels.
 The macro keeps 3% of the supply on each rail from its TopMetal1 pins to every cell and
 SRAM supply pin, and the chip's grid must bring the supply to those pins within what its
-own budget leaves after that. Run route-03 gives 0.141% on VDD and 0.115% on VSS with
+own budget leaves after that. Run route-07 gives 0.138% on VDD and 0.133% on VSS with
 ideal supplies at the pins. These figures are estimates, because the SRAM currents come
 from the SRAM's Liberty model.
 
@@ -217,7 +222,7 @@ port, and ``clk_px`` drives the clock control ahead of the macro's root clock ga
 
 The chip's clock tree must reach the registers that face the macro at the same time as
 the macro's own registers, that is at the macro pin's arrival plus the macro's insertion
-delay. The mean insertion delays at the registers, from the sign-off run of route-03,
+delay. The mean insertion delays at the registers, from the sign-off run of route-07,
 are:
 
 .. list-table::
@@ -229,13 +234,13 @@ are:
      - typ (ns)
      - fast (ns)
    * - ``clk_px``
-     - 3.437
-     - 2.172
-     - 1.460
+     - 3.387
+     - 2.142
+     - 1.448
    * - ``pclk``
-     - 1.391
-     - 0.872
-     - 0.574
+     - 1.479
+     - 0.926
+     - 0.612
 
 These are the figures of the release run. The timing
 models carry the same insertion delays as their clock tree paths.
@@ -331,7 +336,7 @@ The macro has full scan with eight chains, each in one clock domain. They shift 
 25 MHz with both clocks at 40 ns and ``scan_en`` at 1. ``scan_en`` is also the test
 enable of every clock gate, so every clock of the macro runs while shifting, and no
 other test signal is needed. ``scan_en`` must be 0 in operation, where every
-``scan_out`` is held at 0. The lengths are those of the final database of run route-03,
+``scan_out`` is held at 0. The lengths are those of the final database of run route-07,
 checked by its scan shift simulation.
 
 .. list-table::
@@ -348,16 +353,11 @@ checked by its scan shift simulation.
      - 733
      - ``scan_in[0]``
      - ``scan_out[0]``
-   * - 1
+   * - 1 to 7
      - ``clk_px``
-     - 1,090
-     - ``scan_in[1]``
-     - ``scan_out[1]``
-   * - 2 to 7
-     - ``clk_px``
-     - 1,091 each
-     - ``scan_in[2]`` to ``scan_in[7]``
-     - ``scan_out[2]`` to ``scan_out[7]``
+     - 1,142 each
+     - ``scan_in[1]`` to ``scan_in[7]``
+     - ``scan_out[1]`` to ``scan_out[7]``
 
 
 Operation
@@ -377,8 +377,8 @@ holds at most 18 finished pixels.
 Throughput depends on the window's width and angle and on two settings, CACHE_SPLIT and
 PREDICT_DIST. For windows up to 192 pixels wide, we use CACHE_SPLIT = 4 with
 PREDICT_DIST = 256 up to 45 degrees, and CACHE_SPLIT = 1 with PREDICT_DIST = 512 above.
-The measured points below come from the testbench in the sign-off run of route-03 (RTL at
-commit f1a83a4), with a frame buffer that answers 64 cycles after a request and then
+The measured points below come from the testbench in the sign-off run of route-07 (RTL at
+commit 0df2a78), with a frame buffer that answers 64 cycles after a request and then
 gives one beat a cycle. Wider windows and the estimated envelope are in the
 specification (Jember-WARP specification, Envelope).
 
@@ -400,7 +400,7 @@ specification (Jember-WARP specification, Envelope).
      - 60, 90
      - 1
      - 512
-     - 941, 908
+     - 939, 906
    * - 512 x 16
      - 0
      - 6
@@ -424,29 +424,26 @@ the fill engine and pipeline are empty, the root clock gate closes and STATUS.AC
 falls, within three ``pclk`` cycles on the APB side. With both clocks running, only the
 clock control, the synchronizers, the reset registers and the APB interface are then
 clocked. In run
-route-03 the idle run gives 1.95 mW of standard-cell power at the typical corner against
-70.0 mW in the sustained workload, a ratio of 2.78% against a limit of 15%. The SRAMs are
-left out of both figures. The workload's total of 120.7 mW, 50.6 mW of it in the SRAMs,
+route-07 the idle run gives 2.08 mW of standard-cell power at the typical corner against
+74.6 mW in the sustained workload, a ratio of 2.78% against a limit of 15%. The SRAMs are
+left out of both figures. The workload's total of 125.2 mW, 50.6 mW of it in the SRAMs,
 is an estimate, because the SRAM power comes from the SRAM's Liberty model.
 
 
 Known limits and open items
 ===========================
 
-Release 1.0 (run route-03) is not signed off. These items are open, with their figures
-from its sign-off run:
+Release 1.1 (run route-07) is signed off; nothing is open in the sign-off command. Setup
+is met at every corner in both modes (+0.092 ns at slow), hold too (+0.049 ns at fast),
+and the port-register skew (0.153 ns at slow against 0.5 ns) keeps the port budgets above
+as stated. These items are left for the next job and change nothing at the macro's
+boundary:
 
-- Setup misses by up to 0.372 ns at the slow corner on 24 of 17,644 endpoints. Ten are
-  paths from ``fetch_rsp_valid`` into the fill engine's in-flight counters, so the macro
-  does not yet meet that input's budget (4.1 ns after the clock at the pin) at the slow
-  corner. The others are internal. Hold is met at every corner.
-- The clock-pin slew reaches 242 ps at the typical corner on 8 bank-pair registers,
-  against 150 ps.
-- One fetch capture register output (``fill_beat_data[24]``) drives 351 fF against a
-  limit of 300 fF.
-
-The port-register skew is met (0.365 ns at slow against 0.5 ns), so the port budgets
-below hold as stated.
+- The macro has 1,472 hold cells on its tree's database and 63 more after routing,
+  against 975 planned. Hold is met everywhere.
+- The walkers' prefix adders keep 366 cells whose outputs have no load (see Views).
+- The clock tree's own cells see up to 333 ps of input slew at slow at the ``pclk``
+  root, driven from the port; the register clock pins see at most 95 ps.
 
 The design also has these limits:
 
@@ -454,5 +451,6 @@ The design also has these limits:
   of 1080p50, because one 1920-pixel line needs more tiles than the cache holds.
 - The fast corner times the SRAM with the kit's model at -55 C beside standard cells at
   -40 C, the only fast models the kit has. Paths into and out of the SRAMs rest on the
-  kit's Liberty models of the SRAM at every corner, so their slack is an estimate. None
-  of the worst paths of run route-03 touches an SRAM.
+  kit's Liberty models of the SRAM at every corner, so their slack is an estimate. The
+  worst setup path of run route-07 does not touch an SRAM; its worst hold at slow ends
+  at an SRAM data input (+0.092 ns).

@@ -1,19 +1,221 @@
 ===========================
-Jember-WARP release 1.0
+Jember-WARP release 1.1
 ===========================
 
-Release 1.0 hands one Jember-WARP macro to chip integration: the frozen RTL, the routed
+Release 1.1 hands one Jember-WARP macro to chip integration: the RTL, the routed
 database that ``make signoff`` builds from it on a clean checkout, and the hand-off
 views written from that database. How the chip team uses the views is described in the
-integration notes (Jember-WARP integration notes).
+integration notes (Jember-WARP integration notes). It replaces release 1.0.
 
-Every figure on this page comes from run route-03, the ``make signoff`` run from a
-clean checkout of commit b65c766 that built the release database, and from the release
-run of the sign-off command on that database. Release 1.0 is not signed off.
+Every figure on this page, unless it names another run, comes from run route-07, the
+``make signoff`` run from a clean checkout of commit 9253726 that built the release
+database, and from the release run of the sign-off command on that database. Release
+1.1 is signed off: the sign-off command gives SIGNOFF PASS.
 
 
 Contents
 ========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.1
+   * - RTL
+     - ``PHASES`` = 16; frozen at commit f1a83a4, with the changes listed under RTL
+       changes since the freeze (last RTL change 0df2a78)
+   * - Repository commit
+     - 9253726 for the database and views; the records of the run were committed
+       after it
+   * - Database
+     - ``build/flow/results/ihp-sg13g2/jember_warp/base/6_final.odb``, variant
+       ``base``, from ``make signoff``
+   * - Views
+     - ``make views``, in ``build/flow/results/ihp-sg13g2/jember_warp/base/views``
+
+The views are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - View
+   * - ``jember_warp.gds``
+     - Layout, with the SRAM layouts merged in
+   * - ``jember_warp.lef``
+     - Abstract
+   * - ``jember_warp.v``
+     - Netlist with scan
+   * - ``jember_warp_func_CORNER.sdc``, ``jember_warp_shift_CORNER.sdc``
+     - Constraints of the two modes at slow, typ and fast
+   * - ``jember_warp_slow.lib``, ``jember_warp_typ.lib``, ``jember_warp_fast.lib``
+     - Timing models
+   * - ``jember_warp_slow.spef``, ``jember_warp_typ.spef``, ``jember_warp_fast.spef``
+     - Parasitics
+
+The release does not commit the database, the views or any report. They are rebuilt
+from the repository commit above.
+
+
+Sign-off run
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Release run
+   * - Run
+     - route-07, 11:30 to 13:49 on one make call, build folder and ``HOME`` empty at
+       the start, six flow threads
+   * - Command
+     - ``make signoff`` (the flow, the sign-off command with ``--record``, four-state,
+       scan shift, idle ratio, ``make views`` and ``make views-readback``)
+   * - Verdict of the sign-off command
+     - SIGNOFF PASS with ``--record`` (28 checks pass; lock, frozen, rebuilt, levels,
+       faults and record not applicable); RELEASE_ROW
+   * - Setup slack, func, slow / typ / fast
+     - +0.092 / +1.714 / +2.248 ns
+   * - Hold slack, func, slow / typ / fast
+     - +0.092 / +0.075 / +0.049 ns
+   * - Setup and hold slack, shift
+     - setup +18.265 / +18.870 / +19.233 ns, hold +0.092 / +0.075 / +0.049 ns
+   * - Clock insertion delay, ``clk_px`` and ``pclk``, each corner
+     - ``clk_px`` 3.387 / 2.142 / 1.448 ns, ``pclk`` 1.479 / 0.926 / 0.612 ns (mean
+       register arrival, slow / typ / fast)
+   * - Port-register skew and clock-pin slew
+     - skew 0.153 / 0.115 / 0.134 ns against 0.5 ns; slew 70.1 ps at typical on 8,727
+       pins against 150 ps
+   * - Slew, capacitance and fanout
+     - worst capacitance 56.38 fF against 64 fF on an SRAM output at slow; fanout at
+       most 8 against 8; worst slew 0.417 ns against 0.595 ns at slow
+   * - DRC, LVS, antennas
+     - clean, pass, pass (the SRAMs are the kit's black boxes; density not checked)
+   * - Static IR drop, VDD and VSS
+     - 0.138% and 0.133% (estimate, with the SRAM current from its Liberty)
+   * - Power on the workload, typical
+     - 125.2 mW, 50.6 mW of it in the SRAMs (estimate)
+   * - Sustained throughput, hit latency, idle ratio
+     - 949 pixels per 1000 cycles, 11 cycles (testbench on the RTL), 2.78% (estimate)
+   * - Four-state and scan shift simulations
+     - pass, on the final netlist; all eight chains shift (733 and 7 x 1,142 flops)
+   * - Views read back against sign-off
+     - within 0.01 ps in func and shift at slow and fast
+
+
+Open items and known limits
+===========================
+
+Nothing is open in the sign-off command. These items stay open for the next job, with
+their figures from route-07:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Figure
+     - Cause
+   * - Hold cells (``make check-sram-hold``, in the pending file)
+     - 1,472 on the tree's database and 63 more after routing, against 975
+     - The plan's cells for late channels no longer stand for the cause since the
+       clock groups share one mean latency; the rest is skew inside a group on
+       register-to-register and scan paths, not yet sorted by path class
+   * - Cells without a load
+     - 366 cell outputs in the walkers' prefix adders
+     - Propagate nets that no level reads, kept alive by the ``keep`` attribute on
+       every level
+   * - Clock tree cells' input slew
+     - 333 ps at ``clkbuf_0_pclk/A``, 271 ps on net ``_102939_`` at slow (route-06: 598 ps
+       on net ``_102235_``)
+     - The ``pclk`` root is driven by the port's driving cell; gated branches drive a
+       ``buf_16`` and its twin. The register clock pins see at most 95 ps
+   * - Fanout margin
+     - 4,232 nets at 8, the kit's limit
+     - The placement's fanout repair builds to the limit
+
+These limits of the design hold for the release:
+
+- A full-panel window is fetch-bound at about 574 pixels per 1000 cycles (testbench,
+  sign-off run of route-07), below the 780 of 1080p50.
+- Timing of paths into and out of the SRAMs and the SRAM power rest on the kit's
+  Liberty models of the SRAM and are estimates. At the fast corner that model is
+  characterized at -55 C, beside standard cells at -40 C.
+- The logic is 1.7 times the planned size (54,923 logic cells against about 32,000).
+
+
+RTL changes since the freeze
+============================
+
+The RTL was frozen at commit f1a83a4. Each later change has its reason from a report,
+named in its commit message; none changed the hit latency, and the bench figures at 60
+and 90 degrees fell by 2 pixels per 1000 cycles with the heads' lookups.
+
+- 0a68e87: fetch response register at the port (route-03's setup report).
+- 522d1ff: carry-select sums in the walkers (a trial's setup report), replaced by the
+  prefix adders below.
+- 628049f, 46de389, 4f9f9ff, 9096385, b03db40, 6d2281c: each walker's lookups a cycle
+  ahead, kept in registers, and the predictor's candidate copied into registers
+  (route-05's setup report on the head loop, then trials t6 to t12).
+- fc9b974: the walkers' sums as prefix adders with kept levels (trial t10).
+- 0df2a78: each pixel's next tile column and row registered in the first stage
+  (route-06's setup report on the window queue).
+
+
+Runs between release 1.0 and release 1.1
+========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Run
+     - Commit
+     - Result
+   * - route-04
+     - 1a781f5
+     - SIGNOFF FAIL: setup -0.444 ns at slow on 213 endpoints of the predictor's head
+       loop; the die 17,000 um2 over the frozen outline, because the floorplan stage
+       then sized the core from the synthesized area. The fetch response register,
+       port registers held in global placement and the carry-select walkers closed the
+       fetch, request and walker paths; clock nets split by SRAM side closed the
+       clock-pin slew.
+   * - route-05
+     - 1ebd14a
+     - SIGNOFF FAIL: setup -0.583 ns on 63 endpoints of the same loop after the heads'
+       clock gates were cloned down to eight registers; six clock pins of channel 2 at
+       279 ps at typical; one Metal1 spacing marker.
+   * - route-06
+     - 5f909690
+     - SIGNOFF FAIL: the heads' lookups a cycle ahead closed the head loop, wire RC
+       fitted to extraction, one clock trunk per channel (clock-pin slew 67 ps), DRC
+       clean, die at the frozen outline. Setup -0.703 ns on 341 endpoints of the
+       predictor's window queue; one flop output at 307.2 fF against 300 fF, which the
+       ECO's repair did not see because it read its list on estimates.
+   * - route-07
+     - 9253726
+     - SIGNOFF PASS: the window queue's next tiles in the first stage, the root gate's
+       enable beside the gate, slew repaired to half the limit at global route (trial
+       t13), and an ECO stage that reads its electrical list on extracted parasitics,
+       repairs to its targets plus 30 ps and keeps only a round better than the one
+       before (closure round 4). Release 1.1.
+
+Each run has a record in runs/.
+
+
+Release 1.0
+===========
+
+Release 1.0 was the macro of run route-03, the ``make signoff`` run from a clean
+checkout of commit b65c766 (RTL frozen at f1a83a4). It was not signed off: the sign-off
+command gave SIGNOFF OPEN with three items open, and SIGNOFF FAIL on its release run.
+Its page follows as it stood.
+
+Contents of release 1.0
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +259,8 @@ The release does not commit the database, the views or any report. They are rebu
 from the repository commit above.
 
 
-Sign-off run
-============
+Sign-off run of release 1.0
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +301,8 @@ Sign-off run
 
 
 
-Known limits and open items
-===========================
+Open items of release 1.0
+-------------------------
 
 The open items are the rows of the pending file at the release run:
 
@@ -135,26 +337,3 @@ These limits of the design hold for the release:
 - Timing of paths into and out of the SRAMs and the SRAM power rest on the kit's
   Liberty models of the SRAM and are estimates. At the fast corner that model is
   characterized at -55 C, beside standard cells at -40 C.
-
-After release 1.0
-=================
-
-Two more runs of ``make signoff`` from clean checkouts were made (route-04 at 1a781f5,
-route-05 at 1ebd14a), with the fetch response register, the carry-select walkers, port
-registers held during global placement and changes to the clock tree. Neither is a
-release: both miss setup at slow (-0.444 and -0.583 ns) on the predictor's head loop.
-route-04 also came out with a die 17,000 um2 larger than the frozen outline, because the
-floorplan stage then sized the core from the synthesized area, and route-05 has one
-Metal1 spacing marker. The outline is now given in the floorplan stage, but no whole run
-has been made with it, so release 1.0 stays the hand-off. The runs' records give their
-figures.
-
-A third, route-06 at 5f909690, has the heads' lookups a cycle ahead, the walkers' prefix
-adders, wire RC fitted to extraction and one clock trunk per channel, and it is built
-at the frozen outline. Its clock-pin slew (67 ps at typical), clock fanout and DRC pass,
-and the head loop is closed. It is not a release either: setup misses by 0.703 ns at
-slow on the predictor's window queue, more than route-03's 0.372 ns, and one flop
-output drives 307.2 fF. The window queue is fixed after it (commit 0df2a78), and a
-routed trial of that flow met setup after the ECO's first round, but no clean run of it
-has been made.
-

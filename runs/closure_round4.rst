@@ -258,6 +258,8 @@ own cells are 333 ps at ``clkbuf_0_pclk/A`` (the ``pclk`` root, from the port's 
 cell) and 271 ps at ``clkbuf_0__102939_/A`` and its twin (net ``_102939_``), against
 598 ps on route-06 at ``clkbuf_0__102235_/A`` and its twin (net ``_102235_``, a gated
 ``clk_px`` branch driving two ``buf_16`` cells), from the same timing session of ours.
+route-06's own clock report (the flow's extraction) gave 557 ps for the tree's ``clk_px``
+pins; on t13 it gives 265 ps (``clk_px``) and 306 ps (``pclk``).
 The register clock pins see at most 95 ps at slow in the flow's clock report.
 
 Clock groups on t13 after the ECO (``scripts/clock_report.tcl`` at slow on the final

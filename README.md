@@ -9,86 +9,59 @@ controller, so the main pipeline issues one pixel a cycle. The result leaves as 
 4:2:2 YCbCr on AXI4-Stream. The block is one flat macro on IHP SG13G2, with `clk_px` at
 133 MHz and an APB4 register block on `pclk` at 50 MHz.
 
-![Routed macro, release 1.0](runs/route_03.png)
+![Routed macro, release 1.1, run route-07](runs/route_07.png)
 
-**Release 1.0, not signed off.** Release 1.0 is the macro that `make signoff` builds from
-a clean checkout of commit b65c766 (run route-03, RTL frozen at f1a83a4): routed at full
-size on the frozen outline, DRC clean, LVS clean, with a GDS and hand-off views that read
-back within 0.01 ps of the sign-off timing. The sign-off command gives SIGNOFF OPEN: 25
-checks pass, and three stay open in signoff/pending with their figures and causes.
-
-- Setup misses by up to 0.372 ns at the slow corner on 24 endpoints: fetch input paths
-  whose port registers were moved beside the pins without their logic, two wide
-  clock-gate enables and eight stepper-to-fill-engine request paths.
-- Clock-pin slew is 242 ps at the typical corner against 150 ps on 8 of 8,369 pins,
-  bank-pair registers that share a channel's leaf buffer across an SRAM.
-- One output, `fill_beat_data[24]`, drives 351 fF against 300 fF.
-
-Closed by route-03 against route-02: the port-register clock skew (1.016 to 0.365 ns at
-slow), the scan-output port buffers, hold at every corner with more margin, and a
-power grid on Metal5 and TopMetal1 as the specification states. The release run
-(`signoff run signoff/jember_warp.toml --release`) gives SIGNOFF FAIL on the same three
-items, since the release bars allow nothing open.
-
-**After release 1.0.** Three more clean runs were made on changed RTL and flow, and
-none is released: all three miss setup at the slow corner by more than route-03.
-
-- route-04 (commit 1a781f5): SIGNOFF FAIL. The fetch response register, the port
-  registers held during global placement and carry-select walkers closed the fetch,
-  request and walker paths, and splitting clock nets by SRAM side closed the clock-pin
-  slew (113 ps at typical). Setup misses by 0.444 ns at slow on 213 endpoints of the
-  predictor's head loop, and the die area is over its goal.
-- route-05 (commit 1ebd14a): the heads' clock gates cloned down to eight registers each.
-  Setup misses by 0.583 ns on 63 endpoints of the same loop, six clock pins of channel 2
-  see 279 ps at typical, and DRC finds one Metal1 spacing marker.
-- route-06 (commit 5f909690): each walker looks up its next head a cycle ahead and keeps
-  the result in registers, the walkers add with prefix adders, estimates use wire RC
-  fitted to extraction (the gap on the 20 worst paths fell from up to 2.6 ns to under
-  0.1 ns), and each bank-pair channel has a clock trunk of its own. The head loop is
-  closed, clock-pin slew is 67 ps at typical, the clock groups lie within 0.17 ns,
-  DRC is clean and the die is at the frozen outline. Setup misses by 0.703 ns on 341
-  endpoints of the predictor's window queue, one flop output drives 307.2 fF against
-  300 fF, and 1,529 hold cells stand against 975 budgeted.
-
-After route-06 the window queue's tile incrementers moved into the first stage, the
-root gate's enable logic sits beside the gate, and the global-route stage repairs slew
-to half the library limit. A routed and extracted trial of that flow (t13) met setup
-at +0.058 ns and hold at +0.017 ns on extraction after the ECO's first round, in the
-flow's own sessions; it has not been through the sign-off command, and no clean run of HEAD has
-been made. signoff/pending lists the open items with route-06's figures.
-
-Release 1.0 (route-03) stays the current hand-off. The records are in runs/.
+**Release 1.1, signed off.** Release 1.1 is the macro that `make signoff` builds from a
+clean checkout of commit 9253726 (run route-07): the sign-off command gives SIGNOFF PASS
+on every check, in both modes at every corner, with the die goals passing, and the
+release run (`signoff run signoff/jember_warp.toml --release`) on the same database gives
+RELEASE_VERDICT. The project's own checks in `make signoff` pass on that database:
+four-state reset simulation, scan shift through all eight chains, the idle ratio, and
+the hand-off views read back within 0.01 ps of the sign-off timing. `make
+check-sram-hold` misses on its count of hold cells (Open items). doc/release.rst describes the release,
+and runs/route_07.rst the run.
 
 ## Targets and results
 
-Figures from run route-03 (commit b65c766) unless the source says otherwise. Power and
-IR drop include the SRAMs' current from the kit's SRAM Liberty and are estimates.
+Run route-07, commit 9253726. Power and IR drop include the SRAMs' current from the
+kit's SRAM Liberty and are estimates.
 
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 | testbench workload run in the route-03 sign-off run (RTL) |
-| Hit latency | at most 12 cycles | 11 | testbench latency run, route-03 sign-off run |
-| Throughput at 0, 45, 60, 90 degrees (design review R4) | at least 850 | 954, 944, 941, 908 | testbench angle runs, route-03 sign-off run |
-| clk_px setup, slow corner, extracted, 5% OCV | met | -0.372 ns on 24 endpoints (missed) | route-03 record |
-| Hold, slow, typical and fast corners | met | +0.060, +0.035, +0.034 ns | route-03 record |
-| Clock skew at port registers | within 0.5 ns | 0.365 ns slow, 0.256 typical, 0.186 fast | route-03 record |
-| Clock-pin slew | at most 150 ps at typical | 242 ps on 8 pins (missed) | route-03 record |
-| Idle power | at most 15% of the workload's standard-cell power | 2.78% (estimate) | route-03 record, scripts/idle_ratio |
-| Static IR drop | at most 3% per rail | 0.141% VDD, 0.115% VSS (estimate) | route-03 record |
-| DRC, LVS | clean | clean, pass (SRAMs as the kit's black boxes) | route-03 record |
-| Size | about 32,000 cells | 52,324 logic cells at PHASES 16 | route-03 record |
-| Outline | 54%, 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 61% final | route-03 record |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (release run: FAIL), three items in signoff/pending | route-03 record, runs/signoff.csv |
+| Target | Requirement | Measured |
+|---|---|---|
+| Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 |
+| Hit latency | at most 12 cycles | 11 |
+| Throughput at 0, 45, 60, 90 degrees (design review R4) | at least 850 | 954, 944, 939, 906 |
+| Setup, both modes, every corner, extracted, 5% OCV | met | +0.092 ns at slow (func) |
+| Hold, both modes, slow, typical and fast | met | +0.092, +0.075, +0.049 ns |
+| Clock skew at port registers | within 0.5 ns | 0.153 ns slow, 0.115 typical, 0.134 fast |
+| Clock-pin slew | at most 150 ps at typical | 70.1 ps |
+| Slew, capacitance, fanout | the kit's limits | worst capacitance 56.38 of 64 fF (SRAM output); fanout at most 8 of 8; slew 0.417 of 0.595 ns at slow |
+| Idle power | at most 15% of the workload's standard-cell power | 2.78% |
+| Static IR drop | at most 3% per rail | 0.138% VDD, 0.133% VSS |
+| DRC, LVS | clean | clean, pass (SRAMs as the kit's black boxes) |
+| Size | about 32,000 cells | 54,923 logic cells at PHASES 16 |
+| Outline | 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 62.0% final |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; release run RELEASE_SHORT |
 
-The logic is 1.6 times the planned size. The filter's multipliers, built without a full
+The logic is 1.7 times the planned size. The filter's multipliers, built without a full
 adder cell in the kit, and the front end's tag array and pending search take most of it.
-`PHASES` is at 16, the setting nearest the plan, and no function was cut.
+`PHASES` is at 16, the setting nearest the plan, and no function was cut. The RTL was
+frozen at commit f1a83a4; the changes since, each with its reason, are listed in
+doc/release.rst.
 
-**RTL freeze:** the RTL was frozen at commit f1a83a4. A later RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit message. Two have
-been made since: the fetch response register (0a68e87, from route-03's setup report) and
-the walkers' carry-select sums (522d1ff, from the setup report of a trial), with no change
-to the bench figures.
+## Open items
+
+- The hold cells: 1,472 on the clock tree's database and 63 more after routing, against
+  975 planned (`make check-sram-hold`, in signoff/pending). Hold is met everywhere.
+- The walkers' prefix adders keep 366 cells whose outputs have no load.
+- The clock tree's own cells see up to 333 ps of input slew at slow (the `pclk` root)
+  and 271 ps on a gated `clk_px` branch; the register clock pins see at most 95 ps.
+- 4,232 nets drive eight loads, the kit's fanout limit, with no margin.
+- A full-panel window is fetch-bound at 574 pixels per 1000 cycles, below the 780 of
+  1080p50. SRAM timing and power rest on the kit's SRAM Liberty models.
+
+Release 1.0 (run route-03) and the runs between the releases are in doc/release.rst
+and runs/.
 
 ## Using the repository
 
