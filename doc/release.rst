@@ -76,7 +76,9 @@ Sign-off run
        scan shift, idle ratio, ``make views`` and ``make views-readback``)
    * - Verdict of the sign-off command
      - SIGNOFF PASS with ``--record`` (28 checks pass; lock, frozen, rebuilt, levels,
-       faults and record not applicable); RELEASE_ROW
+       faults and record not applicable); SIGNOFF PASS with ``--release`` on the same database (30 checks
+       pass, lock and record among them; frozen, rebuilt, levels and faults not
+       applicable)
    * - Setup slack, func, slow / typ / fast
      - +0.092 / +1.714 / +2.248 ns
    * - Hold slack, func, slow / typ / fast

@@ -40,9 +40,22 @@ ended with status 0.
 Release run
 -----------
 
-``signoff run signoff/jember_warp.toml --release --out ...`` in a work tree of commit
-9253726 beside the project's locked limits, with ``build`` linked to this run's build
-folder, so that the same database was judged: RELEASE_RESULT
+``signoff run signoff/jember_warp.toml --release --out ...`` in a work tree beside the
+project's locked limits, with ``build`` linked to this run's build folder, so that the
+same database was judged.
+
+1. In a work tree of 9253726: SIGNOFF FAIL on ``record`` alone (29 checks passed, lock
+   among them). That commit's runs/signoff.csv still held route-03's figures: route-07's
+   ``--record`` wrote its figures into the run's clone, and they were committed after
+   it (44c8202). Seven figures differed by more than 2%, among them setup slack (+0.092
+   against -0.372 ns) and power (125.17 against 120.66 mW).
+2. In a work tree of 79ee1d2, whose sources, flow, constraints and configuration equal
+   9253726's (the pending file's project row, the records and the documents differ)::
+
+       PASS  lock         2 of 2 items passed, 0 s
+       PASS  drc          3 of 3 items passed, 669 s
+       PASS  record       37 of 37 items passed, 0 s
+       SIGNOFF PASS jember_warp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Figures
 -------

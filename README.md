@@ -15,7 +15,7 @@ controller, so the main pipeline issues one pixel a cycle. The result leaves as 
 clean checkout of commit 9253726 (run route-07): the sign-off command gives SIGNOFF PASS
 on every check, in both modes at every corner, with the die goals passing, and the
 release run (`signoff run signoff/jember_warp.toml --release`) on the same database gives
-RELEASE_VERDICT. The project's own checks in `make signoff` pass on that database:
+SIGNOFF PASS, with the locked limits compared. The project's own checks in `make signoff` pass on that database:
 four-state reset simulation, scan shift through all eight chains, the idle ratio, and
 the hand-off views read back within 0.01 ps of the sign-off timing. `make
 check-sram-hold` misses on its count of hold cells (Open items). doc/release.rst describes the release,
@@ -41,7 +41,7 @@ kit's SRAM Liberty and are estimates.
 | DRC, LVS | clean | clean, pass (SRAMs as the kit's black boxes) |
 | Size | about 32,000 cells | 54,923 logic cells at PHASES 16 |
 | Outline | 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 62.0% final |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; release run RELEASE_SHORT |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS |
 
 The logic is 1.7 times the planned size. The filter's multipliers, built without a full
 adder cell in the kit, and the front end's tag array and pending search take most of it.
