@@ -78,7 +78,8 @@ Sign-off run
      - SIGNOFF PASS with ``--record`` (28 checks pass; lock, frozen, rebuilt, levels,
        faults and record not applicable); SIGNOFF PASS with ``--release`` on the same database (30 checks
        pass, lock and record among them; frozen, rebuilt, levels and faults not
-       applicable)
+       applicable), run in a work tree of 79ee1d2, whose sources, flow and
+       configuration equal 9253726's (runs/route_07.rst)
    * - Setup slack, func, slow / typ / fast
      - +0.092 / +1.714 / +2.248 ns
    * - Hold slack, func, slow / typ / fast
