@@ -188,8 +188,9 @@ Noticed
 - The views' SPEF has no parasitics on 366 cell outputs beside the 3 ``apb_pprot``
   inputs (``make views-readback``): the walkers' prefix adders' propagate nets that no
   level reads, kept by the ``keep`` attribute. Not changed in this round.
-- 4,232 nets drive exactly eight loads, the library's limit (trial t13, same
-  placement). The command passes them; a 5% margin on fanout would need the placement's
-  repair at seven.
+- 4,232 signal nets drive exactly eight loads, the library's limit (counted on this
+  run's final database, diodes not counted; the same count as on trial t13). The
+  command passes them; a 5% margin on fanout would need the placement's repair at
+  seven.
 - The ECO stage's message on the kept round printed the loop counter in trial t13
   ("kept round 1 of 2"); the committed stage prints the rounds run ("rounds 0 to 1").

@@ -15,11 +15,11 @@ controller, so the main pipeline issues one pixel a cycle. The result leaves as 
 clean checkout of commit 9253726 (run route-07): the sign-off command gives SIGNOFF PASS
 on every check, in both modes at every corner, with the die goals passing, and the
 release run (`signoff run signoff/jember_warp.toml --release`) on the same database gives
-SIGNOFF PASS, with the locked limits compared. The project's own checks in `make signoff` pass on that database:
-four-state reset simulation, scan shift through all eight chains, the idle ratio, and
-the hand-off views read back within 0.01 ps of the sign-off timing. `make
-check-sram-hold` misses on its count of hold cells (Open items). doc/release.rst describes the release,
-and runs/route_07.rst the run.
+SIGNOFF PASS, with the locked limits compared. The project's own checks in `make
+signoff` pass on that database: four-state reset simulation, scan shift through all
+eight chains, the idle ratio, and the hand-off views read back within 0.01 ps of the
+sign-off timing. `make check-sram-hold` misses on its count of hold cells (Open items).
+doc/release.rst describes the release, and runs/route_07.rst the run.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ doc/release.rst.
 - The walkers' prefix adders keep 366 cells whose outputs have no load.
 - The clock tree's own cells see up to 333 ps of input slew at slow (the `pclk` root)
   and 271 ps on a gated `clk_px` branch; the register clock pins see at most 95 ps.
-- 4,232 nets drive eight loads, the kit's fanout limit, with no margin.
+- 4,232 signal nets drive eight loads, the kit's fanout limit, with no margin.
 - A full-panel window is fetch-bound at 574 pixels per 1000 cycles, below the 780 of
   1080p50. SRAM timing and power rest on the kit's SRAM Liberty models.
 
