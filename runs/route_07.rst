@@ -34,8 +34,8 @@ same make call: ``make fourstate`` passes on the final netlist, ``make scan-shif
 shifts all eight chains (733 flops on ``pclk``, seven chains of 1,142 on ``clk_px``,
 8,727 scan flops, none off a chain), the idle ratio is 2.78% (2.08 mW against
 74.56 mW of standard-cell power in the workload, both at typical), and ``make views``
-and ``make views-readback`` pass (every slack read back within 0.01 ps). The make call
-ended with status 0.
+and ``make views-readback`` pass (every slack read back within 0.01 ps). The make call's
+log has no error line from make (its exit status was not kept).
 
 Release run
 -----------
