@@ -246,6 +246,11 @@ were removed before the clean run (the clocks row had gone at route-06).
        trial clone's old pending row for drc; the SRAMs are the kit's black boxes and
        density was not checked (the command's notes)
 
+Order of the gate and the clean run. The clean run (route-07) was started at 11:30, when
+the timing, clocks and electrical results above were in, to start within the session's
+first hour; the trial's DRC run was then still going and came back clean at about
+11:59. So the DRC part of the gate was seen after the clean run had started, not before.
+
 Fanout at the limit. The library's fanout limit is 8 and the placement's fanout repair
 builds to it, so 4,232 nets drive exactly eight loads on t13 (diodes not counted). A
 fanout figure cannot come within 5% of 8 without being 8, so the gate "no fanout pin
