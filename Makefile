@@ -34,7 +34,7 @@ signoff-early: place
 
 # The whole sign-off from a clean checkout: the flow to GDS, the command on every check,
 # then our own checks on the final database and the hand-off views, read back against the
-# sign-off run. It takes hours and runs outside CI.
+# sign-off run, and the figures of the run record. It takes hours and runs outside CI.
 # Every step runs even when one before it fails, and the target fails if any did.
 signoff: gds
 	status=0; \
@@ -43,6 +43,9 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \
 	$(MAKE) --no-print-directory views views-readback || status=1; \
+	$(MAKE) --no-print-directory check-tree-slew || status=1; \
+	$(MAKE) --no-print-directory check-sram-hold || status=1; \
+	$(MAKE) --no-print-directory power-split unloaded-outputs || status=1; \
 	exit $$status
 
 # Idle power: the command's own power check on the bench's idle run, against the workload's

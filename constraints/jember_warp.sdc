@@ -10,6 +10,11 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
+# Clock tree slew
+# Every pin of both trees, buffers and gates included, stays within the slew that the clock-pin
+# bar of 150 ps at the typical corner comes to at the slow corner (specification, Clock tree).
+set_max_transition -clock_path 0.200 [get_clocks {clk_px pclk}]
+
 # Scan enable
 if {$scan_enable ne "free"} {
     # The sign-off modes hold scan_en at 0 in functional mode and at 1 while shifting.

@@ -29,6 +29,9 @@ proc constrain_built_stage {parasitics} {
         global_routing {
             estimate_parasitics -global_routing
         }
+        extracted {
+            foreach {corner spef} $::env(STAGE_SPEFS) { read_spef -corner $corner $spef }
+        }
         default {
             read_spef $parasitics
         }

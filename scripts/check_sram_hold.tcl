@@ -1,5 +1,6 @@
-# Hold at the SRAM inputs and the hold-cell count after the clock tree (openroad)
-# Usage: STAGE_ODB=database with a clock tree, CORNERS="slow fast", SDC_FILE=functional constraints
+# Hold at the SRAM inputs and the hold-cell count (openroad)
+# Usage: STAGE_ODB=database with a clock tree, CORNERS="slow fast", SDC_FILE=functional constraints,
+# and for a routed database STAGE_SPEFS="slow FILE fast FILE"
 
 source [file join [file dirname [info script]] .. flow load_tree.tcl]
 
@@ -8,7 +9,19 @@ if {![info exists ::env(STAGE_ODB)] || ![file readable $::env(STAGE_ODB)]} {
     puts "check_sram_hold: cannot run"
     exit 1
 }
-load_built_stage $::env(STAGE_ODB) placement
+# A routed database is read with its extracted parasitics, one SPEF for each corner
+if {[info exists ::env(STAGE_SPEFS)] && [llength $::env(STAGE_SPEFS)]} {
+    foreach {corner spef} $::env(STAGE_SPEFS) {
+        if {![file readable $spef]} {
+            puts "MISS parasitics: no readable $corner SPEF $spef"
+            puts "check_sram_hold: cannot run"
+            exit 1
+        }
+    }
+    load_built_stage $::env(STAGE_ODB) extracted
+} else {
+    load_built_stage $::env(STAGE_ODB) placement
+}
 set block [ord::get_db_block]
 
 set misses 0
