@@ -24,4 +24,18 @@ proc dfflibmap {args} {
     map_flops {*}$args
 }
 
+# The walkers' prefix adders keep each level's carries as nets, so that ABC maps the levels one at
+# a time. ABC then drives every kept net, read or not, and route-07 carried 366 cells whose outputs
+# had no load. The stock script splits nets right after ABC, so the attribute is dropped there and
+# the cleanup that follows removes those cells.
+rename splitnets split_nets
+
+proc splitnets {args} {
+    set kept [llength [tee -q -s result.string select -list w:*carry_generate* w:*carry_propagate*]]
+    if {!$kept} { error "no prefix adder nets found after ABC" }
+    setattr -unset keep w:*carry_generate* w:*carry_propagate*
+    puts "prefix adder nets released after ABC: $kept"
+    split_nets {*}$args
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
