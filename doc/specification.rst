@@ -597,9 +597,9 @@ than about 1 mm.
 The SRAM read stage is the tight one. Clock to ``A_DOUT`` is about 5.4 ns at the slow
 corner with the load of the capture flop and its wire, or 5.66 ns with 5% OCV. That
 leaves 7.29 - 5.66 - 0.35 = 1.28 ns for wire and clock skew, so the capture flops sit
-at the pins and nothing else is in C2. The SRAM clocks run about 0.5 ns ahead of
-their channel's flops, which raises this to about 1.8 ns and also eases the SRAM
-input hold (see Clocking).
+at the pins and nothing else is in C2. The SRAM clocks run at least 0.5 ns ahead of
+their channel's flops, which raises this to about 1.8 ns or more, and the lead is set
+for the SRAM input hold (see Clocking).
 
 At the ports, the fetch inputs and outputs keep 7.52 - 4.1 - 0.23 = 3.19 ns inside
 the macro, the stream ports 7.52 - 3.0 - 0.23 = 4.29 ns and the APB ports
@@ -1111,6 +1111,11 @@ bits, shared by the four staging words of a pair, and about 25 bits of the issue
 (addresses and controls), in each of the four pairs, 4 x 89 = 356. The plan is
 600 + 356 = 956 cells, and the budget adds 2% as in the other rows.
 
+The SRAM clock's lead is now set for the inputs' hold (see Fine gates and SRAM clocks),
+so few of the 600 cells planned there are needed. The budget of 975 is kept, and
+``make check-sram-hold`` counts every hold cell of the final database against it, those
+of the tree, global routing and the post-route repair together.
+
 ``make check-cell-budget`` fails when the placed design exceeds the budget in any row
 or in total. The budget is the plan plus 2% in every row. The margin covers the spread
 of synthesis and the cells that placement repair adds. Flat syntheses of the same RTL
@@ -1423,11 +1428,20 @@ on ``scan_en``. A gate whose registers have a reset also opens while that reset 
 active. In ``pclk`` the setting and table registers sit behind gates that open only
 on a write to them.
 
-The clock tree reaches the SRAM clock pins about 0.5 ns ahead of their channel's
-flops. The SRAM inputs need up to about 1.0 ns of hold at the slow corner and 0.4 ns
-at the fast one, against a launch of 0.17 to 0.37 ns. The early SRAM clock covers
-half of that, the hold cells budgeted in the channels cover the rest, and the read
-path gains the same 0.5 ns.
+The SRAM inputs need about 0.96 ns of hold at the slow corner and 0.38 ns at the
+fast one, and the staging registers reach the write data in about 0.5 ns and 0.2 ns.
+The SRAM clock therefore comes early enough for its own inputs. Each SRAM's clock
+buffer first hangs on the channel tap nearest 0.5 ns ahead of the channel's mean, the
+tree stage reads the hold slack at the SRAM's inputs at both corners, and the buffer
+then moves to the tap that brings that slack to 0.08 ns before repair. The lead taken
+at the fast corner is counted as the fast share of the slow one. This puts the SRAM
+clocks 0.8 to 1.0 ns ahead of their channel's mean at the slow corner, and the read
+path gains the same. The inputs' setup gives up the same lead, and each SRAM input
+keeps more than 1 ns of setup slack.
+
+Route-07 used a fixed lead of 0.5 ns over the channel's mean. The staging registers
+are early within their channel, so they launched only 0.14 ns after the SRAM clock,
+and hold repair put 899 delay cells in front of the write data, 61% of all hold cells.
 
 Clock tree
 ----------
@@ -1487,8 +1501,23 @@ builder:
 - The band and the four channels are brought to one mean latency (see Latency
   targets). A group that comes early gets buffers ahead of its mouth, or, for the band,
   ahead of the tree builder's top buffers.
-- Each SRAM clock pin is driven by its own buffer, hung on the tap of its own
-  channel whose arrival comes closest to 0.5 ns ahead of the channel's flops.
+- Each SRAM clock pin is driven by its own buffer, hung on a tap of its own channel
+  that gives its inputs their hold (see Fine gates and SRAM clocks).
+- A clock port whose first loads lie more than 60 um from its pin gets an
+  ``sg13g2_buf_16`` at the pin, and a repeater halfway to any load more than 400 um
+  away. The ports are driven from an ``sg13g2_buf_4``, and in route-07 that drove
+  0.9 mm of wire to the ``pclk`` root (333 ps at its input).
+- A fine gate that drives more than one buffer (a subtree root and its twins) gets an
+  ``sg13g2_buf_8`` beside it, which takes those loads. In route-07 the gate outputs
+  with twin ``sg13g2_buf_16`` loads saw up to 271 ps.
+- A link of a delay chain that drives only the next link beside it moves down to
+  ``sg13g2_buf_4``, the last two links keep their size and the one before them
+  becomes an ``sg13g2_buf_8``. A stage that drives an equal stage has the same delay
+  at any size, so the chain's delay stays and its power drops.
+- Before the groups are balanced, each leaf buffer whose registers see less than 70 ps
+  at the slow corner moves down a size. Most of the tree's power is in its
+  ``sg13g2_buf_16`` cells (1,838 in route-07). The same step higher up the tree added
+  0.9 ns to the latency in a trial.
 - The port registers of the fetch and stream interfaces are placed in a box of
   240 x 260 um beside their pins, below the SRAM columns (see Placement). After the
   tree, each of them, or the fine gate in front of it, whose arrival lies more than
@@ -1526,11 +1555,23 @@ of every stage gives each group's latency, spread and worst clock-pin slew.
      - 0.5 ns, the only planned offset
    * - Clock slew at every register clock pin, typical corner
      - at most 130 ps (sign-off limit 150 ps)
+   * - Clock slew at every pin of both trees, every corner and mode
+     - at most 200 ps
 
 Balanced groups keep short paths between the band and the channels free of skew, so
 they need no hold cells for it. The stage upsizes a leaf buffer whose registers see
 more than 120 ps at the slow corner on placement estimates, which is about 75 ps at
 the typical corner and leaves room for the routed wire.
+
+The tree's own pins (buffers, gates and the ports) have a limit of their own. A pin
+slew at the slow corner is about 1.35 times the same pin's slew at the typical corner
+(95 ps against 70 ps at the register clock pins of route-07), so the clock-pin bar of
+150 ps at the typical corner comes to 200 ps at the slow corner. The constraints set
+``set_max_transition -clock_path 0.200`` on both clocks. OpenSTA applies that limit to
+ideal clocks only, so ``make check-tree-slew`` reads the slew at every pin of both
+trees on the final layout, at each corner and mode with that corner's parasitics, and
+fails where one is over. The tree stage upsizes a buffer whose tree loads see more than
+160 ps at the slow corner on placement estimates.
 
 Crossings
 ---------
@@ -1585,6 +1626,15 @@ enables.
      - 40 ns
      - 40 ns
      - Scan shift at 25 MHz, ``scan_en`` high
+
+Once the tree is built, each chain is walked again from its first flop to its last,
+keeping its flops. The next flop is taken from the next 64 in the stitched order,
+preferring one whose clock, with the derates on both branches below their common
+point, comes at most 0.1 ns after the current flop's at the fast corner, and then the
+closest one. Stitched by position alone, neighbours hung on distant leaves, and in
+route-07 the shift paths took 423 hold cells. The successor's scan input joins the
+same net as before (the flop's output or the buffer behind it), so no net gains a
+load.
 
 The chains are left unbalanced because the gain would be small. The tester's shift
 time is set by the longest chain, 1,091 flops, and spreading all 8,369 flops evenly

@@ -279,6 +279,91 @@ insert_buffer -net [[[$root_gate findITerm GCLK] getNet] getName] -buffer_cell s
     -location [list [expr {($gate_x + $gate_width) / double($dbu) + 2}] [expr {$gate_y / double($dbu)}]]
 detailed_placement
 
+# Clock port buffers
+# The constraints drive each clock port from a buf_4. The tree builder puts the pclk root among
+# its registers, and in route-07 that buf_4 drove 0.9 mm of wire to it, with 333 ps at the root's
+# input. A port whose first loads lie more than 60 um from its pin gets a strong buffer at the pin.
+foreach port_name {clk_px pclk} {
+    set port [$block findBTerm $port_name]
+    lassign [$port getFirstPinLocation] - port_x port_y
+    set far 0
+    foreach iterm [[$port getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $port_x) + abs($y - $port_y) > 60 * $dbu} { set far 1 }
+    }
+    if {!$far} continue
+    insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_16 -buffer_name ${port_name}_port_buffer \
+        -location [list [expr {$port_x / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
+    set port_buffer ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+    }
+    set trunk [[$port_buffer findITerm X] getNet]
+    $trunk setSigType CLOCK
+
+    # A load more than 400 um from the pin gets a repeater halfway
+    set repeaters 0
+    foreach iterm [$trunk getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $port_x) + abs($y - $port_y) <= 400 * $dbu} continue
+        set name "${port_name}_repeater_$repeaters"
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+        $repeater setLocation [expr {($x + $port_x) / 2}] [expr {($y + $port_y) / 2}]
+        $repeater setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "${name}_clk"]
+        $branch setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $branch
+        [$repeater findITerm A] connect $trunk
+        [$repeater findITerm X] connect $branch
+        incr repeaters
+    }
+    puts "clock port $port_name: buffer at the pin, $repeaters repeaters"
+}
+global_connect
+detailed_placement
+
+# Delay chains
+# The tree builder balances its branches with chains of buf_16, each driving only the next, and
+# route-07 had 244 of them besides 35 more ahead of the clock control registers. A stage that
+# drives one equal stage beside it has the same delay at any size, so every link of such a chain
+# moves down to buf_4 and saves most of its power. The last two links keep their size, and the
+# one before them becomes a buf_8, since they drive the branch itself.
+proc single_load {inst} {
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} { return "" }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return "" }
+    set load [lindex $loads 0]
+    if {![string match {sg13g2_buf_*} [[$load getMaster] getName]]} { return "" }
+    lassign [$inst getLocation] x y
+    lassign [$load getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) > 20 * $::dbu} { return "" }
+    return $load
+}
+set chain_links {}
+foreach inst [$block getInsts] {
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+    set load [single_load $inst]
+    if {$load ne "" && [single_load $load] ne ""} { dict set chain_links [$inst getName] [$load getName] }
+}
+set chain_sizes {}
+dict for {name load} $chain_links {
+    set master [expr {[dict exists $chain_links $load] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    set inst [$block findInst $name]
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    if {[lsearch $sizes [[$inst getMaster] getName]] > [lsearch $sizes $master]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict incr chain_sizes $master
+    }
+}
+detailed_placement
+puts "delay chain links resized: [dict size $chain_links] links, [join [lmap {master count} $chain_sizes { format "%d to %s" $count $master }] {, }]"
+
 # Clock gates beside their subtrees
 # The tree builder puts a gate's subtree root in the middle of the subtree's sinks, which can
 # still lie a few hundred microns from the gate. At global route the fetch-port gate then drove
@@ -634,6 +719,45 @@ if {$twins} {
     detailed_placement
 }
 puts "clock buffer twins for the fanout limit: $twins"
+
+# Gated branches
+# A fine gate has a single, weak size. Where it drives more than one buffer (a subtree root and
+# its twins), the gate's own output saw up to 271 ps in route-07, so a buf_8 beside the gate
+# takes those loads, and the gate drives that one input.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst eq $root_gate} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 2} continue
+    set buffered 1
+    foreach iterm $loads {
+        if {![string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {!$buffered} continue
+    set buffer [odb::dbInst_create $block $leaf_master "gate_buffer_$gate_buffers"]
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "gate_buffer_${gate_buffers}_clk"]
+    $branch setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $branch
+    incr gate_buffers
+}
+if {$gate_buffers} {
+    global_connect
+    detailed_placement
+}
+puts "fine gates driving several buffers, given a buffer of their own: $gate_buffers"
 set gates_moved [move_gates_to_loads $block $root_gate]
 puts "clock gates moved beside their subtrees after the twins: $gates_moved"
 
@@ -643,6 +767,51 @@ write_db [stage_file 4_1_tree.odb]
 # Constraints with the built tree
 # Port budgets follow the tree through the mean register arrival, so the SDC is read again.
 constrain_built_stage placement
+
+# Slew at a pin in ns, the worse of rise and fall; get_property gives the fall slew alone at some pins
+proc pin_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    return [expr {1e9 * max([$vertex slew rise max], [$vertex slew fall max])}]
+}
+
+# Clock buffer sizes
+# The tree builder and the steps above use buf_16 wherever a branch might need it, and route-07
+# carried 1,838 of them, so that the tree drew 30 mW of the 75 mW of the standard cells. Each
+# leaf buffer whose registers see less than 70 ps at the slow corner moves down a size. Doing the
+# same higher up the tree added 0.9 ns to its latency in a trial, and twice over 1.5 ns. The
+# slew pass at the end of the stage moves back up any leaf that then comes out over the bar,
+# and the group balancing below measures the result.
+set fixed_sizes {root_gate_buffer* channel_mouth_* *_port_buffer* *_repeater_* sram_clock_buffer_*}
+proc fixed_size {name} {
+    foreach pattern $::fixed_sizes {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+estimate_parasitics -placement
+set changes {}
+foreach inst [$block getInsts] {
+    set index [lsearch $sizes [[$inst getMaster] getName]]
+    if {$index <= 0 || [fixed_size [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} continue
+    set leaf 1
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set load [$iterm getInst]
+        if {[string match {sg13g2_buf_*} [[$load getMaster] getName]] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"
+            || [[$load getMaster] isBlock]} { set leaf 0 }
+        if {[pin_slew [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]] > 0.070} { set leaf 0 }
+    }
+    if {$leaf && $loads} { lappend changes $inst [lindex $sizes $index-1] }
+}
+foreach {inst master} $changes { $inst swapMaster [[ord::get_db] findMaster $master] }
+detailed_placement
+estimate_parasitics -placement
+puts "leaf clock buffers moved down a size: [expr {[llength $changes] / 2}]"
 
 # Clock arrival at a pin in ns, slow corner, midway between early and late
 proc clock_arrival {pin} {
@@ -810,10 +979,13 @@ puts [format "clock control registers ahead of the root gate: %.3f ns against a 
     [mean_clock_arrival_ns $ungated_pins] $register_mean [llength $chain]]
 
 # SRAM clock taps
-# Each SRAM is clocked about 0.5 ns ahead of its channel's registers, which gives its inputs the
-# hold they need and its read path more time. A buffer in front of each clock pin is fed from
-# the tap of the register tree whose arrival comes closest to that, found by trying the nearest.
-set sram_lead 0.5
+# The SRAM's inputs need 0.96 ns of hold at the slow corner and 0.38 ns at the fast one, against
+# about 0.5 ns and 0.2 ns of data path from the staging registers. With the SRAMs 0.5 ns ahead of
+# their channel's mean, those registers came only 0.14 ns after the SRAM clock in route-07, and
+# hold repair put 899 delay cells in front of the write data. Each SRAM is therefore clocked early
+# enough for its own inputs: its buffer first hangs on the tap nearest 0.5 ns ahead of the
+# channel, the hold slack at its inputs is read at both corners, and the buffer moves to the tap
+# that gives the missing lead, counted at the fast corner as the fast share of the slow lead.
 set tap_nets [list $gated_clock]
 set queue [list $gated_clock]
 while {[llength $queue]} {
@@ -839,21 +1011,34 @@ foreach pin [sta::all_registers -clock_pins] {
     if {$pair >= 0} { dict lappend channel_pins $pair $pin }
 }
 
-foreach iterm $sram_clock_pins {
-    set sram [$iterm getInst]
-    regexp {g_pair\\?\[(\d+)\\?\]} [$sram getName] -> pair
-    set channel_arrival [mean_clock_arrival_ns [dict get $channel_pins $pair]]
-    set target [expr {$channel_arrival - $sram_lead}]
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set facing [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
-    set buffer_x $pin_x
-    set buffer_y [expr {$pin_y + $facing * 14 * $dbu}]
+# Worst hold slack at an SRAM's inputs at one corner, in ns
+proc sram_hold_slack {sram corner} {
+    set pins [get_pins -quiet "[$sram getName]/A_*" -filter "direction == input"]
+    set ends [find_timing_paths -path_delay min -to $pins -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "no hold path into [$sram getName] at the $corner corner" }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+proc sram_setup_slack {sram} {
+    set pins [get_pins -quiet "[$sram getName]/A_*" -filter "direction == input"]
+    set ends [find_timing_paths -path_delay max -to $pins -corner slow -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "no setup path into [$sram getName]" }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
 
-    # Candidate taps: about a buffer and its wire ahead of the target
-    # Only taps driven from the SRAM's own channel or its mouth, so the wire stays in the channel,
-    # and with a load to spare under the fanout limit
+# Clock arrival at a pin at the fast corner
+proc fast_clock_arrival {pin} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk_px fast]} { return "" }
+    return [expr {1e9 * [dict get $arrivals clk_px fast]}]
+}
+
+# Taps ranked by their estimated SRAM clock arrival against a target
+# Only taps driven from the SRAM's own channel or its mouth, so the wire stays in the channel,
+# and with a load to spare under the fanout limit
+proc ranked_taps {pair buffer_x buffer_y target} {
     set ranked {}
-    foreach net $tap_nets {
+    foreach net $::tap_nets {
         if {[llength [$net getITerms]] > 8} continue
         set driver [driver_pin $net]
         if {$driver eq ""} continue
@@ -864,11 +1049,39 @@ foreach iterm $sram_clock_pins {
         set arrival [clock_arrival $driver]
         if {$arrival eq ""} continue
         set box [$net getTermBBox]
-        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $buffer_x) + abs(([$box yMin] + [$box yMax]) / 2 - $buffer_y)) / double($dbu)}]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $buffer_x) + abs(([$box yMin] + [$box yMax]) / 2 - $buffer_y)) / double($::dbu)}]
         set estimate [expr {$arrival + 0.15 + 0.0004 * $distance}]
         lappend ranked [list [expr {abs($estimate - $target)}] $net]
     }
-    set ranked [lsort -real -index 0 $ranked]
+    return [lsort -real -index 0 $ranked]
+}
+
+# The candidate tap whose SRAM clock arrival comes closest to the target
+proc best_tap {buffer sram_pin candidates target} {
+    set best ""
+    foreach candidate $candidates {
+        set net [lindex $candidate 1]
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [clock_arrival $sram_pin]
+        if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < [lindex $best 0])} {
+            set best [list [expr {abs($arrival - $target)}] $net $arrival]
+        }
+        [$buffer findITerm A] disconnect
+    }
+    return $best
+}
+
+set sram_lead 0.5
+set sram_hold_target 0.08
+foreach iterm $sram_clock_pins {
+    set sram [$iterm getInst]
+    regexp {g_pair\\?\[(\d+)\\?\]} [$sram getName] -> pair
+    set channel_arrival [mean_clock_arrival_ns [dict get $channel_pins $pair]]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set facing [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
+    set buffer_x $pin_x
+    set buffer_y [expr {$pin_y + $facing * 14 * $dbu}]
 
     set buffer_name "sram_clock_buffer_${pair}_[expr {$facing > 0 ? "odd" : "even"}]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
@@ -879,22 +1092,33 @@ foreach iterm $sram_clock_pins {
     [$buffer findITerm X] connect $sram_net
     $iterm connect $sram_net
     set sram_pin [get_pins "[$sram getName]/A_CLK"]
-    set best ""
-    foreach candidate [lrange $ranked 0 3] {
-        set net [lindex $candidate 1]
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set arrival [clock_arrival $sram_pin]
-        if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < [lindex $best 0])} {
-            set best [list [expr {abs($arrival - $target)}] $net $arrival]
-        }
+
+    # First tap: estimated at 0.5 ns ahead of the channel
+    set target [expr {$channel_arrival - $sram_lead}]
+    set ranked [ranked_taps $pair $buffer_x $buffer_y $target]
+    if {![llength $ranked]} { error "no tap reaches [$sram getName]" }
+    [$buffer findITerm A] connect [lindex $ranked 0 1]
+    estimate_parasitics -placement
+    set slow_arrival [clock_arrival $sram_pin]
+    set best [list [expr {abs($slow_arrival - $target)}] [lindex $ranked 0 1] $slow_arrival]
+    set fast_share [expr {[fast_clock_arrival $sram_pin] / $slow_arrival}]
+    set slow_hold [sram_hold_slack $sram slow]
+    set fast_hold [sram_hold_slack $sram fast]
+    set missing [expr {max(0.0, $sram_hold_target - $slow_hold, ($sram_hold_target - $fast_hold) / $fast_share)}]
+
+    # Second tap: the missing lead taken off
+    if {$missing > 0.02} {
         [$buffer findITerm A] disconnect
+        set target [expr {$slow_arrival - $missing}]
+        set best [best_tap $buffer $sram_pin [lrange [ranked_taps $pair $buffer_x $buffer_y $target] 0 3] $target]
+        if {$best eq ""} { error "no tap reaches [$sram getName]" }
+        [$buffer findITerm A] connect [lindex $best 1]
+        estimate_parasitics -placement
     }
-    if {$best eq ""} { error "no tap reaches [$sram getName]" }
     lassign $best error net arrival
-    [$buffer findITerm A] connect $net
-    puts [format "%s: channel %.3f ns, SRAM clock %.3f ns, lead %.3f ns, tap %s" [$sram getName] \
-        $channel_arrival $arrival [expr {$channel_arrival - $arrival}] [$net getName]]
+    puts [format "%s: channel %.3f ns, SRAM clock %.3f ns (target %.3f), lead %.3f ns, tap %s; hold before %.3f / %.3f ns, after %.3f / %.3f ns (slow / fast), setup at its inputs %.3f ns" \
+        [$sram getName] $channel_arrival $arrival $target [expr {$channel_arrival - $arrival}] [$net getName] \
+        $slow_hold $fast_hold [sram_hold_slack $sram slow] [sram_hold_slack $sram fast] [sram_setup_slack $sram]]
 }
 global_connect
 detailed_placement
@@ -1038,8 +1262,9 @@ puts "clock buffers without loads removed: $idle_buffers"
 # The sign-off bar on a register's clock pin is 150 ps at the typical corner. A leaf buffer whose
 # registers see more than 120 ps at the slow corner on placement estimates moves up a size, since
 # routed wires add to it: in a trial of this tree, buf_4 leaves with eight registers over 200 um
-# reached 225 ps. A buffer whose buffer or gate loads see more than 250 ps moves up as well, since
-# a slow edge inside the tree spreads the latencies below it.
+# reached 225 ps. Every other pin of the tree has the constraints' clock-path limit of 200 ps,
+# and a buffer whose loads see more than 160 ps moves up as well, since routing added up to 60 ps
+# to such pins in route-07.
 set tree_pins {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -1056,10 +1281,10 @@ foreach inst [$block getInsts] {
 proc slow_clock_pins {} {
     set pins {}
     foreach pin [sta::all_registers -clock_pins] {
-        if {[get_property $pin slew_max] > 0.120} { lappend pins $pin }
+        if {[pin_slew $pin] > 0.120} { lappend pins $pin }
     }
     foreach pin $::tree_pins {
-        if {[get_property $pin slew_max] > 0.250} { lappend pins $pin }
+        if {[pin_slew $pin] > 0.160} { lappend pins $pin }
     }
     return $pins
 }
@@ -1084,7 +1309,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
     detailed_placement
 }
 estimate_parasitics -placement
-puts "clock pins over 120 ps (registers) or 250 ps (tree) at the slow corner: [llength [slow_clock_pins]]"
+set slow_pins [slow_clock_pins]
+puts "clock pins over 120 ps (registers) or 160 ps (tree) at the slow corner: [llength $slow_pins]"
+foreach pin [lrange $slow_pins 0 9] {
+    puts [format "  %s %.3f ns" [get_full_name $pin] [pin_slew $pin]]
+}
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 
 # Timing repair at both corners
 # Extraction after routing took 0.28 ns from the fetch input paths in run route-03 and moves the
