@@ -151,3 +151,25 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0
      - 54,923
      - 62.0% (final)
+   * - `closure round 5 <closure_round5.rst>`_, trials t14 to t21
+     - 0df2a78
+     - clock tree stage only, each from a placed database (t14 with a changed adder RTL
+       that was dropped)
+     - +0.056 to +0.104 at the tree (t18, t19 stopped)
+     - 0
+     - +0.032 to +0.042 fast at the tree
+     - not routed
+     - not routed
+     - not counted
+     - not measured
+   * - `closure round 5 <closure_round5.rst>`_, trial t22
+     - 0df2a78
+     - GDS, whole sign-off run in one make call on t17's placed database, flow of fa8cc47;
+       SIGNOFF PASS, own checks pass; a trial, not a clean run
+     - +0.087
+     - 0
+     - +0.049 fast
+     - 0
+     - 0
+     - 54,340
+     - 60% (final)

@@ -83,8 +83,11 @@ bench runs in Verilator. Other targets:
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Clock tree, global routing with repair, detailed routing, post-route repair on extracted parasitics with incremental routing, final database with parasitics, GDS |
 | `make views` | Hand-off views under build/flow/results/.../views: GDS, abstract LEF, netlist, and SPEF, Liberty and the SDC of both modes for the slow, typical and fast corners |
 | `make views-readback` | Reads the views back beside the kit, and the netlist with SPEF and SDC at slow and fast against the sign-off run |
-| `make check-capture-timing`, `make check-cell-budget`, `make check-sram-hold` | The design review's checks on a placed or clock-tree database |
-| `make signoff` | The flow to GDS, the sign-off command on every check with `--record`, then the four-state, scan shift and idle ratio checks and the views with their read-back on the final database; every step runs and the target fails if any did |
+| `make check-capture-timing`, `make check-cell-budget` | The design review's checks on the placed database |
+| `make check-sram-hold` | Hold at the SRAM inputs and every hold cell of the final database against the area table's 975 |
+| `make check-tree-slew` | Slew at every pin of both clock trees against the constraints' 200 ps clock-path limit, at each corner and mode on the final database |
+| `make power-split`, `make unloaded-outputs`, `make hold-classes` | Figures for the run records: the workload's standard-cell power by class of cell (after a sign-off run), cell outputs without a load (fails on any), and hold cells by the class of path they serve |
+| `make signoff` | The flow to GDS, the sign-off command on every check with `--record`, then the four-state, scan shift, idle ratio, tree slew and SRAM hold checks, the views with their read-back and the record's figures on the final database; every step runs and the target fails if any did |
 
 Tools needed: Verilator, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts
 (`FLOW_HOME`), KLayout, Icarus Verilog, Python 3 with NumPy, the IHP SG13G2 PDK under
