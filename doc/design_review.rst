@@ -152,10 +152,12 @@ assertion or flow check that covers the fault.
        the budget.
      - SRAM clocks run about 0.5 ns ahead of their channel's flops, which also helps
        the read path, and the remaining hold cells (about 600) are budgeted in the
-       channels.
-     - * ``make check-sram-hold`` on the database after the clock tree: hold slack of
-         every SRAM input that carries data, at the slow and fast corners, at least 0,
-         and the hold-cell count against the budget of 600.
+       channels. Since route-07 the tree stage sets each SRAM's lead from the hold
+       slack at its own inputs (0.8 to 1.0 ns); trial t22 then had no hold cell in
+       front of an SRAM input, against 899 in route-07.
+     - * ``make check-sram-hold`` on the final database with its extracted parasitics:
+         hold slack of every SRAM input that carries data, at the slow and fast
+         corners, at least 0, and every hold cell against the area table's 975.
    * - R12
      - moderate
      - ENABLE cleared in mid-frame with ``m_axis_tready`` low. Closing the gate when

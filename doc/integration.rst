@@ -439,8 +439,9 @@ and the port-register skew (0.153 ns at slow against 0.5 ns) keeps the port budg
 as stated. These items are left for the next job and change nothing at the macro's
 boundary:
 
-- The macro has 1,472 hold cells on its tree's database and 63 more after routing,
-  against 975 planned. Hold is met everywhere.
+- The macro has 1,617 hold cells on its final database (1,472 from the tree, 82 from
+  global routing and 63 from the post-route repair), against 975 planned. Hold is met
+  everywhere.
 - The walkers' prefix adders keep 366 cells whose outputs have no load (see Views).
 - The clock tree's own cells see up to 333 ps of input slew at slow at the ``pclk``
   root, driven from the port; the register clock pins see at most 95 ps.

@@ -113,7 +113,7 @@ Open items and known limits
 ===========================
 
 Nothing is open in the sign-off command. These items stay open for the next job, with
-their figures from route-07:
+their figures from route-07 (trial t22 closes the first three, see Toward release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -123,22 +123,18 @@ their figures from route-07:
      - Figure
      - Cause
    * - Hold cells (``make check-sram-hold``, in the pending file)
-     - 1,472 on the tree's database and 63 more after routing, against 975
-     - The plan's cells for late channels no longer stand for the cause since the
-       clock groups share one mean latency; the rest is skew inside a group on
-       register-to-register and scan paths, not yet sorted by path class
+     - 1,617 on the final database (1,472 from the tree), against 975
+     - 899 in front of the SRAM write data, whose clock came only 0.14 ns ahead of
+       the staging registers, and 423 on scan paths between distant leaves
    * - Cells without a load
      - 366 cell outputs in the walkers' prefix adders
-     - Propagate nets that no level reads, kept alive by the ``keep`` attribute on
-       every level
+     - Carries and propagate terms that no level reads, which ABC drives because of
+       the ``keep`` attribute on every level
    * - Clock tree cells' input slew
      - 333 ps at ``clkbuf_0_pclk/A``, 271 ps on net ``_102939_`` at slow (route-06: 598 ps
        on net ``_102235_``)
      - The ``pclk`` root is driven by the port's driving cell; gated branches drive a
        ``buf_16`` and its twin. The register clock pins see at most 95 ps
-   * - Fanout margin
-     - 4,232 nets at 8, the kit's limit
-     - The placement's fanout repair builds to the limit
 
 These limits of the design hold for the release:
 
@@ -148,6 +144,65 @@ These limits of the design hold for the release:
   Liberty models of the SRAM and are estimates. At the fast corner that model is
   characterized at -55 C, beside standard cells at -40 C.
 - The logic is 1.7 times the planned size (54,923 logic cells against about 32,000).
+
+
+Rebuilding release 1.1
+======================
+
+Release 1.1 stays the hand-off until a later release is signed off. It is rebuilt from
+a fresh clone, with an empty build folder, by::
+
+    git checkout 9253726
+    make signoff
+
+at six flow threads (the flow's setting), as route-07 was built.
+
+
+Toward release 1.2
+==================
+
+The next release takes out what release 1.1 carries without need, with the function,
+outline, pins, modes, SRAMs and every target unchanged. The changes below are in the
+repository from commit fa8cc47 and were judged on trials (runs/closure_round5.rst).
+Trial t22, one ``make signoff`` on the flow of fa8cc47, gives SIGNOFF PASS and passes
+every own check. Release 1.2 will be cut from a clean run of that flow once it passes.
+
+- Synthesis drops the ``keep`` attribute of the walkers' prefix-adder carries right
+  after ABC. This change after the freeze has its reason in route-07's SPEF: 366 cell
+  outputs had no parasitics because they drove nothing. The RTL is unchanged, and the
+  netlist loses 583 logic cells and gains none, so every walker path keeps its gates.
+- The tree stage clocks each SRAM for its own inputs' hold, reorders the scan chains by
+  clock once the tree is built, buffers the ``pclk`` port at its pin, gives each fine
+  gate that drives several buffers a buffer of its own, and sizes down delay-chain
+  links and leaf buffers.
+- ``make signoff`` also runs ``check-tree-slew`` (every pin of both trees against the
+  constraints' 200 ps clock-path limit), ``check-sram-hold`` on the final database, and
+  writes the power by class of cell and the count of outputs without a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-07 (release 1.1)
+     - trial t22
+   * - Hold cells (final database, budget 975)
+     - 1,617
+     - 326
+   * - Worst clock-tree pin slew, slow (limit 200 ps)
+     - 333 ps
+     - 168 ps
+   * - Cell outputs without a load
+     - 366
+     - 0
+   * - Standard-cell power, workload at typical
+     - 74.56 mW
+     - 71.11 mW
+   * - Standard-cell area
+     - 1,209,142 um2
+     - 1,153,169 um2
+   * - Setup, slow / hold, fast
+     - +0.092 / +0.049 ns
+     - +0.087 / +0.049 ns
 
 
 RTL changes since the freeze

@@ -18,8 +18,10 @@ release run (`signoff run signoff/jember_warp.toml --release`) on the same datab
 SIGNOFF PASS, with the locked limits compared. The project's own checks in `make
 signoff` pass on that database: four-state reset simulation, scan shift through all
 eight chains, the idle ratio, and the hand-off views read back within 0.01 ps of the
-sign-off timing. `make check-sram-hold` misses on its count of hold cells (Open items).
-doc/release.rst describes the release, and runs/route_07.rst the run.
+sign-off timing. `make check-sram-hold` misses on its count of hold cells and the
+newer `make check-tree-slew` on the tree's own pins (Open items). doc/release.rst
+describes the release, how to rebuild it, and the work toward release 1.2, and
+runs/route_07.rst the run.
 
 ## Targets and results
 
@@ -42,6 +44,10 @@ kit's SRAM Liberty and are estimates.
 | Size | about 32,000 cells | 54,923 logic cells at PHASES 16 |
 | Outline | 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 62.0% final |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS |
+| Hold cells (`make check-sram-hold`) | at most 975 | 1,617 (missed) |
+| Clock tree pin slew (`make check-tree-slew`, set after release 1.1) | at most 200 ps at every corner | 333 ps at slow (missed) |
+| Cell outputs without a load | none | 366 (missed) |
+| Standard-cell power and area, workload at typical | below release 1.1's in the next release | 74.56 mW (29.71 of it in the clock tree), 1,209,142 um2 |
 
 The logic is 1.7 times the planned size. The filter's multipliers, built without a full
 adder cell in the kit, and the front end's tag array and pending search take most of it.
@@ -51,12 +57,15 @@ doc/release.rst.
 
 ## Open items
 
-- The hold cells: 1,472 on the clock tree's database and 63 more after routing, against
-  975 planned (`make check-sram-hold`, in signoff/pending). Hold is met everywhere.
-- The walkers' prefix adders keep 366 cells whose outputs have no load.
-- The clock tree's own cells see up to 333 ps of input slew at slow (the `pclk` root)
-  and 271 ps on a gated `clk_px` branch; the register clock pins see at most 95 ps.
-- 4,232 signal nets drive eight loads, the kit's fanout limit, with no margin.
+Release 1.1 carries 1,617 hold cells against the 975 planned, 366 cells whose outputs
+have no load, and up to 333 ps of slew on the clock tree's own pins, where the
+specification now sets 200 ps (`make check-tree-slew` fails on route-07). The
+repository's flow (from commit fa8cc47) removes these causes. Its trial t22, one `make
+signoff` on a reused placed database, gives SIGNOFF PASS with 326 hold cells, 168 ps on
+the worst tree pin, no output without a load, and 71.11 mW and 1,153,169 um2 of
+standard cells against 74.56 mW and 1,209,142 um2 (runs/closure_round5.rst). Release
+1.2 waits for a clean run of that flow.
+
 - A full-panel window is fetch-bound at 574 pixels per 1000 cycles, below the 780 of
   1080p50. SRAM timing and power rest on the kit's SRAM Liberty models.
 
