@@ -308,6 +308,7 @@ Noticed and left
 - The flow's own timing of ``scan_en`` into the root gate's test enable (flow
   constraints only, where ``scan_en`` is free) stays negative at the tree stage, as in
   route-07; the sign-off modes hold ``scan_en`` constant.
-- The 4,232 signal nets at eight loads of route-07 meet the kit's limit of eight. A
-  margin on an integer count is not customary, and the line is off the open list; t22
-  has its largest fanout at 8 too.
+- Signal nets at eight loads, the kit's limit, antenna diodes not counted: 4,232 in
+  route-07 and 4,208 in t22 (a count on the final database, done by hand in a session of
+  ours). They meet the limit. A margin on an integer count is not customary, and the
+  line is off the open list.
