@@ -173,3 +173,14 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0
      - 54,340
      - 60% (final)
+   * - `route-08 <route_08.rst>`_
+     - 0df2a78
+     - GDS, whole sign-off run from a clean checkout (e4914ec), flow of fa8cc47;
+       SIGNOFF PASS, own checks pass, release run SIGNOFF PASS; release 1.2
+     - +0.087
+     - 0
+     - +0.049 fast
+     - 0
+     - 0
+     - 54,340
+     - 60.2% (final)
