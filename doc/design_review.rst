@@ -299,4 +299,8 @@ At release 1.1 (run route-07, commit 9253726, SIGNOFF PASS) the sign-off checks 
 cover R18 and R19 pass: setup at the slow corner is +0.092 ns, and its worst path runs
 inside the predictor's window queue, not through the fetch port's registers or the
 heads' lookups. The bench runs named in the last column pass in that run (16 of 16
-items of the bench check), with the bench figures of the release page.
+items of the bench check), with the bench figures of the release page. At release 1.2
+(run route-08, commit e4914ec, SIGNOFF PASS, same RTL) the same checks pass: setup at
+slow is +0.087 ns on a path inside the predictor (``predict_head_index`` to the status
+block's ``request_slot``), and the bench check passes 16 of 16 items with the same
+figures.

@@ -4,15 +4,17 @@ Jember-WARP integration notes
 
 Jember-WARP is the window warper of the video wall splicer, one instance per panel
 output and four in the processor. Each instance is the same flat macro on IHP SG13G2,
-2,276.00 x 1,422.38 um (1.6:1, run route-07). It takes two asynchronous clocks with a
+2,276.00 x 1,422.38 um (1.6:1, run route-08). It takes two asynchronous clocks with a
 synchronous reset each, fetches source tiles from the frame-buffer controller on its
 west edge, sends the resampled window to the window blender on its east edge, and
 takes its settings over APB4 on the south edge. The ports, registers and protocols are
 specified in the interface document (Jember-WARP interface), and the function, resets
 and floorplan in the specification (Jember-WARP specification).
 
-Release 1.1 of the macro (run route-07, commit 9253726) is signed off: the sign-off
-command gives SIGNOFF PASS on its database. Every figure below names the run it comes
+Release 1.2 of the macro (run route-08, commit e4914ec) is signed off: the sign-off
+command gives SIGNOFF PASS on its database. It has the RTL, pins, budgets and outline
+of release 1.1 (run route-07, commit 9253726), with fewer hold cells, a clock tree within
+its own slew limit and less power. Every figure below names the run it comes
 from, and the items left for the next job are listed at the end.
 
 
@@ -68,7 +70,7 @@ fall from slow to fast. It then times the netlist with each corner's SPEF and ea
 mode's SDC, one corner a session, and compares the worst setup and hold slack with the
 sign-off run's, failing on a difference over 5 ps. A SPEF of the wrong corner moves the
 slack by about 100 ps, while the same parasitics give the same figures to a fraction of
-a picosecond. On the views of run route-07, release 1.1:
+a picosecond. On the views of run route-08, release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -81,43 +83,43 @@ a picosecond. On the views of run route-07, release 1.1:
      - Difference (ps)
    * - func, slow
      - setup
-     - 0.091636
-     - 0.091636
+     - 0.086767
+     - 0.086766
      - 0.00
    * - func, slow
      - hold
-     - 0.092353
-     - 0.092353
+     - 0.109043
+     - 0.109043
      - 0.00
    * - func, fast
      - setup
-     - 2.248290
-     - 2.248289
+     - 2.197375
+     - 2.197375
      - 0.00
    * - func, fast
      - hold
-     - 0.048785
-     - 0.048786
+     - 0.048752
+     - 0.048751
      - 0.00
    * - shift, slow
      - setup
-     - 18.264944
-     - 18.264943
+     - 18.276005
+     - 18.276010
      - 0.00
    * - shift, slow
      - hold
-     - 0.092329
-     - 0.092329
+     - 0.109024
+     - 0.109024
      - 0.00
    * - shift, fast
      - setup
-     - 19.233028
-     - 19.233028
+     - 19.121432
+     - 19.121432
      - 0.00
    * - shift, fast
      - hold
-     - 0.048798
-     - 0.048798
+     - 0.048758
+     - 0.048758
      - 0.00
 
 The timer reports some drivers without parasitics in the SPEF, and none of them has a
@@ -129,12 +131,20 @@ of run route-04 the count was 696 dummy-load outputs and the 3 ``apb_pprot`` inp
 and on those of route-05 638 and 3, with nothing else. The tree stage no longer adds dummy
 loads: on the views of route-07 there are none, the 3 ``apb_pprot`` inputs, and 366 other
 outputs, all cells of the walkers' prefix adders whose propagate nets no level reads
-(kept by the ``keep`` attribute on every level; they have no load, so no path runs
-through them). ``make views-readback`` prints the count by kind and names every other
+(kept by the ``keep`` attribute on every level; they had no load, so no path ran
+through them). Synthesis now releases that attribute after mapping, and on the views of
+route-08 the 3 ``apb_pprot`` inputs are the only drivers without parasitics.
+``make views-readback`` prints the count by kind and names every other
 driver without parasitics.
 
-The models' clock to ``m_axis_tvalid`` came out at 5.681, 3.516 and 2.360 ns from slow
-to fast (route-07; route-03: 4.967, 3.121 and 2.125 ns). On the route-02 views, with the slow SPEF in place of the fast one, the fast figures moved by -103 ps
+The models' clock to ``m_axis_tvalid`` came out at 6.758, 4.045 and 2.598 ns from slow
+to fast (route-08; route-07: 5.681, 3.516 and 2.360 ns; route-03: 4.967, 3.121 and
+2.125 ns). Its longest arc starts at the ``rst_px_n`` register of the clock control near
+the south pins, which gates the output's valid (see Port budgets); in route-08 that path
+runs about 1.2 mm east through two ``sg13g2_buf_1`` placement buffers, where route-07
+had one ``sg13g2_buf_4``. The output budget of 3.0 ns is met with 0.943 ns to spare at
+slow, the sign-off run's worst output path (route-07: 1.116 ns, on ``fetch_rsp_ready``).
+On the route-02 views, with the slow SPEF in place of the fast one, the fast figures moved by -103 ps
 (setup) and -129 ps (hold) and the target failed, as it did on an abstract with a pin
 moved to Metal4 and an obstruction added on TopMetal2.
 
@@ -145,10 +155,10 @@ Pins
 The fetch port is on the west edge, the output stream on the east edge, and APB,
 clocks, resets and scan on the south edge. The north edge has no pins. Each signal pin
 is a 0.20 x 0.72 um shape on the edge, on Metal3 at the west and east edges and on
-Metal2 at the south edge. The table is generated from the abstract LEF of run route-07
-by ``make views-readback`` (``views/readback/pins.rst``). A bus is one row, with the
-span of its pin centers along the edge, measured from the edge's south end on the west
-and east edges and from its west end on the south edge.
+Metal2 at the south edge. The table is generated from the abstract LEF of run route-08
+by ``make views-readback`` (``views/readback/pins.rst``, the same as route-07's). A bus is
+one row, with the span of its pin centers along the edge, measured from the edge's south
+end on the west and east edges and from its west end on the south edge.
 
 ========================  =========  =====  ======  ====  ==================
 Port                      Direction  Edge   Layer   Pins  Position (um)
@@ -193,8 +203,8 @@ Supplies and TopMetal2
 ======================
 
 The supply pins are the macro's vertical TopMetal1 stripes, 2.2 um wide, 30 for VSS and
-30 for VDD. In run route-07 (as in route-03) a VSS stripe starts at x = 22.58 um and every 75.6 um after
-it, and each VDD stripe lies 6.2 um east of its VSS stripe. They run from y = 10.7 um
+30 for VDD. In run route-08 (as in route-03 and route-07) a VSS stripe starts at
+x = 22.58 um and every 75.6 um after it, and each VDD stripe lies 6.2 um east of its VSS stripe. They run from y = 10.7 um
 to 1,410.6 um. The SRAM array supply is tied to VDD inside the macro, and there are no
 other supply pins.
 
@@ -207,7 +217,7 @@ on it there.
 Static IR drop adds along the supply path, so the limit is shared between the levels.
 The macro keeps 3% of the supply on each rail from its TopMetal1 pins to every cell and
 SRAM supply pin, and the chip's grid must bring the supply to those pins within what its
-own budget leaves after that. Run route-07 gives 0.138% on VDD and 0.133% on VSS with
+own budget leaves after that. Run route-08 gives 0.105% on VDD and 0.118% on VSS with
 ideal supplies at the pins. These figures are estimates, because the SRAM currents come
 from the SRAM's Liberty model.
 
@@ -222,7 +232,7 @@ port, and ``clk_px`` drives the clock control ahead of the macro's root clock ga
 
 The chip's clock tree must reach the registers that face the macro at the same time as
 the macro's own registers, that is at the macro pin's arrival plus the macro's insertion
-delay. The mean insertion delays at the registers, from the sign-off run of route-07,
+delay. The mean insertion delays at the registers, from the sign-off run of route-08,
 are:
 
 .. list-table::
@@ -234,15 +244,16 @@ are:
      - typ (ns)
      - fast (ns)
    * - ``clk_px``
-     - 3.387
-     - 2.142
-     - 1.448
+     - 3.570
+     - 2.253
+     - 1.525
    * - ``pclk``
-     - 1.479
-     - 0.926
+     - 1.428
+     - 0.906
      - 0.612
 
-These are the figures of the release run. The timing
+These are the figures of the release run; route-07's were 3.387, 2.142 and 1.448 ns
+for ``clk_px`` and 1.479, 0.926 and 0.612 ns for ``pclk``. The timing
 models carry the same insertion delays as their clock tree paths.
 
 
@@ -255,7 +266,11 @@ its pin at least its budget before the next edge, which leaves the budget to the
 partner. The minimum delays are 0, so a partner's output must not change before the
 edge and its input must need no hold time after it.
 Every port is modelled with an ``sg13g2_buf_4`` driver and a 10 fF load, and every
-functional port is registered next to its pins inside the macro.
+functional port is registered next to its pins inside the macro. The handshake outputs
+``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` also pass a gate with the
+clock control's ``rst_px_n`` register, which holds them low in reset; that register
+sits near the south pins, so these outputs have the longest clock-to-output arcs of
+their ports (Views).
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +351,7 @@ The macro has full scan with eight chains, each in one clock domain. They shift 
 25 MHz with both clocks at 40 ns and ``scan_en`` at 1. ``scan_en`` is also the test
 enable of every clock gate, so every clock of the macro runs while shifting, and no
 other test signal is needed. ``scan_en`` must be 0 in operation, where every
-``scan_out`` is held at 0. The lengths are those of the final database of run route-07,
+``scan_out`` is held at 0. The lengths are those of the final database of run route-08,
 checked by its scan shift simulation.
 
 .. list-table::
@@ -377,7 +392,7 @@ holds at most 18 finished pixels.
 Throughput depends on the window's width and angle and on two settings, CACHE_SPLIT and
 PREDICT_DIST. For windows up to 192 pixels wide, we use CACHE_SPLIT = 4 with
 PREDICT_DIST = 256 up to 45 degrees, and CACHE_SPLIT = 1 with PREDICT_DIST = 512 above.
-The measured points below come from the testbench in the sign-off run of route-07 (RTL at
+The measured points below come from the testbench in the sign-off run of route-08 (RTL at
 commit 0df2a78), with a frame buffer that answers 64 cycles after a request and then
 gives one beat a cycle. Wider windows and the estimated envelope are in the
 specification (Jember-WARP specification, Envelope).
@@ -424,27 +439,31 @@ the fill engine and pipeline are empty, the root clock gate closes and STATUS.AC
 falls, within three ``pclk`` cycles on the APB side. With both clocks running, only the
 clock control, the synchronizers, the reset registers and the APB interface are then
 clocked. In run
-route-07 the idle run gives 2.08 mW of standard-cell power at the typical corner against
-74.6 mW in the sustained workload, a ratio of 2.78% against a limit of 15%. The SRAMs are
-left out of both figures. The workload's total of 125.2 mW, 50.6 mW of it in the SRAMs,
+route-08 the idle run gives 1.42 mW of standard-cell power at the typical corner against
+71.1 mW in the sustained workload, a ratio of 1.99% against a limit of 15% (route-07:
+2.08 mW against 74.6 mW, 2.78%). The SRAMs are left out of both figures. The workload's
+total of 121.7 mW, 50.6 mW of it in the SRAMs,
 is an estimate, because the SRAM power comes from the SRAM's Liberty model.
 
 
 Known limits and open items
 ===========================
 
-Release 1.1 (run route-07) is signed off; nothing is open in the sign-off command. Setup
-is met at every corner in both modes (+0.092 ns at slow), hold too (+0.049 ns at fast),
-and the port-register skew (0.153 ns at slow against 0.5 ns) keeps the port budgets above
-as stated. These items are left for the next job and change nothing at the macro's
-boundary:
+Release 1.2 (run route-08) is signed off; nothing is open in the sign-off command or in
+the project's checks. Setup is met at every corner in both modes (+0.087 ns at slow), hold
+too (+0.049 ns at fast), and the port-register skew (0.144 ns for ``clk_px`` and 0.196 ns
+for ``pclk`` at slow, against 0.5 and 0.6 ns) keeps the port budgets above as stated.
+Against release 1.1 (route-07) the macro has 326 hold cells on its final database in
+place of 1,617 (975 planned), no clock-tree pin above 200 ps of slew (168 ps at slow, in
+place of 333 ps at the ``pclk`` root), no cell output without a load (366), and
+71.11 mW and 1,153,169 um2 of standard cells in place of 74.56 mW and 1,209,142 um2.
+These items are left for later and change nothing at the macro's boundary:
 
-- The macro has 1,617 hold cells on its final database (1,472 from the tree, 82 from
-  global routing and 63 from the post-route repair), against 975 planned. Hold is met
-  everywhere.
-- The walkers' prefix adders keep 366 cells whose outputs have no load (see Views).
-- The clock tree's own cells see up to 333 ps of input slew at slow at the ``pclk``
-  root, driven from the port; the register clock pins see at most 95 ps.
+- ``scan_en`` is held constant in both sign-off modes, so its own transition into the
+  flops' scan-enable pins and the clock gates' test-enable pins is not timed in any
+  mode; its settling before the next clock edge after a change is left to the tester.
+- The clock band's spread (0.93 ns at slow on placement estimates after the tree stage,
+  0.75 ns in route-07) causes most of the 326 remaining hold cells.
 
 The design also has these limits:
 
@@ -453,5 +472,5 @@ The design also has these limits:
 - The fast corner times the SRAM with the kit's model at -55 C beside standard cells at
   -40 C, the only fast models the kit has. Paths into and out of the SRAMs rest on the
   kit's Liberty models of the SRAM at every corner, so their slack is an estimate. The
-  worst setup path of run route-07 does not touch an SRAM; its worst hold at slow ends
-  at an SRAM data input (+0.092 ns).
+  worst setup path of run route-08 does not touch an SRAM; its worst hold at slow ends
+  at an SRAM data input (+0.109 ns).

@@ -1,20 +1,359 @@
 ===========================
-Jember-WARP release 1.1
+Jember-WARP release 1.2
 ===========================
 
-Release 1.1 hands one Jember-WARP macro to chip integration: the RTL, the routed
+Release 1.2 hands one Jember-WARP macro to chip integration: the RTL, the routed
 database that ``make signoff`` builds from it on a clean checkout, and the hand-off
 views written from that database. How the chip team uses the views is described in the
-integration notes (Jember-WARP integration notes). It replaces release 1.0.
+integration notes (Jember-WARP integration notes). It replaces release 1.1, with the
+same RTL, function, outline, pins, modes, SRAMs and targets. What changed is the
+implementation: fewer hold cells, a clock tree within its own slew limit, no cell
+output without a load, and less standard-cell power and area (Changes since release
+1.1).
 
-Every figure on this page, unless it names another run, comes from run route-07, the
-``make signoff`` run from a clean checkout of commit 9253726 that built the release
+Every figure on this page, unless it names another run, comes from run route-08, the
+``make signoff`` run from a clean checkout of commit e4914ec that built the release
 database, and from the release run of the sign-off command on that database. Release
-1.1 is signed off: the sign-off command gives SIGNOFF PASS.
+1.2 is signed off: the sign-off command gives SIGNOFF PASS.
 
 
 Contents
 ========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.2
+   * - RTL
+     - ``PHASES`` = 16; frozen at commit f1a83a4, with the changes listed under RTL
+       changes since the freeze (last RTL change 0df2a78, the same RTL as release 1.1)
+   * - Repository commit
+     - e4914ec for the database and views; the records of the run were committed
+       after it
+   * - Database
+     - ``build/flow/results/ihp-sg13g2/jember_warp/base/6_final.odb``, variant
+       ``base``, from ``make signoff``
+   * - Views
+     - ``make views``, in ``build/flow/results/ihp-sg13g2/jember_warp/base/views``
+
+The views are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - View
+   * - ``jember_warp.gds``
+     - Layout, with the SRAM layouts merged in
+   * - ``jember_warp.lef``
+     - Abstract
+   * - ``jember_warp.v``
+     - Netlist with scan
+   * - ``jember_warp_func_CORNER.sdc``, ``jember_warp_shift_CORNER.sdc``
+     - Constraints of the two modes at slow, typ and fast
+   * - ``jember_warp_slow.lib``, ``jember_warp_typ.lib``, ``jember_warp_fast.lib``
+     - Timing models
+   * - ``jember_warp_slow.spef``, ``jember_warp_typ.spef``, ``jember_warp_fast.spef``
+     - Parasitics
+
+The release does not commit the database, the views or any report. They are rebuilt
+from the repository commit above (Rebuilding a release).
+
+
+Sign-off run
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Release run
+   * - Run
+     - route-08, 22:08 to 00:11 UTC on one make call, build folder and ``HOME`` empty
+       at the start, six flow threads; make's exit status 0
+   * - Command
+     - ``make signoff`` (the flow, the sign-off command with ``--record``, four-state,
+       scan shift, idle ratio, ``make views`` and ``make views-readback``, tree slew,
+       SRAM hold and hold cells, power by class, outputs without a load)
+   * - Verdict of the sign-off command
+     - SIGNOFF PASS with ``--record`` (28 checks pass; lock, frozen, rebuilt, levels,
+       faults and record not applicable); SIGNOFF PASS with ``--release`` on the same
+       database (30 checks pass, lock and record among them), run in a work
+       tree of 250048f, whose sources, flow, constraints and configuration equal
+       e4914ec's (runs/route_08.rst)
+   * - Setup slack, func, slow / typ / fast
+     - +0.087 / +1.622 / +2.197 ns
+   * - Hold slack, func, slow / typ / fast
+     - +0.109 / +0.076 / +0.049 ns
+   * - Setup and hold slack, shift
+     - setup +18.276 / +18.799 / +19.121 ns, hold +0.109 / +0.076 / +0.049 ns
+   * - Clock insertion delay, ``clk_px`` and ``pclk``, each corner
+     - ``clk_px`` 3.570 / 2.253 / 1.525 ns, ``pclk`` 1.428 / 0.906 / 0.612 ns (mean
+       register arrival, slow / typ / fast)
+   * - Port-register skew and clock-pin slew
+     - ``clk_px`` 0.144 / 0.086 / 0.061 ns against 0.5 ns, ``pclk`` 0.196 / 0.116 /
+       0.073 ns against 0.6 ns; slew 82.1 ps at typical on 8,727 pins against 150 ps
+   * - Clock tree's own pins (``make check-tree-slew``)
+     - worst 168.0 / 127.7 / 105.1 ps at slow / typ / fast against 200 ps, none over,
+       on 15,614 pins in each mode
+   * - Slew, capacitance and fanout
+     - worst capacitance 54.97 fF against 64 fF on an SRAM output at slow; fanout at
+       most 8 against 8; worst slew 0.354 ns against 0.595 ns at slow
+   * - Hold cells (``make check-sram-hold``)
+     - 326 on the final database against 975 (none in front of an SRAM input); hold at
+       the 600 SRAM data inputs +0.109 ns slow, +0.050 ns fast
+   * - Cell outputs without a load (``make unloaded-outputs``)
+     - 0 of 64,473
+   * - DRC, LVS, antennas
+     - clean, pass, pass (the SRAMs are the kit's black boxes; density not checked)
+   * - Static IR drop, VDD and VSS
+     - 0.105% and 0.118% (estimate, with the SRAM current from its Liberty)
+   * - Power on the workload, typical
+     - 121.7 mW, 50.6 mW of it in the SRAMs (estimate); standard cells 71.11 mW
+   * - Area
+     - die 2,276.00 x 1,422.38 um (1.600:1); standard cells 1,153,169 um2, 60.2% of the
+       core with the SRAMs; 54,340 logic cells, 8,727 registers
+   * - Sustained throughput, hit latency, idle ratio
+     - 949 pixels per 1000 cycles, 11 cycles (testbench on the RTL), 1.99% (estimate)
+   * - Four-state and scan shift simulations
+     - pass, on the final netlist; all eight chains shift (733 and 7 x 1,142 flops)
+   * - Views read back against sign-off
+     - within 0.01 ps in func and shift at slow and fast
+
+
+Changes since release 1.1
+=========================
+
+The RTL, the constraints' clocks, budgets and modes, the floorplan, the power grid and
+the sign-off configuration are those of release 1.1. The changes are in the synthesis
+script and the clock tree stage, and in the checks that ``make signoff`` runs. Each has
+its reason in a report of route-07, the run of release 1.1 (runs/closure_round5.rst has
+the trials that judged them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Change (commit)
+     - route-07's report line
+     - Effect in route-08
+   * - Synthesis releases the ``keep`` attribute of the walkers' prefix-adder carries
+       right after ABC, so the stock cleanup removes cells that drive nothing; RTL
+       unchanged (a204693)
+     - ``unloaded outputs: 366 of 66397 standard-cell outputs`` (``make
+       unloaded-outputs``), the same 366 drivers without parasitics in the views' SPEF
+     - 0 of 64,473; 583 logic cells fewer (54,340 against 54,923) and none added, so
+       every walker path keeps its gates
+   * - The tree stage clocks each SRAM from the hold slack at its own inputs, a lead of
+       0.8 to 1.0 ns before its channel (fa8cc47)
+     - ``SRAM A_DIN  899  899 | -0.140  0.511  0.960 -0.109`` (``make hold-classes``:
+       899 hold cells on the SRAM write data, whose clock came 0.14 ns before the
+       staging registers)
+     - no hold cell in front of an SRAM input; hold at the SRAM data inputs +0.109 ns
+       at slow and +0.050 ns at fast
+   * - The tree stage reorders each scan chain by clock arrival once the tree is built
+       (window of 64; the chains keep their flops, ends and lengths) (fa8cc47)
+     - ``scan shift, one group  410  487 |  0.548 ...`` (423 hold cells on shift paths
+       between distant leaves)
+     - 90 scan hold cells at the tree stage; 41 mm more scan wire on 4.56 m
+   * - A buffer at the ``pclk`` pin with a repeater, and an ``sg13g2_buf_8`` behind each
+       fine clock gate that drives several buffers (fa8cc47)
+     - ``MISS tree slew slow func: 15463 pins read, worst 333.3 ps at clkbuf_0_pclk/A,
+       limit 200 ps, 75 over`` (``make check-tree-slew``)
+     - worst tree pin 168.0 ps at slow, none over
+   * - Delay-chain links that drive only the next link moved down to ``sg13g2_buf_4``,
+       and leaf buffers whose registers see under 70 ps at slow down one size (fa8cc47)
+     - ``clock tree  3,363  123,475  29.709  39.8%`` (``make power-split``: 1,838 of the
+       tree's buffers were ``sg13g2_buf_16``)
+     - clock tree 26.43 mW and 94,514 um2
+   * - ``make signoff`` also runs ``check-tree-slew``, ``check-sram-hold`` on the final
+       database with extracted parasitics, ``power-split`` and ``unloaded-outputs``;
+       the constraints carry the tree's 200 ps limit as ``set_max_transition
+       -clock_path`` (0f9a3a1)
+     - the checks that found the lines above
+     - each passes on route-08
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-07 (release 1.1)
+     - route-08 (release 1.2)
+   * - Hold cells, final database (budget 975)
+     - 1,617
+     - 326
+   * - Worst clock-tree pin slew, slow / typ / fast (limit 200 ps)
+     - 333 / 212 / 141 ps
+     - 168 / 128 / 105 ps
+   * - Cell outputs without a load
+     - 366
+     - 0
+   * - Standard-cell power, workload at typical
+     - 74.56 mW
+     - 71.11 mW
+   * - of it clock tree / registers / hold cells / other logic
+     - 29.71 / 27.42 / 0.36 / 17.08 mW
+     - 26.43 / 27.49 / 0.24 / 16.95 mW
+   * - Standard-cell area
+     - 1,209,142 um2
+     - 1,153,169 um2
+   * - Power, design (SRAMs from their Liberty)
+     - 125.17 mW
+     - 121.72 mW
+   * - Idle ratio
+     - 2.78%
+     - 1.99%
+   * - Setup, func, slow
+     - +0.092 ns
+     - +0.087 ns
+   * - Hold, func, slow / typ / fast
+     - +0.092 / +0.075 / +0.049 ns
+     - +0.109 / +0.076 / +0.049 ns
+   * - Clock-pin slew, typical (limit 150 ps)
+     - 70.1 ps
+     - 82.1 ps
+   * - Port-register skew, slow, ``clk_px`` / ``pclk``
+     - 0.153 / 0.115 ns
+     - 0.144 / 0.196 ns
+   * - Mean register arrival, slow, ``clk_px`` / ``pclk``
+     - 3.387 / 1.479 ns
+     - 3.570 / 1.428 ns
+   * - Worst capacitance, slow (limit 64 fF)
+     - 56.38 fF
+     - 54.97 fF
+   * - Static IR drop, VDD / VSS
+     - 0.138% / 0.133%
+     - 0.105% / 0.118%
+   * - Logic cells (the command's count)
+     - 54,923
+     - 54,340
+   * - Wire length
+     - 4.556 m
+     - 4.563 m
+   * - Utilization, final
+     - 62.0%
+     - 60.2%
+   * - Throughput, 30 / 0 / 45 / 60 / 90 degrees; hit latency
+     - 949 / 954 / 944 / 939 / 906; 11
+     - 949 / 954 / 944 / 939 / 906; 11
+
+The clock-pin slew, the ``pclk`` port-register skew and the ``clk_px`` insertion delay
+rose, and each stays inside its bar. The clock-pin slew follows the leaf buffers that
+were sized down. The rise of the other two was not traced to a cell.
+
+
+Open items and known limits
+===========================
+
+Nothing is open in the sign-off command, and every check of the project passes on the
+release database. These items are left for later jobs:
+
+- A full-panel window is fetch-bound at about 574 pixels per 1000 cycles (testbench,
+  sign-off run of route-08), below the 780 of 1080p50, because one 1920-pixel line
+  needs more tiles than the 128-tile cache holds.
+- ``scan_en`` is held constant in both sign-off modes (0 in func, 1 in shift), so its
+  own transition into the scan-enable pins of the flops and the test-enable pins of the
+  clock gates is not timed in any mode. The flow's constraints leave it free, and there
+  its path into the root gate's test enable is negative at the tree stage (route-07 and
+  trial t22).
+- The spread of the clock band, 0.93 ns at slow on placement estimates after the tree
+  stage (route-07: 0.75 ns), causes most of the 326 remaining hold cells (scan 90, input
+  ports 77, registers 97 at the tree stage).
+
+These limits of the design hold for the release:
+
+- Timing of paths into and out of the SRAMs and the SRAM power rest on the kit's
+  Liberty models of the SRAM and are estimates. At the fast corner that model is
+  characterized at -55 C, beside standard cells at -40 C.
+- The logic is 1.7 times the planned size (54,340 logic cells against about 32,000).
+
+
+Rebuilding a release
+====================
+
+Each release is rebuilt from a fresh clone, with an empty build folder and six flow
+threads (the flow's setting), by one make call at its commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - Run
+     - Command
+   * - 1.2
+     - route-08
+     - ``git checkout e4914ec; make signoff``
+   * - 1.1
+     - route-07
+     - ``git checkout 9253726; make signoff``
+
+route-08's synthesized netlist, placed and tree databases and final DEF are
+byte-identical to those of trial t22, built in another folder (runs/route_08.rst), so
+the flow of e4914ec repeats at six threads.
+
+
+Runs between release 1.1 and release 1.2
+========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Run
+     - Commit
+     - Result
+   * - closure round 5, t14 to t21
+     - 0df2a78 RTL, flows between 0f9a3a1 and fa8cc47
+     - Tree-stage trials from placed databases: SRAM taps by hold, scan reorder, tree
+       buffers sized (runs/closure_round5.rst); t14 with a changed adder RTL that was
+       dropped, t18 and t20/t21 with sizing rules that were dropped
+   * - closure round 5, t22
+     - flow of fa8cc47
+     - One ``make signoff`` on t17's placed database: SIGNOFF PASS and every own check
+       passes; a trial, not a release
+   * - route-08
+     - e4914ec
+     - SIGNOFF PASS from a clean checkout; release 1.2
+
+
+RTL changes since the freeze
+============================
+
+The RTL was frozen at commit f1a83a4. Each later change has its reason from a report,
+named in its commit message; none changed the hit latency, and the bench figures at 60
+and 90 degrees fell by 2 pixels per 1000 cycles with the heads' lookups.
+
+- 0a68e87: fetch response register at the port (route-03's setup report).
+- 522d1ff: carry-select sums in the walkers (a trial's setup report), replaced by the
+  prefix adders below.
+- 628049f, 46de389, 4f9f9ff, 9096385, b03db40, 6d2281c: each walker's lookups a cycle
+  ahead, kept in registers, and the predictor's candidate copied into registers
+  (route-05's setup report on the head loop, then trials t6 to t12).
+- fc9b974: the walkers' sums as prefix adders with kept levels (trial t10).
+- 0df2a78: each pixel's next tile column and row registered in the first stage
+  (route-06's setup report on the window queue).
+
+
+Release 1.1
+===========
+
+Release 1.1 was the macro of run route-07, the ``make signoff`` run from a clean
+checkout of commit 9253726 (RTL as in release 1.2). It was signed off: the sign-off
+command gave SIGNOFF PASS on its database and on its release run. It stays buildable
+(Rebuilding a release). Its page follows as it stood, without its section on the work
+toward release 1.2, which the changes above replace.
+
+Contents of release 1.1
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +398,8 @@ The release does not commit the database, the views or any report. They are rebu
 from the repository commit above.
 
 
-Sign-off run
-============
+Sign-off run of release 1.1
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +448,11 @@ Sign-off run
      - within 0.01 ps in func and shift at slow and fast
 
 
-Open items and known limits
-===========================
+Open items of release 1.1
+-------------------------
 
-Nothing is open in the sign-off command. These items stay open for the next job, with
-their figures from route-07 (trial t22 closes the first three, see Toward release 1.2):
+Nothing was open in the sign-off command. These items were left for the next job, with
+their figures from route-07; release 1.2 closes the three of the table:
 
 .. list-table::
    :header-rows: 1
@@ -146,85 +485,8 @@ These limits of the design hold for the release:
 - The logic is 1.7 times the planned size (54,923 logic cells against about 32,000).
 
 
-Rebuilding release 1.1
-======================
-
-Release 1.1 stays the hand-off until a later release is signed off. It is rebuilt from
-a fresh clone, with an empty build folder, by::
-
-    git checkout 9253726
-    make signoff
-
-at six flow threads (the flow's setting), as route-07 was built.
-
-
-Toward release 1.2
-==================
-
-The next release takes out what release 1.1 carries without need, with the function,
-outline, pins, modes, SRAMs and every target unchanged. The changes below are in the
-repository from commit fa8cc47 and were judged on trials (runs/closure_round5.rst).
-Trial t22, one ``make signoff`` on the flow of fa8cc47, gives SIGNOFF PASS and passes
-every own check. Release 1.2 will be cut from a clean run of that flow once it passes.
-
-- Synthesis drops the ``keep`` attribute of the walkers' prefix-adder carries right
-  after ABC. This change after the freeze has its reason in route-07's SPEF: 366 cell
-  outputs had no parasitics because they drove nothing. The RTL is unchanged, and the
-  netlist loses 583 logic cells and gains none, so every walker path keeps its gates.
-- The tree stage clocks each SRAM for its own inputs' hold, reorders the scan chains by
-  clock once the tree is built, buffers the ``pclk`` port at its pin, gives each fine
-  gate that drives several buffers a buffer of its own, and sizes down delay-chain
-  links and leaf buffers.
-- ``make signoff`` also runs ``check-tree-slew`` (every pin of both trees against the
-  constraints' 200 ps clock-path limit), ``check-sram-hold`` on the final database, and
-  writes the power by class of cell and the count of outputs without a load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - route-07 (release 1.1)
-     - trial t22
-   * - Hold cells (final database, budget 975)
-     - 1,617
-     - 326
-   * - Worst clock-tree pin slew, slow (limit 200 ps)
-     - 333 ps
-     - 168 ps
-   * - Cell outputs without a load
-     - 366
-     - 0
-   * - Standard-cell power, workload at typical
-     - 74.56 mW
-     - 71.11 mW
-   * - Standard-cell area
-     - 1,209,142 um2
-     - 1,153,169 um2
-   * - Setup, slow / hold, fast
-     - +0.092 / +0.049 ns
-     - +0.087 / +0.049 ns
-
-
-RTL changes since the freeze
-============================
-
-The RTL was frozen at commit f1a83a4. Each later change has its reason from a report,
-named in its commit message; none changed the hit latency, and the bench figures at 60
-and 90 degrees fell by 2 pixels per 1000 cycles with the heads' lookups.
-
-- 0a68e87: fetch response register at the port (route-03's setup report).
-- 522d1ff: carry-select sums in the walkers (a trial's setup report), replaced by the
-  prefix adders below.
-- 628049f, 46de389, 4f9f9ff, 9096385, b03db40, 6d2281c: each walker's lookups a cycle
-  ahead, kept in registers, and the predictor's candidate copied into registers
-  (route-05's setup report on the head loop, then trials t6 to t12).
-- fc9b974: the walkers' sums as prefix adders with kept levels (trial t10).
-- 0df2a78: each pixel's next tile column and row registered in the first stage
-  (route-06's setup report on the window queue).
-
-
 Runs between release 1.0 and release 1.1
-========================================
+----------------------------------------
 
 .. list-table::
    :header-rows: 1

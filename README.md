@@ -9,45 +9,48 @@ controller, so the main pipeline issues one pixel a cycle. The result leaves as 
 4:2:2 YCbCr on AXI4-Stream. The block is one flat macro on IHP SG13G2, with `clk_px` at
 133 MHz and an APB4 register block on `pclk` at 50 MHz.
 
-![Routed macro, release 1.1, run route-07](runs/route_07.png)
+![Routed macro, release 1.2, run route-08](runs/route_08.png)
 
-**Release 1.1, signed off.** Release 1.1 is the macro that `make signoff` builds from a
-clean checkout of commit 9253726 (run route-07): the sign-off command gives SIGNOFF PASS
+**Release 1.2, signed off.** Release 1.2 is the macro that `make signoff` builds from a
+clean checkout of commit e4914ec (run route-08): the sign-off command gives SIGNOFF PASS
 on every check, in both modes at every corner, with the die goals passing, and the
 release run (`signoff run signoff/jember_warp.toml --release`) on the same database gives
-SIGNOFF PASS, with the locked limits compared. The project's own checks in `make
-signoff` pass on that database: four-state reset simulation, scan shift through all
-eight chains, the idle ratio, and the hand-off views read back within 0.01 ps of the
-sign-off timing. `make check-sram-hold` misses on its count of hold cells and the
-newer `make check-tree-slew` on the tree's own pins (Open items). doc/release.rst
-describes the release, how to rebuild it, and the work toward release 1.2, and
-runs/route_07.rst the run.
+SIGNOFF PASS, with the locked limits compared. Every check of the project in `make
+signoff` passes on that database: four-state reset simulation, scan shift through all
+eight chains, the idle ratio, the clock tree's own slew, the SRAM hold and hold-cell
+count, cell outputs without a load, and the hand-off views read back within 0.01 ps of
+the sign-off timing. Against release 1.1 (route-07, commit 9253726) it has the same RTL
+and targets, 326 hold cells in place of 1,617, no clock-tree pin over 200 ps, no cell
+output without a load, and 4.6% less standard-cell power and area. doc/release.rst
+describes the release and how to rebuild it and release 1.1, and runs/route_08.rst the
+run.
 
 ## Targets and results
 
-Run route-07, commit 9253726. Power and IR drop include the SRAMs' current from the
-kit's SRAM Liberty and are estimates.
+Run route-08, commit e4914ec; the last column gives route-07's figure (release 1.1)
+where it differs. Power and IR drop include the SRAMs' current from the kit's SRAM
+Liberty and are estimates.
 
-| Target | Requirement | Measured |
-|---|---|---|
-| Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 |
-| Hit latency | at most 12 cycles | 11 |
-| Throughput at 0, 45, 60, 90 degrees (design review R4) | at least 850 | 954, 944, 939, 906 |
-| Setup, both modes, every corner, extracted, 5% OCV | met | +0.092 ns at slow (func) |
-| Hold, both modes, slow, typical and fast | met | +0.092, +0.075, +0.049 ns |
-| Clock skew at port registers | within 0.5 ns | 0.153 ns slow, 0.115 typical, 0.134 fast |
-| Clock-pin slew | at most 150 ps at typical | 70.1 ps |
-| Slew, capacitance, fanout | the kit's limits | worst capacitance 56.38 of 64 fF (SRAM output); fanout at most 8 of 8; slew 0.417 of 0.595 ns at slow |
-| Idle power | at most 15% of the workload's standard-cell power | 2.78% |
-| Static IR drop | at most 3% per rail | 0.138% VDD, 0.133% VSS |
-| DRC, LVS | clean | clean, pass (SRAMs as the kit's black boxes) |
-| Size | about 32,000 cells | 54,923 logic cells at PHASES 16 |
-| Outline | 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 62.0% final |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS |
-| Hold cells (`make check-sram-hold`) | at most 975 | 1,617 (missed) |
-| Clock tree pin slew (`make check-tree-slew`, set after release 1.1) | at most 200 ps at every corner | 333 ps at slow (missed) |
-| Cell outputs without a load | none | 366 (missed) |
-| Standard-cell power and area, workload at typical | below release 1.1's in the next release | 74.56 mW (29.71 of it in the clock tree), 1,209,142 um2 |
+| Target | Requirement | route-08 | route-07 |
+|---|---|---|---|
+| Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 | |
+| Hit latency | at most 12 cycles | 11 | |
+| Throughput at 0, 45, 60, 90 degrees (design review R4) | at least 850 | 954, 944, 939, 906 | |
+| Setup, both modes, every corner, extracted, 5% OCV | met | +0.087 ns at slow (func) | +0.092 ns |
+| Hold, both modes, slow, typical and fast | met | +0.109, +0.076, +0.049 ns | +0.092, +0.075, +0.049 ns |
+| Clock skew at port registers | within 0.5 ns (`clk_px`), 0.6 ns (`pclk`) | 0.144 and 0.196 ns at slow | 0.153 and 0.115 ns |
+| Clock-pin slew | at most 150 ps at typical | 82.1 ps | 70.1 ps |
+| Clock tree's own pins (`make check-tree-slew`) | at most 200 ps at every corner and mode | 168 ps at slow | 333 ps (missed) |
+| Slew, capacitance, fanout | the kit's limits | worst capacitance 54.97 of 64 fF (SRAM output); fanout at most 8 of 8; slew 0.354 of 0.595 ns at slow | 56.38 fF; 8; 0.417 ns |
+| Hold cells (`make check-sram-hold`) | at most 975 | 326 | 1,617 (missed) |
+| Cell outputs without a load (`make unloaded-outputs`) | none | 0 | 366 (missed) |
+| Standard-cell power and area, workload at typical | below release 1.1's | 71.11 mW (26.43 in the clock tree), 1,153,169 um2 | 74.56 mW (29.71), 1,209,142 um2 |
+| Idle power | at most 15% of the workload's standard-cell power | 1.99% | 2.78% |
+| Static IR drop | at most 3% per rail | 0.105% VDD, 0.118% VSS | 0.138%, 0.133% |
+| DRC, LVS | clean | clean, pass (SRAMs as the kit's black boxes) | |
+| Size | about 32,000 cells | 54,340 logic cells at PHASES 16 | 54,923 |
+| Outline | 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 60.2% final | 62.0% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS | |
 
 The logic is 1.7 times the planned size. The filter's multipliers, built without a full
 adder cell in the kit, and the front end's tag array and pending search take most of it.
@@ -57,20 +60,18 @@ doc/release.rst.
 
 ## Open items
 
-Release 1.1 carries 1,617 hold cells against the 975 planned, 366 cells whose outputs
-have no load, and up to 333 ps of slew on the clock tree's own pins, where the
-specification now sets 200 ps (`make check-tree-slew` fails on route-07). The
-repository's flow (from commit fa8cc47) removes these causes. Its trial t22, one `make
-signoff` on a reused placed database, gives SIGNOFF PASS with 326 hold cells, 168 ps on
-the worst tree pin, no output without a load, and 71.11 mW and 1,153,169 um2 of
-standard cells against 74.56 mW and 1,209,142 um2 (runs/closure_round5.rst). Release
-1.2 waits for a clean run of that flow.
+Nothing is open in the sign-off command or in the project's checks. Left for later:
 
 - A full-panel window is fetch-bound at 574 pixels per 1000 cycles, below the 780 of
-  1080p50. SRAM timing and power rest on the kit's SRAM Liberty models.
+  1080p50, because of the 128-tile cache.
+- `scan_en` is held constant in both sign-off modes, so its own transition into the
+  scan-enable and test-enable pins is not timed in any mode.
+- The clock band's spread grew to 0.93 ns (0.75 in route-07) and causes most of the 326
+  remaining hold cells.
+- SRAM timing and power rest on the kit's SRAM Liberty models.
 
-Release 1.0 (run route-03) and the runs between the releases are in doc/release.rst
-and runs/.
+Release 1.1 (route-07), release 1.0 (route-03) and the runs between the releases are in
+doc/release.rst and runs/.
 
 ## Using the repository
 
