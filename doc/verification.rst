@@ -126,8 +126,10 @@ Results
 =======
 
 On the RTL of commit f1a83a4 and later, every run passes. The table gives the
-results of run route-02, from its whole sign-off run and from our own checks on its
-final database.
+results of run route-08 (release 1.2, RTL of commit 0df2a78), from its whole sign-off
+run and from our own checks on its final database. Until release 1.2 the table gave
+run route-02's results, which differed in the mutants (18 of 20 in control logic) and
+the chain lengths (1,090 to 1,091 flops on each ``clk_px`` chain).
 
 .. list-table::
    :header-rows: 1
@@ -136,20 +138,21 @@ final database.
    * - Check
      - Result
    * - Bench
-     - All twelve runs pass
+     - All twelve runs pass (16 of 16 items of the bench check)
    * - Coverage
      - 99.8% of lines and 99.5% of branches, against 90% for each
    * - Mutants
-     - 30 of 30 caught over all modules and 18 of 20 in control logic, against 85%
-       and 70%
+     - 30 of 30 caught over all modules and 19 of 20 in control logic, against 85%
+       and 70%; the release run on the same database proved the one survivor
+       equivalent and gave 20 of 20 (Mutants below)
    * - Gate-level simulation
      - Every run passes on the synthesized and on the final netlist, from three
-       random start states and from all ones
+       random start states and from all ones (24 of 24 items)
    * - Four-state reset simulation (``make fourstate``)
      - Passes on the final netlist
    * - Scan shift simulation (``make scan-shift``)
-     - Passes on all eight chains (733 flops on ``pclk``, 1,090 to 1,091 on each
-       ``clk_px`` chain)
+     - Passes on all eight chains (733 flops on ``pclk``, 1,142 on each ``clk_px``
+       chain)
 
 The mutant check on the current RTL (``signoff run`` with ``--only mutants``) draws
 30 mutants over all modules and 20 in control logic. The slot check and the first-issue
