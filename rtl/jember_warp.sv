@@ -196,10 +196,18 @@ module jember_warp #(
     logic fill_rsp_valid;
     logic fill_rsp_ready;
 
-    assign fetch_req_valid = fill_req_valid && !rst_px_q;
     assign fill_req_ready = fetch_req_ready && !rst_px_q;
-    assign fetch_rsp_ready = fill_rsp_ready && !rst_px_q;
     assign fill_rsp_valid = fetch_rsp_valid && !rst_px_q;
+
+    // The handshake outputs come from registers at the pins (port_req_valid and
+    // port_rsp_ready in the fill engine), which take rst_px_n ahead of the reset input
+    // register, so each equals its inner register masked with rst_px_q in every cycle.
+    // Both registers load at the same edge of the gated clock, so the equality holds after
+    // any edge of it, from any starting state; it is checked from the second edge on. While
+    // the root gate is closed neither register changes, and the gate opens in the cycle after
+    // rst_px_q rises, so the next edge samples the masked value.
+    a_fetch_req_valid: assert property (@(posedge clk) 1 |=> fetch_req_valid == (fill_req_valid && !rst_px_q));
+    a_fetch_rsp_ready: assert property (@(posedge clk) 1 |=> fetch_rsp_ready == (fill_rsp_ready && !rst_px_q));
 
     // Register block (pclk)
     jw_apb_regs #(
@@ -472,6 +480,9 @@ module jember_warp #(
         .fetch_rsp_valid      (fill_rsp_valid),
         .fetch_rsp_ready      (fill_rsp_ready),
         .fetch_rsp_data       (fetch_rsp_data),
+        .port_open_next       (rst_px_n),
+        .port_req_valid       (fetch_req_valid),
+        .port_rsp_ready       (fetch_rsp_ready),
         .fill_beat_valid      (fill_beat_valid),
         .fill_beat_row        (fill_beat_row),
         .fill_beat_word       (fill_beat_word),
@@ -563,6 +574,7 @@ module jember_warp #(
         .clk           (clk),
         .rst           (rst),
         .rst_px_q      (rst_px_q),
+        .port_open_next (rst_px_n),
         .iss_valid     (iss_valid),
         .out_credit    (out_credit),
         .px_valid      (px_valid),

@@ -36,12 +36,18 @@ module jw_fill_engine (
   output logic [3:0]  predict_pending,
 
   // fetch port
+  // fetch_req_valid and fetch_rsp_ready are the inner handshake registers; port_req_valid
+  // and port_rsp_ready are their copies at the pins, which also take the port's reset term
+  // (port_open_next is rst_px_n, sampled at the same edge as the reset input register).
   output logic        fetch_req_valid,
   input  logic        fetch_req_ready,
   output logic [31:0] fetch_req_addr,
   input  logic        fetch_rsp_valid,
   output logic        fetch_rsp_ready,
   input  logic [63:0] fetch_rsp_data,
+  input  logic        port_open_next,
+  output logic        port_req_valid,
+  output logic        port_rsp_ready,
 
   // beats and landing
   output logic        fill_beat_valid,
@@ -230,16 +236,33 @@ module jw_fill_engine (
   assign address = a1_base + a1_low + {a1_high, 5'b00000};
 
   // port register with one spare
-  always_ff @(posedge clk) begin
+  logic req_valid_next;
+
+  always_comb begin
+    req_valid_next = fetch_req_valid;
     if (rst) begin
-      fetch_req_valid <= 1'b0;
+      req_valid_next = 1'b0;
+    end else if (!fetch_req_valid || fetch_req_ready) begin
+      req_valid_next = spare_valid || a1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_req_valid <= req_valid_next;
+    if (rst) begin
       spare_valid <= 1'b0;
     end else if (!fetch_req_valid || fetch_req_ready) begin
-      fetch_req_valid <= spare_valid || a1_valid;
       spare_valid <= spare_valid && a1_valid;
     end else if (a1_valid) begin
       spare_valid <= 1'b1;
     end
+  end
+
+  // The pin's copy is 0 in the cycle after rst_px_n is sampled low, as the reset input
+  // register's output is then 1, so the port shows no request while the logic behind it is
+  // in reset, and it equals fetch_req_valid in every other cycle.
+  always_ff @(posedge clk) begin
+    port_req_valid <= req_valid_next && port_open_next;
   end
 
   always_ff @(posedge clk) begin
@@ -323,12 +346,20 @@ module jw_fill_engine (
     end
   end
 
+  logic rsp_ready_next;
+
+  assign rsp_ready_next = !rst && (launched || flight_next[0]);
+
+  always_ff @(posedge clk) begin
+    fetch_rsp_ready <= rsp_ready_next;
+    port_rsp_ready <= rsp_ready_next && port_open_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_valid_q <= 1'b0;
       launched_q <= 1'b0;
       flight_level <= 8'd0;
-      fetch_rsp_ready <= 1'b0;
       beat_count <= 4'd0;
       fill_beat_valid <= 1'b0;
       staged_last <= 1'b0;
@@ -339,7 +370,6 @@ module jw_fill_engine (
       rsp_valid_q <= fetch_rsp_valid && fetch_rsp_ready;
       launched_q <= launched;
       flight_level <= flight_next;
-      fetch_rsp_ready <= launched || flight_next[0];
       beat_count <= beat_count + 4'(accept);
       fill_beat_valid <= accept;
       staged_last <= last_accept;

@@ -6,6 +6,7 @@ module jw_output (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_px_q,
+  input  logic        port_open_next,
 
   input  logic        iss_valid,
   output logic        out_credit,
@@ -111,26 +112,43 @@ module jw_output (
   assign beat_valid = out_valid & ~rst_px_q;
   assign out_free = ~out_valid | (beat_valid & m_axis_tready);
 
-  always_ff @(posedge clk) begin
+  logic out_valid_next;
+  logic port_valid;
+
+  always_comb begin
+    out_valid_next = out_valid;
     if (rst) begin
-      out_valid <= 1'b0;
+      out_valid_next = 1'b0;
+    end else if (out_free) begin
+      out_valid_next = skid_valid || move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_valid <= out_valid_next;
+    if (rst) begin
       out_beat <= '0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
       if (skid_valid) begin
-        out_valid <= 1'b1;
         out_beat <= skid_beat;
         skid_valid <= 1'b0;
-      end else begin
-        out_valid <= move;
-        if (move) begin
-          out_beat <= head_beat;
-        end
+      end else if (move) begin
+        out_beat <= head_beat;
       end
     end else if (move) begin
       skid_valid <= 1'b1;
     end
   end
+
+  // m_axis_tvalid comes from its own register at the pin. It takes the reset term ahead of
+  // the reset input register (port_open_next is rst_px_n), so it equals beat_valid in every
+  // cycle: 0 in the cycle after rst_px_n is sampled low, out_valid otherwise.
+  always_ff @(posedge clk) begin
+    port_valid <= out_valid_next && port_open_next;
+  end
+
+  a_port_valid: assert property (@(posedge clk) 1 |=> m_axis_tvalid == beat_valid);
 
   always_ff @(posedge clk) begin
     if (move & ~out_free) begin
@@ -138,7 +156,7 @@ module jw_output (
     end
   end
 
-  assign m_axis_tvalid = beat_valid;
+  assign m_axis_tvalid = port_valid;
   assign m_axis_tuser = out_beat[17];
   assign m_axis_tlast = out_beat[16];
   assign m_axis_tdata = out_beat[15:0];
