@@ -17,7 +17,8 @@ set_max_transition -clock_path 0.200 [get_clocks {clk_px pclk}]
 
 # Scan enable
 if {$scan_enable ne "free"} {
-    # The sign-off modes hold scan_en at 0 in functional mode and at 1 while shifting.
+    # Functional mode holds scan_en at 0: it changes only in test, with both clocks at 25 MHz
+    # from the tester, so its change into the root gate's test enable is no 7.52 ns path.
     set_case_analysis $scan_enable [get_ports scan_en]
 }
 
@@ -62,7 +63,11 @@ set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # Pixel reset
-# rst_px_n feeds a single register at the pin, so the reset controller outside may take half the period.
+# rst_px_n feeds the reset input register near the south pins and the three handshake output
+# registers (fetch_req_valid and fetch_rsp_ready at the fetch pins on the west edge, m_axis_tvalid
+# at the stream pins on the east edge), which take the reset term ahead of it. In front of each it
+# meets only the AND with the register's next value, at the end of a buffered wire of up to about
+# 1.8 mm, so the reset controller outside may take half the period and the wire has the rest.
 set_input_delay {*}$px_outside -max [expr {0.5 * $clk_px_period}] [get_ports rst_px_n]
 set_input_delay {*}$px_outside -min 0.0 [get_ports rst_px_n]
 

@@ -57,6 +57,35 @@ check-tree-slew:
 	done; \
 	exit $$failed
 
+# scan_en in the scan mode: its buffering, the slew at its loads and the worst setup and hold of
+# every scan-enable and test-enable pin, at each corner in a session of its own. Fails where a scan
+# flop or clock gate has no timed path from scan_en.
+SCAN_ENABLE_DESIGN ?= $(FINAL_ODB)
+
+.PHONY: scan-enable-report
+
+scan-enable-report:
+	failed=0; \
+	for corner in slow typ fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=scan_enable_report_$$corner \
+			STAGE_ODB=$(abspath $(SCAN_ENABLE_DESIGN)) CORNERS=$$corner SDC_FILE=$(CURDIR)/constraints/shift.sdc || failed=1; \
+	done; \
+	exit $$failed
+
+# Fetch and stream outputs: the register behind each, the cells between it and the pin and its
+# distance (fails unless the three handshake outputs come from a register through the port buffer
+# alone), then the timing models' clock to output at each corner against the port's spread.
+PORT_OUTPUTS_DESIGN ?= $(FINAL_ODB)
+
+.PHONY: port-outputs port-clock-to-output
+
+port-outputs:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_outputs.tcl RUN_LOG_NAME_STEM=port_outputs \
+		STAGE_ODB=$(abspath $(PORT_OUTPUTS_DESIGN))
+
+port-clock-to-output:
+	python3 scripts/port_clock_to_output.py $(VIEWS_DIR)
+
 # Figures for the run record: standard-cell power by class of cell from the sign-off run's
 # workload activity at the typical corner, cell outputs without a load, and hold cells by the
 # class of path that they serve
@@ -88,3 +117,9 @@ hold-classes:
 		HOLD_CLASSES_PHASE=paths HOLD_CLASSES_OUT=$(abspath $(HOLD_CLASSES_OUT)) \
 		CORNERS="slow fast" SDC_FILE=$(CURDIR)/constraints/flow.sdc
 	python3 scripts/hold_classes.py $(HOLD_CLASSES_OUT)
+
+# Seeded faults in the handshake output registers, each caught by its assertion in the bench
+.PHONY: port-register-faults
+
+port-register-faults:
+	scripts/port_register_faults

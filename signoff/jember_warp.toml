@@ -34,9 +34,11 @@ workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
-# Ports the specification gives no budget. rst_px_n feeds one register at the pin, so the
-# reset controller may take half the period; the tester reaches the scan pins through the
-# chip's test multiplexers and gets a quarter of the chain's clock period on each side.
+# Ports the specification gives no budget. rst_px_n feeds, through buffers alone, the reset
+# input register at the clk_px pin and the three handshake output registers at the fetch and
+# stream pins, so the reset controller may take half the period and the wire the rest; the tester
+# reaches the scan pins through the chip's test multiplexers and gets a quarter of the chain's
+# clock period on each side.
 [[timing.port]]
 name = "rst_px_n"
 input_pct = [0, 50]
