@@ -22,10 +22,10 @@ gds: $(FINAL_GDS)
 # stages were not run here. Its stamp then hashes that database instead of the placement stamps.
 ifeq ($(BACKEND_START),place)
 $(FLOW_STAMPS)/cts.stamp: flow-force
-	$(call write_stamp,$(PLACED_ODB) flow/cts.tcl flow/scan_reorder.tcl flow/rebuffer_chains.tcl flow/load.tcl flow/load_tree.tcl flow/wire_rc.tcl flow/stage_timing.tcl scripts/clock_report.tcl $(FLOW_SDC) constraints/func.sdc,$(FLOW_THREADS))
+	$(call write_stamp,$(PLACED_ODB) flow/cts.tcl flow/scan_enable_tree.tcl flow/scan_reorder.tcl flow/rebuffer_chains.tcl flow/load.tcl flow/load_tree.tcl flow/wire_rc.tcl flow/stage_timing.tcl scripts/clock_report.tcl $(FLOW_SDC) constraints/func.sdc,$(FLOW_THREADS))
 else
 $(FLOW_STAMPS)/cts.stamp: $(FLOW_STAMPS)/place.stamp flow-force
-	$(call write_stamp,$< flow/cts.tcl flow/scan_reorder.tcl flow/rebuffer_chains.tcl flow/load.tcl flow/load_tree.tcl flow/wire_rc.tcl flow/stage_timing.tcl scripts/clock_report.tcl $(FLOW_SDC) constraints/func.sdc,$(FLOW_THREADS))
+	$(call write_stamp,$< flow/cts.tcl flow/scan_enable_tree.tcl flow/scan_reorder.tcl flow/rebuffer_chains.tcl flow/load.tcl flow/load_tree.tcl flow/wire_rc.tcl flow/stage_timing.tcl scripts/clock_report.tcl $(FLOW_SDC) constraints/func.sdc,$(FLOW_THREADS))
 
 $(CTS_ODB): | $(PLACED_ODB)
 endif

@@ -1315,6 +1315,7 @@ foreach pin [lrange $slow_pins 0 9] {
     puts [format "  %s %.3f ns" [get_full_name $pin] [pin_slew $pin]]
 }
 
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 

@@ -60,10 +60,25 @@ dict for {edge ports} $edge_ports {
         }
     }
 }
+# The registers of the handshake outputs take the first column of their rows, nearest the edge,
+# so that their clock to output matches their ports' other outputs. Taken by name alone, they
+# came out 170 to 200 um from their pins in a trial, against 15 um for the address registers.
+set handshake_registers {}
+foreach path [find_timing_paths -to [get_ports {fetch_req_valid fetch_rsp_ready m_axis_tvalid}] -path_delay max \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    dict set handshake_registers [sta::sta_to_db_inst [[get_property $path startpoint] instance]] 1
+}
+if {[dict size $handshake_registers] != 3} {
+    error "expected one register behind each handshake output, found [dict size $handshake_registers]"
+}
+set by_name [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $register_edges]]
+set ordered {}
+foreach inst $by_name { if {[dict exists $handshake_registers $inst]} { lappend ordered $inst } }
+foreach inst $by_name { if {![dict exists $handshake_registers $inst]} { lappend ordered $inst } }
 set moved [dict create west 0 east 0]
 set held {}
 set used {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $register_edges]] {
+foreach inst $ordered {
     set edges [lsort -unique [dict get $register_edges $inst]]
     if {[llength $edges] != 1 || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
     # The clock control's own registers run on the clock pin's net, ahead of the root gate, and stay
