@@ -8,8 +8,8 @@
 # (the scan-enable pin of each scan flop, the test enable of each clock gate, and the gates at the
 # scan_out pins) is grouped by position, eight to a group, by halving each set along its wider side
 # in proportion to the groups that it holds. Each group gets a buffer at its middle, and the buffers
-# are grouped again, level by level, until at most eight remain. Those hang on one buf_16 beside the
-# port buffer at the scan_en pin, which also drives, through a leaf buffer of its own, the loads that
+# are grouped again, level by level, until at most eight remain. Those hang on one buf_16 beside a
+# new port buffer (buf_4) at the scan_en pin, which also drives, through a leaf buffer of its own, the loads that
 # lie within 150 um of the pin (the root clock gate and the gates at the scan_out pins), so that
 # these are not reached through the middle of the die. Leaves are buf_4, the levels above buf_8 and
 # the top buf_16. Hold at the fast corner is left to the stage's hold repair, which sees scan_en
@@ -23,22 +23,13 @@ proc scan_enable_tree {} {
     if {$port eq "NULL"} { error "scan_en tree: no scan_en port" }
     lassign [$port getFirstPinLocation] - pin_x pin_y
 
-    # The port buffer: the one cell on the port's net
+    # The port's net: every buffer behind it belongs to the old distribution, the port buffer too,
+    # since placement's repair may have split the port's own net (two buffers on it in trial t1).
     set port_net [$port getNet]
-    set port_loads {}
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend port_loads $iterm }
-    }
-    if {[llength $port_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-        error "scan_en tree: expected one port buffer on scan_en, found [llength $port_loads] loads"
-    }
-    set port_buffer [[lindex $port_loads 0] getInst]
-    set root_net [[$port_buffer findITerm X] getNet]
-
-    # The old distribution: buffers below the port buffer, and the loads behind them
+    # The old distribution: buffers behind the port, and the loads behind them
     set old_buffers {}
     set loads {}
-    set queue [list $root_net]
+    set queue [list $port_net]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -154,14 +145,19 @@ proc scan_enable_tree {} {
     }
     set ::scan_enable_levels $level
 
-    # Top: a buf_16 beside the port buffer, which moves to the pin
+    # A new port buffer at the pin, and the top buf_16 beside it
     set core [$block getCoreArea]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set bx [expr {[$core xMin] + (($pin_x - [[$port_buffer getMaster] getWidth] / 2 - [$core xMin]) / $site_width) * $site_width}]
+    set port_master [$db findMaster sg13g2_buf_4]
+    set bx [expr {[$core xMin] + (($pin_x - [$port_master getWidth] / 2 - [$core xMin]) / $site_width) * $site_width}]
     set by [$core yMin]
+    set port_buffer [odb::dbInst_create $block $port_master scan_en_port_buffer]
     $port_buffer setLocation $bx $by
-    # Placement's repair may have left a buf_1 there; the port buffer is a buf_4, as the flow puts in.
-    $port_buffer swapMaster [$db findMaster sg13g2_buf_4]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $port_net
+    set root_net [odb::dbNet_create $block scan_en_port_net]
+    [$port_buffer findITerm X] connect $root_net
+    incr ::scan_enable_buffers
     set top [odb::dbInst_create $block [dict get $masters top] scan_en_top]
     $top setLocation $bx [expr {$by + [[dict get $masters top] getHeight]}]
     $top setPlacementStatus PLACED
