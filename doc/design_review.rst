@@ -10,7 +10,8 @@ specification holds the fixed plan. R14 and R15 came from a second pass over the
 R16 from the testbench's angles run after the RTL was written, R17 from writing the
 commit handshake in RTL, R18 from the sign-off timing of run route-03, R19 from that of
 run route-05, and R20 to R22 from a review of R19's change against the requirements and
-the changed plan alone. The last column names the testbench run (``+test=NAME``),
+the changed plan alone. R23 comes from the constraints of release 1.2 and R24 from its
+timing models (run route-08). The last column names the testbench run (``+test=NAME``),
 assertion or flow check that covers the fault.
 
 .. list-table::
@@ -284,6 +285,38 @@ assertion or flow check that covers the fault.
        The plan now says so.
      - ``a_queue_room`` in the fill engine, seen to fail in ``+test=workload`` and
        ``+test=random_ready`` with the room count one entry too large.
+   * - R23
+     - medium
+     - Scan at 25 MHz with ``scan_en`` held by case analysis in both sign-off modes
+       (0 in func, 1 in shift). The change of ``scan_en`` into each scan flop's
+       scan-enable pin and each clock gate's test enable was timed in no sign-off
+       mode, only in the flow's own session. In run route-08 placement's fanout repair
+       had left a ``sg13g2_buf_1`` driving eight test enables with 1.22 ns of slew at
+       the slow corner, and a chain of 12 ``sg13g2_buf_16`` on one branch.
+     - The shift mode becomes the scan mode: both clocks at 40 ns, ``scan_en`` free, so
+       shift, capture and the change of ``scan_en`` are timed in one mode; func keeps
+       ``scan_en`` at 0. The tree stage builds the ``scan_en`` distribution by position
+       (Scan and modes).
+     - The sign-off command's slack, clocks and electrical checks in the shift mode;
+       ``make scan-enable-report`` (every scan-enable and test-enable pin timed, with
+       the worst setup and hold and the slew at the loads), in ``make signoff``.
+   * - R24
+     - medium
+     - ``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` were ANDed with
+       ``rst_px_q``, the reset input register near the south pins. In run route-08 the
+       timing model's clock to ``m_axis_tvalid`` was 6.758 ns at the slow corner against
+       5.681 ns in route-07, over about 1.2 mm of wire and two ``sg13g2_buf_1``, and
+       its output slack of 0.943 ns was the run's worst; it moves with placement, so the
+       abutting blender could not rely on it.
+     - Each of the three outputs comes from a register of its own at its pin, which
+       takes its inner register's next value ANDed with ``rst_px_n``, so the cycle
+       behaviour is unchanged (Resets). The placement stage puts these registers in the
+       first column beside their pins.
+     - ``a_fetch_req_valid``, ``a_fetch_rsp_ready`` and ``a_port_valid``, each seen to
+       fail on a seeded fault (``scripts/port_register_faults``); the bench's checks of
+       the three outputs after each ``rst_px_n`` in ``+test=resets``;
+       ``make port-outputs`` (register and port buffer alone) and
+       ``make port-clock-to-output`` on the views, in ``make signoff``.
 
 R16 changes only how the predictor steps, not the protocol's rules (one request a
 cycle, no request while a tile is pending, at most one fill pending per slot, and a

@@ -604,7 +604,9 @@ for the SRAM input hold (see Clocking).
 At the ports, the fetch inputs and outputs keep 7.52 - 4.1 - 0.23 = 3.19 ns inside
 the macro, the stream ports 7.52 - 3.0 - 0.23 = 4.29 ns and the APB ports
 20 - 9 - 0.6 = 10.4 ns. Every port is registered next to its pins, and
-``m_axis_tready`` feeds only the register slice.
+``m_axis_tready`` feeds only the register slice. The handshake outputs
+``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` come from registers of
+their own, with only the port buffer behind them (Resets).
 
 Inside the macro, the 3.19 ns of the fetch inputs must cover the wire from the west
 pins as well as the logic. In run route-03 the paths from ``fetch_rsp_valid``
@@ -875,9 +877,33 @@ clock. The clocks must run while a reset is asserted.
 gives the active-high ``rst`` of the units. The root clock gate is forced open while
 ``rst_px_q`` or the distribution stage is 1, and every fine gate of a register with a
 reset opens while ``rst`` is 1. ``fetch_req_valid``, ``fetch_rsp_ready`` and
-``m_axis_tvalid`` are gated with ``!rst_px_q``, so they are low in every cycle after
-an edge that sampled ``rst_px_n`` low, and no port accepts a transfer until the logic
-behind it is out of reset. ``rst_px_n`` clears LOADED, the acknowledge, the run and
+``m_axis_tvalid`` are low in every cycle after an edge that sampled ``rst_px_n`` low,
+and the handshake inputs ``fetch_req_ready`` and ``fetch_rsp_valid`` are masked with
+``!rst_px_q`` inside, as is the slice's valid that ``m_axis_tready`` meets, so no port
+accepts a transfer until the logic behind it is out of reset.
+
+Each of the three outputs comes from a register of its own beside its pin (the port
+register), which the placement stage finds by its path to the pin. Beside the inner
+register that the unit's logic uses (the fill engine's request and response-ready
+registers and the slice's valid), the port register takes the inner register's next
+value ANDed with ``rst_px_n`` itself, the value that the reset input register samples
+at the same edge. So the port register equals the inner register masked with
+``!rst_px_q`` in every cycle, the cycle behaviour of release 1.2, where the mask was a
+gate at the output. Both registers run on the gated clock, and while the root gate is
+closed neither changes: the gate closes only with the fetch port idle and the output
+empty (``a_gate_closes_empty``), and it opens in the cycle after ``rst_px_n`` is
+sampled low. ``a_fetch_req_valid`` and ``a_fetch_rsp_ready`` check the equality at
+every ``clk_px`` edge, ``a_port_valid`` at every edge of the gated clock, and
+``a_stream_held_in_reset`` that ``m_axis_tvalid`` is low while ``rst_px_q`` is 1; each
+was seen to fail in ``+test=resets`` with the port register's reset term left out (and
+``a_port_valid`` with the port register a cycle late). The gate at the output drew
+the reset input register's wire across the die: in run route-08 the clock to
+``m_axis_tvalid`` was 6.758 ns at the slow corner, through about 1.2 mm of wire from
+that register at the south pins. Now ``rst_px_n`` itself runs to the west and east
+pins, inside the half period that its budget leaves (Jember-WARP integration notes,
+Port budgets).
+
+``rst_px_n`` clears LOADED, the acknowledge, the run and
 drain state, the tags, the slot protections, the request register, queues and
 in-flight table, the pipeline valid bits (the stepper's skid, lookup stage and head,
 and the predictor's queue and head), the heads' lookup state, the output FIFO and the
@@ -1276,7 +1302,10 @@ placement stage puts every register on a path from or to those ports into its bo
 the row of its pin and in columns 25 um apart, and holds it there while global
 placement runs, so that the logic around it is placed with it. In route-03 the
 registers were moved only after global placement, their logic stayed behind, and the
-fetch input paths missed setup by up to 0.372 ns. A register that serves both edges
+fetch input paths missed setup by up to 0.372 ns. The registers of the three handshake
+outputs take the first column of their rows, nearest the edge; taken in order of name
+with the rest, they stood 170 to 200 um from their pins in a trial. A register that
+serves both edges
 stays where it is, and so do the clock control's registers on the ungated clock net,
 which belong beside the root gate. The APB registers are not placed, because every
 configuration register takes ``apb_pwdata``.
@@ -1584,17 +1613,19 @@ synchronizer cycles before the copy, so every path between the two clocks, in ei
 direction, is bounded to one ``clk_px`` period of delay instead of being timed as a
 synchronous path, and no bit lands later than the request that qualifies it.
 
-``scan_en`` reaches flops of both clocks but is not timed as a crossing. The two
-sign-off modes hold it constant by case analysis (0 in func, 1 in shift), so neither
-of them times a path from it. Only the flow's own constraints leave it free, so that
-placement and repair see shift and capture paths in one session. There it has an
-input delay of a quarter period on each clock (1.88 ns on ``clk_px`` and 5 ns on
-``pclk`` at the functional periods), and from the clock tree on the flow drops setup
-from one clock through ``scan_en`` into the other, while each clock keeps timing it
-on its own. This is safe because ``scan_en`` is 0 throughout operation and changes
-only in test, where the tester drives both clocks at 25 MHz. Note that no sign-off
-mode times a change of ``scan_en``, so only the flow's timing against each clock
-covers it.
+``scan_en`` reaches flops of both clocks. It has an input delay of a quarter period
+on each clock, 10 ns in the scan mode. Functional mode holds it at 0 by case
+analysis, because it is 0 throughout operation and changes only in test, where the
+tester drives both clocks at 25 MHz; its change into the root gate's test enable is
+no 7.52 ns path. The scan mode (shift) leaves it free, so one mode times the shift
+paths, the capture paths and the change of ``scan_en`` into every scan-enable and
+test-enable pin at 40 ns (Scan and modes). There each clock times it on its own, and
+a path from one clock through ``scan_en`` into the other falls under the crossing
+bound of one ``clk_px`` period. The flow's own constraints leave it free at the
+functional periods (1.88 ns on ``clk_px`` and 5 ns on ``pclk``), so that placement and
+repair see shift and capture paths in one session, and from the clock tree on the
+flow drops setup from one clock through ``scan_en`` into the other there, since at
+7.52 ns that bound would count from a register's latency.
 
 Scan and modes
 --------------
@@ -1625,7 +1656,24 @@ enables.
    * - shift
      - 40 ns
      - 40 ns
-     - Scan shift at 25 MHz, ``scan_en`` high
+     - Scan at 25 MHz: shift (``scan_en`` high), capture (``scan_en`` low) and the
+       change of ``scan_en``, which is left free
+
+The scan mode times ``scan_en`` into the scan-enable pin of every scan flop and the
+test enable of every clock gate (``make scan-enable-report`` counts them and gives the
+worst setup and hold of each kind). Its distribution is built in the tree stage, once
+the clock gates stand beside their subtrees. The buffers that placement's repair put
+on it are taken out, and the loads are grouped by position, eight to an
+``sg13g2_buf_4`` at their middle, by halving each set along its wider side in
+proportion to the groups that it holds. The buffers are grouped again into
+``sg13g2_buf_8``, level by level, until at most eight remain, which hang on an
+``sg13g2_buf_16`` beside a new port buffer at the pin. The loads within 150 um of the
+pin get a leaf buffer of their own on that top buffer, so that they are not reached
+through the middle of the die. Hold at the fast corner is repaired with the rest of
+the design, because the flow's constraints leave ``scan_en`` free. Placement's fanout
+repair alone had built a branch of 12 ``sg13g2_buf_16`` with two loads each, 17 levels
+in all, and left an ``sg13g2_buf_1`` driving eight test enables with 1.22 ns of slew at
+the slow corner (run route-08, read with ``scan_en`` free at 25 MHz).
 
 Once the tree is built, each chain is walked again from its first flop to its last,
 keeping its flops. The next flop is taken from the next 64 in the stitched order,
