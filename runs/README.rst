@@ -184,3 +184,13 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0
      - 54,340
      - 60.2% (final)
+   * - `closure round 6 <closure_round6.rst>`_, trial t1
+     - 5508501
+     - clock tree (third attempt; the second stopped in the tree stage), flow of 286efe3
+     - +0.144 at the tree (-0.082 placed)
+     - 0
+     - +0.042 fast at the tree
+     - not routed
+     - not routed
+     - not counted
+     - not measured
