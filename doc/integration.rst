@@ -266,11 +266,13 @@ its pin at least its budget before the next edge, which leaves the budget to the
 partner. The minimum delays are 0, so a partner's output must not change before the
 edge and its input must need no hold time after it.
 Every port is modelled with an ``sg13g2_buf_4`` driver and a 10 fF load, and every
-functional port is registered next to its pins inside the macro. The handshake outputs
-``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` also pass a gate with the
-clock control's ``rst_px_n`` register, which holds them low in reset; that register
-sits near the south pins, so these outputs have the longest clock-to-output arcs of
-their ports (Views).
+functional port is registered next to its pins inside the macro. Each functional
+output comes from a register through the port buffer alone (``make port-outputs``), the
+handshake outputs ``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid``
+included: since release 1.3 each has a register of its own at its pin, which takes
+``rst_px_n`` directly to hold the output low in reset. Until release 1.2 these three
+passed a gate with the clock control's reset register near the south pins, and had the
+longest clock-to-output arcs of their ports (Views).
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +292,9 @@ their ports (Views).
      - The processor's APB fabric
    * - ``rst_px_n``
      - 3.76 ns, half a ``clk_px`` period
-     - It feeds one register at the pin
+     - It feeds the reset input register near the south pins and, through an AND
+       each, the three handshake output registers at the west and east pins; the
+       wire to the farthest takes the other half
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - a quarter of the chain's clock period (10 ns while shifting)
      - The tester reaches them through the chip's test multiplexers
@@ -348,10 +352,16 @@ Scan
 ====
 
 The macro has full scan with eight chains, each in one clock domain. They shift at
-25 MHz with both clocks at 40 ns and ``scan_en`` at 1. ``scan_en`` is also the test
-enable of every clock gate, so every clock of the macro runs while shifting, and no
-other test signal is needed. ``scan_en`` must be 0 in operation, where every
-``scan_out`` is held at 0. The lengths are those of the final database of run route-08,
+25 MHz with both clocks at 40 ns and ``scan_en`` at 1, and capture at 25 MHz with
+``scan_en`` at 0. ``scan_en`` is also the test enable of every clock gate, so every
+clock of the macro runs while shifting, and no other test signal is needed. ``scan_en``
+must be 0 in operation, where every ``scan_out`` is held at 0. The constraints' shift
+mode is the scan mode: it leaves ``scan_en`` free, so the shift paths, the capture paths
+and the change of ``scan_en`` into every scan-enable pin and every clock gate's test
+enable are all timed at 40 ns, with 10 ns of ``scan_en``'s budget outside on each clock.
+The functional mode holds ``scan_en`` at 0. Inside, ``scan_en`` runs from a port buffer
+and an ``sg13g2_buf_16`` at its pin through a buffer tree built by position, eight
+loads to a buffer. The lengths are those of the final database of run route-08,
 checked by its scan shift simulation.
 
 .. list-table::

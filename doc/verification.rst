@@ -73,6 +73,29 @@ fault in a copy of the RTL (commits 46de389 to 6d2281c):
      - request-register room one entry too large
      - ``+test=workload``
 
+The assertions on the handshake output registers (specification, Resets) are seeded by
+``scripts/port_register_faults`` (``make port-register-faults``), which copies the
+project into ``build/port_faults/``, edits one line and runs ``make bench``, and fails
+unless the bench fails on the named assertion. On commit 5508501 each of the four
+faults below was caught, and a fifth that changes nothing was reported as not caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Assertion
+     - Seeded fault
+     - Failing run
+   * - ``a_fetch_req_valid``
+     - the request's port register without ``rst_px_n``
+     - ``+test=resets``
+   * - ``a_fetch_rsp_ready``
+     - the response-ready port register without ``rst_px_n``
+     - ``+test=resets``
+   * - ``a_port_valid``
+     - the stream's port register without ``rst_px_n``; the port register a cycle late
+     - ``+test=resets``; every run
+
 Runs
 ====
 
