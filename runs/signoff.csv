@@ -20,17 +20,17 @@ jember_warp,bench_wide1920_fills,1648
 jember_warp,bench_wide1920_px_per_kcycle,574
 jember_warp,bench_wide512_fills,204
 jember_warp,bench_wide512_px_per_kcycle,897
-jember_warp,cell_area_um2,1.15317e+06
+jember_warp,cell_area_um2,1.16157e+06
 jember_warp,core_area_um2,3.15457e+06
 jember_warp,die_area_um2,3.23734e+06
 jember_warp,die_aspect,1.60013
-jember_warp,excepted_endpoints,2764
+jember_warp,excepted_endpoints,20984
 jember_warp,exceptions,5
-jember_warp,hold_slack_ns,0.048751
+jember_warp,hold_slack_ns,0.047345
 jember_warp,max_delays_ns,47.52
 jember_warp,period_ns,7.52
-jember_warp,power_mw,121.72
-jember_warp,setup_slack_ns,0.086766
-jember_warp,synth_cells,114005
-jember_warp,timed_endpoints,37018
-jember_warp,wire_length_um,4.56349e+06
+jember_warp,power_mw,122.203
+jember_warp,setup_slack_ns,0.045575
+jember_warp,synth_cells,114039
+jember_warp,timed_endpoints,46134
+jember_warp,wire_length_um,4.56177e+06
