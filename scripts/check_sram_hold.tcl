@@ -35,24 +35,32 @@ proc verdict {ok item text} {
     }
 }
 
-# SRAM inputs that carry data, found as those not driven by a tie cell
+# SRAM inputs that carry data, found as those not driven by a tie cell, directly or through
+# buffers: the post-route repair may put a buffer between a tie cell and an SRAM input (run
+# route-09 has one, eco_tie_buffer17532 at A_BIST_DIN[63]), and such an input is as constant.
+proc net_is_constant {net depth} {
+    if {$net eq "NULL"} { return 1 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} { return 0 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match {sg13g2_tie*} $master]} continue
+        if {[string match {sg13g2_buf_*} $master] && $depth < 8} {
+            if {![net_is_constant [[[$iterm getInst] findITerm A] getNet] [expr {$depth + 1}]]} { return 0 }
+            continue
+        }
+        return 0
+    }
+    return 1
+}
 set inputs {}
 set tied 0
 set srams [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"]
 foreach pin [get_pins -quiet -of_objects $srams -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "A_CLK"} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set constant 1
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
-                set constant 0
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] ne "OUTPUT"} { set constant 0 }
-        }
-    }
+    set constant [net_is_constant [[sta::sta_to_db_pin $pin] getNet] 0]
     if {$constant} {
         incr tied
     } else {

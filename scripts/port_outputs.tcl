@@ -38,6 +38,7 @@ foreach bterm $ports {
     lassign [$bterm getFirstPinLocation] - pin_x pin_y
     set net [$bterm getNet]
     set chain {}
+    set masters {}
     set register ""
     set constant ""
     for {set step 0} {$step < 20} {incr step} {
@@ -58,6 +59,7 @@ foreach bterm $ports {
             break
         }
         lappend chain "[$inst getName] ($master)"
+        lappend masters $master
         if {![string match sg13g2_buf_* $master]} break
         set net [[$inst findITerm A] getNet]
     }
@@ -77,7 +79,7 @@ foreach bterm $ports {
     set text [format "%s: %s, %.0f um from the pin, through %s" $name [[$register getInst] getName] $distance \
         [expr {[llength $chain] ? [join $chain {, }] : "no cell"}]]
     if {$name in $handshake} {
-        set ok [expr {[llength $chain] == 1 && [string match sg13g2_buf_* [lindex [lindex $chain 0] 1]]}]
+        set ok [expr {[llength $chain] == 1 && [llength $masters] == 1 && [string match sg13g2_buf_* [lindex $masters 0]]}]
         if {$ok} {
             puts "PASS $text"
         } else {
