@@ -47,7 +47,8 @@ signoff: gds
 	$(MAKE) --no-print-directory check-sram-hold || status=1; \
 	$(MAKE) --no-print-directory power-split unloaded-outputs || status=1; \
 	$(MAKE) --no-print-directory scan-enable-report || status=1; \
-	$(MAKE) --no-print-directory port-outputs port-clock-to-output || status=1; \
+	$(MAKE) --no-print-directory port-outputs || status=1; \
+	$(MAKE) --no-print-directory port-clock-to-output || status=1; \
 	exit $$status
 
 # Idle power: the command's own power check on the bench's idle run, against the workload's

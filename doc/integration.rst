@@ -144,6 +144,15 @@ the south pins, which gates the output's valid (see Port budgets); in route-08 t
 runs about 1.2 mm east through two ``sg13g2_buf_1`` placement buffers, where route-07
 had one ``sg13g2_buf_4``. The output budget of 3.0 ns is met with 0.943 ns to spare at
 slow, the sign-off run's worst output path (route-07: 1.116 ns, on ``fetch_rsp_ready``).
+``make port-clock-to-output`` reads every fetch and stream output from the models at
+10 fF. On route-08's views it gives 6.769 / 4.051 / 2.603 ns for ``m_axis_tvalid`` and
+5.41 / 3.31 / 2.17 ns for ``fetch_req_valid`` and ``fetch_rsp_ready``, against 4.10 to
+4.20 ns at slow for the fetch address and 4.03 to 4.80 ns for the stream's other
+outputs. On the views of run route-09 (RTL after release 1.2, not a release) the three
+come at 4.247, 4.166 and 4.276 ns at slow, against 4.19 to 4.51 ns (fetch address) and
+4.22 to 4.82 ns (stream); ``fetch_rsp_ready`` is 25 to 36 ps earlier than every fetch
+address bit at each corner, the others lie within their ports' spread but
+``fetch_req_valid`` at fast (8 ps early).
 On the route-02 views, with the slow SPEF in place of the fast one, the fast figures moved by -103 ps
 (setup) and -129 ps (hold) and the target failed, as it did on an abstract with a pin
 moved to Metal4 and an obstruction added on TopMetal2.
@@ -266,13 +275,16 @@ its pin at least its budget before the next edge, which leaves the budget to the
 partner. The minimum delays are 0, so a partner's output must not change before the
 edge and its input must need no hold time after it.
 Every port is modelled with an ``sg13g2_buf_4`` driver and a 10 fF load, and every
-functional port is registered next to its pins inside the macro. Each functional
-output comes from a register through the port buffer alone (``make port-outputs``), the
-handshake outputs ``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid``
-included: since release 1.3 each has a register of its own at its pin, which takes
-``rst_px_n`` directly to hold the output low in reset. Until release 1.2 these three
-passed a gate with the clock control's reset register near the south pins, and had the
-longest clock-to-output arcs of their ports (Views).
+functional port is registered next to its pins inside the macro. In release 1.2 the
+handshake outputs ``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` also
+pass a gate with the clock control's reset register, which holds them low in reset;
+that register sits near the south pins, so these outputs have the longest
+clock-to-output arcs of their ports (Views). The RTL after release 1.2 (commit
+5508501, run route-09, not a release) drives each of them from a register of its own
+at its pin, through the port buffer alone, and route-09's models put them within
+0.1 ns of their ports' other outputs; that RTL leaves the three outputs at their
+power-up values for one cycle of the first reset, so it is not released (Jember-WARP
+specification, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +304,9 @@ longest clock-to-output arcs of their ports (Views).
      - The processor's APB fabric
    * - ``rst_px_n``
      - 3.76 ns, half a ``clk_px`` period
-     - It feeds the reset input register near the south pins and, through an AND
-       each, the three handshake output registers at the west and east pins; the
-       wire to the farthest takes the other half
+     - It feeds one register at the south pins (release 1.2). After release 1.2 it
+       also feeds, through an AND each, the three handshake output registers at the
+       west and east pins; the wire to the farthest takes the other half
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - a quarter of the chain's clock period (10 ns while shifting)
      - The tester reaches them through the chip's test multiplexers
@@ -355,13 +367,16 @@ The macro has full scan with eight chains, each in one clock domain. They shift 
 25 MHz with both clocks at 40 ns and ``scan_en`` at 1, and capture at 25 MHz with
 ``scan_en`` at 0. ``scan_en`` is also the test enable of every clock gate, so every
 clock of the macro runs while shifting, and no other test signal is needed. ``scan_en``
-must be 0 in operation, where every ``scan_out`` is held at 0. The constraints' shift
-mode is the scan mode: it leaves ``scan_en`` free, so the shift paths, the capture paths
-and the change of ``scan_en`` into every scan-enable pin and every clock gate's test
-enable are all timed at 40 ns, with 10 ns of ``scan_en``'s budget outside on each clock.
-The functional mode holds ``scan_en`` at 0. Inside, ``scan_en`` runs from a port buffer
-and an ``sg13g2_buf_16`` at its pin through a buffer tree built by position, eight
-loads to a buffer. The lengths are those of the final database of run route-08,
+must be 0 in operation, where every ``scan_out`` is held at 0. In release 1.2 the
+shift mode's constraints hold ``scan_en`` at 1, so its change is not timed in the
+views' SDC. From commit b014585 (run route-09, not a release) the shift mode is the scan
+mode: it leaves ``scan_en`` free, so the shift paths, the capture paths and the change
+of ``scan_en`` into every scan-enable pin and every clock gate's test enable are all
+timed at 40 ns, with 10 ns of ``scan_en``'s budget outside on each clock; route-09
+times 8,730 scan-enable and 372 test-enable pins, worst hold +0.269 and +0.496 ns at
+fast. The functional mode holds ``scan_en`` at 0 in both. There ``scan_en`` runs from a
+port buffer and an ``sg13g2_buf_16`` at its pin through a buffer tree built by
+position, eight loads to a buffer. The lengths are those of the final database of run route-08,
 checked by its scan shift simulation.
 
 .. list-table::

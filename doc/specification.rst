@@ -887,17 +887,29 @@ register), which the placement stage finds by its path to the pin. Beside the in
 register that the unit's logic uses (the fill engine's request and response-ready
 registers and the slice's valid), the port register takes the inner register's next
 value ANDed with ``rst_px_n`` itself, the value that the reset input register samples
-at the same edge. So the port register equals the inner register masked with
-``!rst_px_q`` in every cycle, the cycle behaviour of release 1.2, where the mask was a
-gate at the output. Both registers run on the gated clock, and while the root gate is
-closed neither changes: the gate closes only with the fetch port idle and the output
-empty (``a_gate_closes_empty``), and it opens in the cycle after ``rst_px_n`` is
-sampled low. ``a_fetch_req_valid`` and ``a_fetch_rsp_ready`` check the equality at
-every ``clk_px`` edge, ``a_port_valid`` at every edge of the gated clock, and
-``a_stream_held_in_reset`` that ``m_axis_tvalid`` is low while ``rst_px_q`` is 1; each
-was seen to fail in ``+test=resets`` with the port register's reset term left out (and
-``a_port_valid`` with the port register a cycle late). The gate at the output drew
-the reset input register's wire across the die: in run route-08 the clock to
+at the same edge. So, once it has been clocked, the port register equals the inner
+register masked with ``!rst_px_q``, the cycle behaviour of release 1.2, where the mask
+was a gate at the output. Both registers run on the gated clock, and while the root
+gate is closed neither changes: the gate closes only with the fetch port idle and the
+output empty (``a_gate_closes_empty``), and it opens in the cycle after ``rst_px_n`` is
+sampled low. ``a_fetch_req_valid``, ``a_fetch_rsp_ready`` and ``a_port_valid`` check
+the equality from the second edge of the gated clock on; each was seen to fail in
+``+test=resets`` with the port register's reset term left out (and ``a_port_valid``
+with the port register a cycle late).
+
+This leaves one cycle that differs from release 1.2, and it is a defect: at power-up
+the root gate may be closed (R1), so the port registers take their first edge only at
+the second ``clk_px`` edge of the reset. In the cycle after the first edge that
+sampled ``rst_px_n`` low, the three outputs still hold their power-up values, where
+release 1.2 drove them low. The four-state simulation of run route-09 found it
+(``in rst_px_n: fetch_req_valid x fetch_rsp_ready x m_axis_tvalid x``); the bench's
+random start and the command's gate-level runs did not. Keeping the outputs straight
+from registers then needs port registers that the ungated clock reaches at the west
+and east pins, which the tree stage does not yet build, so release 1.3 is not cut from
+this RTL.
+
+The gate at the output drew the reset input register's wire across the die: in run
+route-08 the clock to
 ``m_axis_tvalid`` was 6.758 ns at the slow corner, through about 1.2 mm of wire from
 that register at the south pins. Now ``rst_px_n`` itself runs to the west and east
 pins, inside the half period that its budget leaves (Jember-WARP integration notes,

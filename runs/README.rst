@@ -194,3 +194,16 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - not routed
      - not counted
      - not measured
+   * - `route-09 <route_09.rst>`_
+     - 5508501
+     - GDS, whole sign-off run from a clean checkout (a529318), flow of 286efe3;
+       SIGNOFF PASS, but make's exit status 2: four-state reset missed one cycle at
+       power-up (a design defect), and two own checks failed on faults of their own
+       (fixed in 2f0d736); not a release
+     - +0.046
+     - 0
+     - +0.047 fast
+     - 0
+     - 0
+     - 54,337
+     - 60.5% (final)

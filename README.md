@@ -58,16 +58,47 @@ adder cell in the kit, and the front end's tag array and pending search take mos
 frozen at commit f1a83a4; the changes since, each with its reason, are listed in
 doc/release.rst.
 
+## After release 1.2: run route-09, not a release
+
+The repository's head changes two things at the ports of release 1.2 (doc/release.rst,
+After release 1.2). The shift mode is now the scan mode at 25 MHz with `scan_en` free,
+so the change of `scan_en` into all 8,730 scan-enable and 372 test-enable pins is timed,
+and the tree stage builds `scan_en`'s buffer tree by position. The handshake outputs
+`fetch_req_valid`, `fetch_rsp_ready` and `m_axis_tvalid` come from registers at their
+pins, and the clock to `m_axis_tvalid` at slow fell from 6.77 to 4.28 ns (timing models
+at 10 fF).
+
+Run route-09, `make signoff` from a clean checkout of commit a529318, gives SIGNOFF PASS
+from the sign-off command (setup +0.046 ns, hold +0.047 ns, 358 hold cells), but make
+ended with status 2, so it is not signed off and release 1.3 was not cut:
+
+- The four-state reset simulation found a defect: at power-up, with the root clock gate
+  closed, the three new port registers on the gated clock take their first edge one
+  cycle into the reset, and for that cycle the outputs keep their power-up values, where
+  release 1.2 drove them low. Not fixed; it needs port registers on the ungated clock at
+  the west and east pins (runs/route_09.rst).
+- `make check-sram-hold` and `make port-outputs` failed on faults of their own (a tie
+  cell behind a buffer counted as data; a name compared with the buffer pattern). Both
+  are fixed in 2f0d736, and the fixed checks pass on route-09's database.
+
+![Routed macro, run route-09 (not a release)](runs/route_09.png)
+
 ## Open items
 
-Nothing is open in the sign-off command or in the project's checks. Left for later:
+Nothing is open in the sign-off command on release 1.2 or on route-09. Left for later:
 
+- The power-up cycle of the handshake port registers above, which keeps the head's RTL
+  from a release.
+- `fetch_rsp_ready` comes 25 to 36 ps before every fetch address bit in route-09's
+  models (goal: within the port's spread); `fetch_req_valid` 8 ps before them at fast.
+- In release 1.2, `scan_en` is held constant in both sign-off modes, so its transition
+  is not timed there; the head times it (route-09).
 - A full-panel window is fetch-bound at 574 pixels per 1000 cycles, below the 780 of
   1080p50, because of the 128-tile cache.
-- `scan_en` is held constant in both sign-off modes, so its own transition into the
-  scan-enable and test-enable pins is not timed in any mode.
-- The clock band's spread grew to 0.93 ns (0.75 in route-07) and causes most of the 326
-  remaining hold cells.
+- The clock band's spread grew to 0.93 ns (0.75 in route-07) and causes most of the
+  remaining hold cells (326 in route-08, 358 in route-09).
+- route-09's tree database after the `scan_en` tree differs in its bytes from the
+  trial's built from the same placed database (the logs are the same); not traced.
 - SRAM timing and power rest on the kit's SRAM Liberty models.
 
 Release 1.1 (route-07), release 1.0 (route-03) and the runs between the releases are in
@@ -96,8 +127,11 @@ bench runs in Verilator. Other targets:
 | `make check-capture-timing`, `make check-cell-budget` | The design review's checks on the placed database |
 | `make check-sram-hold` | Hold at the SRAM inputs and every hold cell of the final database against the area table's 975 |
 | `make check-tree-slew` | Slew at every pin of both clock trees against the constraints' 200 ps clock-path limit, at each corner and mode on the final database |
+| `make scan-enable-report` | `scan_en` in the scan mode at each corner: its buffers, the slew at its loads, and the worst setup and hold of every scan-enable and test-enable pin (fails where one is not timed) |
+| `make port-outputs`, `make port-clock-to-output` | The register and cells behind every fetch and stream output and its distance to the pin (fails unless the handshake outputs come from a register through the port buffer alone), and the views' clock to output against each port's spread |
+| `make port-register-faults` | Seeded faults in the handshake port registers, each to be caught by its assertion in the bench |
 | `make power-split`, `make unloaded-outputs`, `make hold-classes` | Figures for the run records: the workload's standard-cell power by class of cell (after a sign-off run), cell outputs without a load (fails on any), and hold cells by the class of path they serve |
-| `make signoff` | The flow to GDS, the sign-off command on every check with `--record`, then the four-state, scan shift, idle ratio, tree slew and SRAM hold checks, the views with their read-back and the record's figures on the final database; every step runs and the target fails if any did |
+| `make signoff` | The flow to GDS, the sign-off command on every check with `--record`, then the four-state, scan shift, idle ratio, tree slew and SRAM hold checks, the views with their read-back, the record's figures, the `scan_en` report and the port outputs on the final database; every step runs and the target fails if any did |
 
 Tools needed: Verilator, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts
 (`FLOW_HOME`), KLayout, Icarus Verilog, Python 3 with NumPy, the IHP SG13G2 PDK under
