@@ -316,7 +316,10 @@ assertion or flow check that covers the fault.
        fail on a seeded fault (``scripts/port_register_faults``); the bench's checks of
        the three outputs after each ``rst_px_n`` in ``+test=resets``;
        ``make port-outputs`` (register and port buffer alone) and
-       ``make port-clock-to-output`` on the views, in ``make signoff``.
+       ``make port-clock-to-output`` on the views, in ``make signoff``. The fix is
+       not complete: the four-state simulation of run route-09 fails on it (the port
+       registers, on the gated clock, hold their power-up values for the first cycle
+       of a reset with the root gate closed, as in R1).
 
 R16 changes only how the predictor steps, not the protocol's rules (one request a
 cycle, no request while a tile is pending, at most one fill pending per slot, and a
@@ -337,3 +340,9 @@ items of the bench check), with the bench figures of the release page. At releas
 slow is +0.087 ns on a path inside the predictor (``predict_head_index`` to the status
 block's ``request_slot``), and the bench check passes 16 of 16 items with the same
 figures.
+
+Run route-09 (commit a529318, not a release) covers R23 and R24: the sign-off command
+gives SIGNOFF PASS with ``scan_en`` free in the shift mode, ``make scan-enable-report``
+passes at every corner (8,730 scan-enable and 372 test-enable pins timed), and ``make
+port-outputs`` passes once its own fault was fixed (2f0d736). Its four-state simulation
+fails on the power-up cycle named under R24, which stays open.

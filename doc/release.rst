@@ -250,6 +250,79 @@ rose, and each stays inside its bar. The clock-pin slew follows the leaf buffers
 were sized down. The rise of the other two was not traced to a cell.
 
 
+After release 1.2
+=================
+
+The head of the repository changes two things at the ports of release 1.2. Release 1.3
+was to be cut from them and was not: its clean run, route-09, failed one of the
+project's checks on a defect of the design. Release 1.2 stays the hand-off, and the
+commands under Rebuilding a release still rebuild it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Change (commit)
+     - Release 1.2's report line
+     - Effect in route-09
+   * - The shift mode is the scan mode: ``scan_en`` free at 25 MHz, so shift, capture
+       and the change of ``scan_en`` are timed in one mode; func keeps it at 0
+       (b014585). ``make scan-enable-report`` gives the figures.
+     - ``constraints/jember_warp.sdc``: ``set_case_analysis $scan_enable [get_ports
+       scan_en]`` in both modes (0 and 1); read with ``scan_en`` free on route-08:
+       ``worst slew at a load: 1224.9 ps at _207853__clone2/SCE``
+     - 8,730 scan-enable and 372 test-enable pins timed at every corner; worst setup
+       +23.0 ns, worst hold +0.269 ns (flops) and +0.496 ns (gates) at fast; 46,134
+       timed endpoints (37,018); shift port skew 0.744 ns against 1.2 ns
+   * - The tree stage builds ``scan_en``'s distribution by position, eight loads to a
+       buffer, from an ``sg13g2_buf_16`` at the pin (a20af2f, 286efe3)
+     - ``distribution: 1674 buffers and inverters, 17 levels at most`` (route-08)
+     - 1,324 buffers and inverters, 10 levels at most; worst load slew 964.5 ps at
+       slow, on an antenna diode (the trial's tree stage: 256.5 ps)
+   * - The handshake outputs come from port registers at their pins, which take
+       ``rst_px_n`` ahead of the reset input register (5508501); the placement stage
+       gives them the first column of their rows (a20af2f)
+     - ``clock to m_axis_tvalid, slow model: 6.758 ns`` (route-08, own step);
+       ``MISS m_axis_tvalid: no register found behind output201 (sg13g2_buf_4),
+       _184396_ (sg13g2_nor2b_1)`` (``make port-outputs`` on route-08)
+     - 4.266 ns; register and port buffer alone, 87, 59 and 16 um from the pins; but
+       one cycle of the first reset at power-up leaves the outputs at their power-up
+       values (four-state simulation)
+
+route-09 against route-08, the figures that matter for the hand-off (runs/route_09.rst
+has every figure and the reason for each that moved, as far as it was traced):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-08 (release 1.2)
+     - route-09 (not a release)
+   * - Sign-off command, ``--record`` / ``--release``
+     - SIGNOFF PASS / SIGNOFF PASS
+     - SIGNOFF PASS / SIGNOFF PASS
+   * - Own steps of ``make signoff``
+     - all pass
+     - four-state fails (design), SRAM hold and port outputs fail (checks, fixed and
+       rechecked)
+   * - Setup, func, slow; hold, fast
+     - +0.087; +0.049 ns
+     - +0.046; +0.047 ns
+   * - Hold cells (budget 975)
+     - 326
+     - 358
+   * - Clock to ``m_axis_tvalid`` / ``fetch_req_valid`` / ``fetch_rsp_ready``, slow
+       (models at 10 fF)
+     - 6.769 / 5.412 / 5.421 ns
+     - 4.276 / 4.247 / 4.166 ns
+   * - Standard-cell power and area
+     - 71.11 mW, 1,153,169 um2
+     - 71.60 mW, 1,161,566 um2
+   * - Throughput at 30 degrees, hit latency
+     - 949, 11
+     - 949, 11
+
 Open items and known limits
 ===========================
 
@@ -261,7 +334,8 @@ release database. These items are left for later jobs:
   needs more tiles than the 128-tile cache holds.
 - ``scan_en`` is held constant in both sign-off modes (0 in func, 1 in shift), so its
   own transition into the scan-enable pins of the flops and the test-enable pins of the
-  clock gates is not timed in any mode. The flow's constraints leave it free, and there
+  clock gates is not timed in any mode. The head times it in the scan mode (After
+  release 1.2). The flow's constraints leave it free, and there
   its path into the root gate's test enable is negative at the tree stage (route-07 and
   trial t22).
 - The spread of the clock band, 0.93 ns at slow on placement estimates after the tree
@@ -341,6 +415,10 @@ and 90 degrees fell by 2 pixels per 1000 cycles with the heads' lookups.
 - fc9b974: the walkers' sums as prefix adders with kept levels (trial t10).
 - 0df2a78: each pixel's next tile column and row registered in the first stage
   (route-06's setup report on the window queue).
+- 5508501, after release 1.2 and in no release: the handshake outputs from port
+  registers at their pins (route-08's timing model, clock to ``m_axis_tvalid`` 6.758 ns
+  at slow). Run route-09 found that it leaves the outputs at their power-up values for
+  one cycle of the first reset (After release 1.2).
 
 
 Release 1.1

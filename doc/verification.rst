@@ -73,6 +73,13 @@ fault in a copy of the RTL (commits 46de389 to 6d2281c):
      - request-register room one entry too large
      - ``+test=workload``
 
+These assertions start at the second edge of the gated clock, because the command's
+bench run starts from random values. None of them, nor the bench's own reset checks,
+nor the command's gate-level runs, covers the first cycle of a power-up reset with the
+root gate closed, where the port registers still hold their power-up values; the
+four-state simulation (``make fourstate``) found that miss on run route-09's netlist,
+and it is listed as open (specification, Resets).
+
 The assertions on the handshake output registers (specification, Resets) are seeded by
 ``scripts/port_register_faults`` (``make port-register-faults``), which copies the
 project into ``build/port_faults/``, edits one line and runs ``make bench``, and fails
