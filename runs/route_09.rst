@@ -1,5 +1,5 @@
 route-09: clean run of the scan mode and the handshake port registers, failed (no release)
-=========================================================================================
+==========================================================================================
 
 ``make signoff`` on a fresh clone of commit a529318 with an empty build folder and an
 empty ``HOME``, one make call at six flow threads, started at 02:29:06 and ended at
