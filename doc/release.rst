@@ -277,8 +277,9 @@ commands under Rebuilding a release still rebuild it.
    * - The tree stage builds ``scan_en``'s distribution by position, eight loads to a
        buffer, from an ``sg13g2_buf_16`` at the pin (a20af2f, 286efe3)
      - ``distribution: 1674 buffers and inverters, 17 levels at most`` (route-08)
-     - 1,324 buffers and inverters, 10 levels at most; worst load slew 964.5 ps at
-       slow, on an antenna diode (the trial's tree stage: 256.5 ps)
+     - 1,324 buffers and inverters, 10 levels at most; worst slew at a scan-enable or
+       test-enable pin 675.3 ps at slow (route-08: 1,224.9 ps), 964.5 ps on an antenna
+       diode
    * - The handshake outputs come from port registers at their pins, which take
        ``rst_px_n`` ahead of the reset input register (5508501); the placement stage
        gives them the first column of their rows (a20af2f)

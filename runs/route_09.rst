@@ -126,11 +126,19 @@ scan-enable-report`` on the final database, with extracted parasitics::
     hold: 372 gate endpoints timed from scan_en, worst slack 0.496 ns (fast)
 
 The worst slew is at an antenna diode that the router added on a ``scan_en`` net
-(``ANTENNA_44``); the report counts diodes among the loads and does not give the worst
-scan-enable or test-enable pin apart from them, so the slew at the far flops is not
-read out of this run. At the tree stage of trial t1 (same placed and tree databases,
-see below) the worst load was 256.5 ps at slow. In route-08 the worst was 1,224.9 ps
-at a test enable.
+(``ANTENNA_44``). The report counted diodes among the loads and gave no figure for the
+scan-enable and test-enable pins alone; it now does (commit after 351fe13), and rerun
+on this database from the work tree it gives::
+
+    worst slew at a scan-enable or test-enable pin: 675.3 ps at g_pair\[1\].u_bank_pair.stage_word\[3\]\[49\]$_DFFE_PP_/SCE   (slow)
+    worst slew at a scan-enable or test-enable pin: 459.7 ps at the same pin   (typ)
+    worst slew at a scan-enable or test-enable pin: 336.9 ps at the same pin   (fast)
+
+At the tree stage of trial t1 (same placed and tree databases, see below) the worst
+load was 256.5 ps at slow on placement estimates; the routed figure is 2.6 times that,
+at a flop in the channel of bank pair 1, and why was not traced. In route-08 the worst
+was 1,224.9 ps at a test enable. The kit's slew limit is met everywhere (the command's
+electrical check).
 
 ``make power-split`` (workload at typical, the sign-off run's activity)::
 

@@ -80,6 +80,8 @@ set far 0
 set far_name ""
 set slew_worst 0.0
 set slew_name ""
+set pin_slew_worst 0.0
+set pin_slew_name ""
 foreach item $loads {
     lassign $item iterm depth
     set inst [$iterm getInst]
@@ -110,12 +112,17 @@ foreach item $loads {
         set slew_worst $slew
         set slew_name "[$inst getName]/$mterm"
     }
+    if {$mterm eq "SCE" && $slew > $pin_slew_worst} {
+        set pin_slew_worst $slew
+        set pin_slew_name "[$inst getName]/$mterm"
+    }
 }
 puts [format "distribution: %d buffers and inverters, %d levels at most, %d loads (%d scan-enable pins of scan flops, %d test-enable pins of clock gates, %d other)" \
     $buffers $depth_max [llength $loads] $scan_pins $gate_pins [llength $other]]
 foreach name $other { puts "  other load: $name" }
 puts [format "farthest load %.0f um from the pin (Manhattan): %s" $far $far_name]
 puts [format "worst slew at a load: %.1f ps at %s" [expr {1000 * $slew_worst}] $slew_name]
+puts [format "worst slew at a scan-enable or test-enable pin: %.1f ps at %s" [expr {1000 * $pin_slew_worst}] $pin_slew_name]
 if {$slew_name ne ""} {
     report_checks -through [get_pins $slew_name] -path_delay max -fields {slew cap fanout} -digits 3 -format full
 }
