@@ -127,7 +127,7 @@ scan-enable-report`` on the final database, with extracted parasitics::
 
 The worst slew is at an antenna diode that the router added on a ``scan_en`` net
 (``ANTENNA_44``). The report counted diodes among the loads and gave no figure for the
-scan-enable and test-enable pins alone; it now does (commit after 351fe13), and rerun
+scan-enable and test-enable pins alone; it does since commit bda66ab, and rerun
 on this database from the work tree it gives::
 
     worst slew at a scan-enable or test-enable pin: 675.3 ps at g_pair\[1\].u_bank_pair.stage_word\[3\]\[49\]$_DFFE_PP_/SCE   (slow)
