@@ -75,8 +75,9 @@ ended with status 2, so it is not signed off and release 1.3 was not cut:
 - The four-state reset simulation found a defect: at power-up, with the root clock gate
   closed, the three new port registers on the gated clock take their first edge one
   cycle into the reset, and for that cycle the outputs keep their power-up values, where
-  release 1.2 drove them low. Not fixed; it needs port registers on the ungated clock at
-  the west and east pins (runs/route_09.rst).
+  release 1.2 drove them low. Not fixed; keeping the outputs straight from registers
+  then needs port registers on the ungated clock at the west and east pins
+  (runs/route_09.rst).
 - `make check-sram-hold` and `make port-outputs` failed on faults of their own (a tie
   cell behind a buffer counted as data; a name compared with the buffer pattern). Both
   are fixed in 2f0d736, and the fixed checks pass on route-09's database.
