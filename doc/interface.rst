@@ -220,7 +220,9 @@ the request is taken, and the controller may leave any number of idle cycles bef
 or between beats. ``fetch_req_ready`` may change in any cycle.
 
 The macro never requests a tile outside the source rectangle, and never requests a
-tile again while an earlier request for it has not landed. A tile may be requested
+tile again while an earlier request for it has not landed. A request can be for a tile
+that no output pixel needs: the predictor checks every tile of the box of at most 2x2
+tiles that a pair of pixels spans (Jember-WARP specification, The predictor). A tile may be requested
 again later, after it has been evicted or after a frame boundary.
 
 The frame-buffer controller must:
@@ -268,7 +270,8 @@ registers from ``presetn``, so it is low in every cycle after an edge that sampl
 high again. An access whose completing edge samples ``presetn`` low has no effect.
 
 A write changes the byte lanes selected by ``apb_pstrb`` and leaves the others. A
-register with no selected lane in its fields is unchanged, without an error. Unused
+write that is not one of the errors below and selects no lane of its register's fields
+leaves the register unchanged, without an error. Unused
 bits read 0, and a shadowed register reads the last value written to it, not the
 active set. The access returns ``apb_pslverr`` with no effect, and ``apb_prdata`` 0
 on a read, for:
@@ -277,6 +280,8 @@ on a read, for:
   read or write,
 - a write to STATUS,
 - a write to a shadowed register or to COMMIT while COMMIT_PENDING is 1.
+
+These errors apply whatever lanes ``apb_pstrb`` selects, none included.
 
 Register map
 ------------
@@ -405,7 +410,9 @@ must sum to 256 (Jember-WARP specification, Phases and weights).
 COMMIT_PENDING reads 1 from the cycle after a COMMIT write completes until the
 handshake has settled (Jember-WARP specification, COMMIT and LOADED). LOADED and
 ACTIVE are ``clk_px`` state, brought into ``pclk`` by a two-flop synchronizer, so
-STATUS shows a change of them within three ``pclk`` cycles. ``presetn`` clears none
+STATUS shows a change of them within three ``pclk`` cycles. ACTIVE is 1 from the first
+frame start until the window is off after its drain, and 0 while the window is off,
+also while a COMMIT or ``rst_px_n`` keeps the clock running. ``presetn`` clears none
 of them. After ``presetn``, STATUS shows the ``clk_px`` state, and COMMIT_PENDING
 shows an acknowledge that is still up.
 

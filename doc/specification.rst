@@ -161,7 +161,12 @@ which lie two columns apart:
 - c0' = clamp(c0, tc, W-2+tc) and c1' = clamp(c1, tc, W-2+tc).
 
 The clamp keeps each tap on a column of type tc, so Cb and Cr never mix at the left
-and right source edges. Rows are y0 and y1 = min(y0+1, H-1), with fy8 = fy >> 8.
+and right source edges. Each chroma sample is taken at the column that carries it, in
+the source and at the output, and an odd output pixel's Cr is computed at that pixel's
+own sample point. This is not BT.709 co-siting, which sites Cb and Cr together at the
+even luma sample: the two agree only for STEP_PX = (1, 0), and otherwise the Cr of an
+odd output pixel is taken (STEP_PX_X - 1, STEP_PX_Y) source pixels away from the
+co-sited point. Rows are y0 and y1 = min(y0+1, H-1), with fy8 = fy >> 8.
 With C(r, c) the chroma byte of the source pixel:
 
 - CV0 = (256-fy8) * C(y0, c0') + fy8 * C(y1, c0'),
@@ -338,8 +343,9 @@ ahead of the stepper and stops after the frame's last pixel. Each cycle it looks
 its pixel i and, unless i ends its line, at pixel i+1. It treats the two as a pair
 when the union of their tile ranges spans at most two tile columns and two tile rows
 (a border pixel adds nothing to the union) and a double step keeps its lead within
-PREDICT_DIST, that is lead + 2 <= PREDICT_DIST. It then checks the tiles of the
-union, at most one per parity sub-array, and advances by two once all of them are
+PREDICT_DIST, that is lead + 2 <= PREDICT_DIST. It then checks every tile of the
+box of at most 2x2 tiles that the union spans, one per parity sub-array, which can
+hold a tile that neither pixel needs, and advances by two once all of them are
 present or pending. Otherwise it checks pixel i alone and advances by one, while its
 lead is below PREDICT_DIST. No tile is ever skipped, since every tile of pixel i+1
 lies in the union.
@@ -639,8 +645,12 @@ The workload
 ------------
 
 The throughput target is set on a 192x192 window rotated by 30 degrees at unity
-scale (36,864 pixels), with the bench frame buffer answering 64 cycles after a
-request and then giving one beat a cycle, PREDICT_DIST = 256 and CACHE_SPLIT = 4.
+scale (36,864 pixels) about its centre, which maps to source point (255.8, 255.7) of
+a 512 x 512 source, with PREDICT_DIST = 256 and CACHE_SPLIT = 4. The bench frame
+buffer takes the first beat of a request at the 64th edge after the edge that takes
+the request, or right after the previous request's last beat if that is later, and
+the other beats one an edge. The angles run uses the same placement with its own
+angle, split and PREDICT_DIST.
 The testbench's workload run (``+test=workload``) plays two such frames back to back
 and measures the second, from the end of the first frame to the end of the second.
 
