@@ -54,7 +54,7 @@ Structure
      - 128 tags of 11 bits with valid and pending bits, in four sub-arrays by tile
        parity, demand protection
    * - ``jw_fill_engine``
-     - clk_px
+     - clk_px; its two port registers ungated
      - Request register, demand and prefetch queues, in-flight table of eight fills,
        response register, beat distribution, landing
    * - ``jw_bank_pair`` (4)
@@ -66,7 +66,7 @@ Structure
      - Phase read and mirroring, weight folding, vertical and horizontal stages,
        rounding and clamp
    * - ``jw_output``
-     - clk_px
+     - clk_px; its port register ungated
      - Border substitution, 4:2:2 packing, output FIFO of 16 entries, register slice
 
 SRAMs, clock gates and synchronizers appear only inside ``jw_sram``,
@@ -897,26 +897,19 @@ register), which the placement stage finds by its path to the pin. Beside the in
 register that the unit's logic uses (the fill engine's request and response-ready
 registers and the slice's valid), the port register takes the inner register's next
 value ANDed with ``rst_px_n`` itself, the value that the reset input register samples
-at the same edge. So, once it has been clocked, the port register equals the inner
-register masked with ``!rst_px_q``, the cycle behaviour of release 1.2, where the mask
-was a gate at the output. Both registers run on the gated clock, and while the root
-gate is closed neither changes: the gate closes only with the fetch port idle and the
-output empty (``a_gate_closes_empty``), and it opens in the cycle after ``rst_px_n`` is
-sampled low. ``a_fetch_req_valid``, ``a_fetch_rsp_ready`` and ``a_port_valid`` check
-the equality from the second edge of the gated clock on; each was seen to fail in
-``+test=resets`` with the port register's reset term left out (and ``a_port_valid``
-with the port register a cycle late).
-
-This leaves one cycle that differs from release 1.2, and it is a defect: at power-up
-the root gate may be closed (R1), so the port registers take their first edge only at
-the second ``clk_px`` edge of the reset. In the cycle after the first edge that
-sampled ``rst_px_n`` low, the three outputs still hold their power-up values, where
-release 1.2 drove them low. The four-state simulation of run route-09 found it
-(``in rst_px_n: fetch_req_valid x fetch_rsp_ready x m_axis_tvalid x``); the bench's
-random start and the command's gate-level runs did not. Keeping the outputs straight
-from registers then needs port registers that the ungated clock reaches at the west
-and east pins, which the tree stage does not yet build, so release 1.3 is not cut from
-this RTL.
+at the same edge. The port registers run on the ungated clock, like the reset input
+register, so the first edge that samples ``rst_px_n`` low reaches them even with the
+root gate closed at power up (R1). At an edge where the root gate is open they load
+with their inner registers, so each port register equals its inner register masked
+with ``!rst_px_q``, the cycle behaviour of release 1.2, where the mask was a gate at
+the output. The gate closes only with the fetch port idle and the output empty
+(``a_gate_closes_empty``), so while it is closed the inner registers and their next
+values are 0, and the port registers stay 0. ``a_fetch_req_valid``,
+``a_fetch_rsp_ready`` and ``a_port_valid`` check the equality at every ``clk_px`` edge
+from the second on; each was seen to fail in ``+test=resets`` with the port register's
+reset term left out (and ``a_port_valid`` with the port register a cycle late). The
+four-state reset simulation checks the three outputs from the first edge of a power-up
+with every flop and the root gate unknown.
 
 The gate at the output drew the reset input register's wire across the die: in run
 route-08 the clock to
@@ -1576,6 +1569,15 @@ builder:
   best, outside the channels and at fewer than eight loads. The port budgets count
   from that mean, and the bar is 0.5 ns. The registers are taken in order of name, so
   that two runs on one placed database build the same tree.
+- The three handshake port registers are on the ungated clock (see Resets). They are
+  taken off it before the tree is built, and after the tree each side's registers get a
+  branch of their own: an ``sg13g2_buf_16`` beside a tap of the ungated tree (the
+  stretch from the ``clk_px`` pin to the root gate and the clock control's registers,
+  the root gate's own feed left out), repeaters at most 300 um apart and an
+  ``sg13g2_buf_8`` among the registers. A first build from the earliest tap measures
+  the branch's own delay, the branch then moves to the latest tap that brings the
+  registers within 50 ps over the mean of all registers, and ``sg13g2_buf_4`` delay
+  buffers ahead of the leaf make up what is still missing.
 - A clock buffer left without loads by these steps is removed.
 
 Setup and hold are then repaired at both corners with a hold margin of 50 ps and a

@@ -201,6 +201,28 @@ proc move_gates_to_loads {block root_gate} {
 set gates_moved [move_gates_to_loads $block $root_gate]
 puts "clock gates moved to their registers: $gates_moved"
 
+# Ungated port registers off the tree
+# The registers of the three handshake outputs are on the ungated clk_px, so that the first edge
+# that samples rst_px_n low reaches them while the root gate is still closed at power up. They
+# stand at the west and east pins, far from the clock control's registers beside the root gate, so
+# they are taken off the clock before the tree is built and get a branch of their own, timed to the
+# mean register arrival, ahead of the port register branches below.
+set ungated_port_pins {}
+foreach path [find_timing_paths -to [get_ports {fetch_req_valid fetch_rsp_ready m_axis_tvalid}] -path_delay max \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set inst [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] ne [$clock_port getNet]} {
+        error "handshake register [$inst getName] is not clocked straight from the clk_px port"
+    }
+    dict set ungated_port_pins [$inst getName] $iterm
+}
+if {[dict size $ungated_port_pins] != 3} {
+    error "expected one ungated register behind each handshake output, found [dict size $ungated_port_pins]"
+}
+dict for {name iterm} $ungated_port_pins { $iterm disconnect }
+puts "ungated port registers off the tree: [join [dict keys $ungated_port_pins] {, }]"
+
 # SRAM clock pins off the tree
 # They are taken off the gated clock before the tree is built and hung on an early tap afterwards.
 set gated_clock [[$root_gate findITerm GCLK] getNet]
@@ -1124,6 +1146,165 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Branches of the ungated port registers
+# Each side's handshake registers hang on a branch of the ungated tree: a strong buffer beside its
+# tap, repeaters at most 300 um apart toward the registers and a leaf buffer among them. The branch
+# is built first from the earliest net of the ungated tree, the stretch from the clk_px pin to the
+# root gate and the clock control's registers, which measures the branch's own delay. It then moves
+# to the latest net of that stretch whose arrival plus that delay stays within 50 ps over the mean
+# register arrival, leaving out the nets in front of the root gate. What is still missing is made
+# up by buffers ahead of the leaf: one is measured first, then the rest go in at once.
+estimate_parasitics -placement
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {![string match */A_CLK [get_full_name $pin]]} { lappend register_pins $pin }
+}
+set ungated_target [mean_clock_arrival_ns $register_pins]
+set ungated_nets {}
+set queue [list [$clock_port getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        if {[$inst getName] ni $gate_feed} { lappend ungated_nets $output }
+        lappend queue $output
+    }
+}
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+proc net_arrival {net} {
+    set driver [driver_pin $net]
+    if {$driver eq ""} { return "" }
+    return [clock_arrival $driver]
+}
+set ungated_taps {}
+foreach net $ungated_nets {
+    if {[net_loads $net] >= 8} continue
+    set arrival [net_arrival $net]
+    if {$arrival ne ""} { lappend ungated_taps [list $arrival [$net getName] $net] }
+}
+set ungated_taps [lsort -real -index 0 [lsort -index 1 $ungated_taps]]
+if {![llength $ungated_taps]} { error "no net of the ungated clk_px tree to tap" }
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ungated_leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ungated_delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+proc new_clock_buffer {master name x y input} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block "${name}_clk"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    return $output
+}
+# A branch from tap to the loads; returns the leaf buffer
+proc build_ungated_branch {side tap loads} {
+    set dbu $::dbu
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] tap_x tap_y }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set group_x [expr {$sum_x / [llength $loads]}]
+    set group_y [expr {$sum_y / [llength $loads]}]
+    set net [new_clock_buffer $::tap_master "ungated_${side}_tap" $tap_x [expr {$tap_y + round(3.78 * $dbu)}] $tap]
+    set distance [expr {(abs($group_x - $tap_x) + abs($group_y - $tap_y)) / double($dbu)}]
+    set repeaters [expr {max(0, int(ceil($distance / 300.0)) - 1)}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set net [new_clock_buffer $::tap_master "ungated_${side}_repeater_$index" \
+            [expr {round($tap_x + $fraction * ($group_x - $tap_x))}] [expr {round($tap_y + $fraction * ($group_y - $tap_y))}] $net]
+    }
+    set leaf_net [new_clock_buffer $::ungated_leaf_master "ungated_${side}_leaf" $group_x $group_y $net]
+    foreach iterm $loads { $iterm connect $leaf_net }
+    return [$::block findInst "ungated_${side}_leaf"]
+}
+proc destroy_ungated_branch {side loads} {
+    foreach iterm $loads { $iterm disconnect }
+    foreach inst [$::block getInsts] {
+        if {![string match "ungated_${side}_*" [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    }
+}
+proc ungated_arrival {loads} {
+    set arrivals {}
+    foreach iterm $loads {
+        lappend arrivals [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set ungated_sides {}
+foreach name [lsort [dict keys $ungated_port_pins]] {
+    set iterm [dict get $ungated_port_pins $name]
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend ungated_sides [expr {$x < $core_middle ? "west" : "east"}] $iterm
+}
+dict for {side loads} $ungated_sides {
+    lassign [lindex $ungated_taps 0] first_arrival - first_tap
+    build_ungated_branch $side $first_tap $loads
+    detailed_placement
+    estimate_parasitics -placement
+    set branch_delay [expr {[ungated_arrival $loads] - $first_arrival}]
+    set chosen [lindex $ungated_taps 0]
+    foreach tap $ungated_taps {
+        if {[lindex $tap 0] + $branch_delay <= $ungated_target + 0.05} { set chosen $tap }
+    }
+    lassign $chosen tap_arrival tap_name tap
+    if {$tap ne $first_tap} {
+        destroy_ungated_branch $side $loads
+        build_ungated_branch $side $tap $loads
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set arrival [ungated_arrival $loads]
+    set delays 0
+    if {$ungated_target - $arrival > 0.08} {
+        set leaf [$block findInst "ungated_${side}_leaf"]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set leaf_input [$leaf findITerm A]
+        buffer_ahead [$leaf_input getNet] [list $leaf_input] $ungated_delay_master "ungated_${side}_delay_$delays" \
+            $leaf_x [expr {$leaf_y + round(3.78 * $dbu)}]
+        incr delays
+        detailed_placement
+        estimate_parasitics -placement
+        set measured [ungated_arrival $loads]
+        set step [expr {max(0.03, $measured - $arrival)}]
+        set count [expr {int(round(($ungated_target - $measured) / $step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            buffer_ahead [$leaf_input getNet] [list $leaf_input] $ungated_delay_master "ungated_${side}_delay_$delays" \
+                $leaf_x [expr {$leaf_y + round(3.78 * $dbu) * (1 + $delays % 4)}]
+            incr delays
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set arrival [ungated_arrival $loads]
+    }
+    puts [format "ungated port branch %s: %d registers, tap %s at %.3f ns, branch %.3f ns, %d delay buffers, registers at %.3f ns against a mean of %.3f ns" \
+        $side [llength $loads] $tap_name $tap_arrival $branch_delay $delays $arrival $ungated_target]
+}
+global_connect
+
 # Port register branches
 # Port budgets count from the mean register arrival, and the sign-off bar puts every port register
 # within 0.5 ns of it. The tree builder balances the south band only coarsely, and registers far
@@ -1172,6 +1353,8 @@ foreach inst [lsort -unique -command compare_names $port_registers] {
         if {![string match {sg13g2_buf_*} $master]} break
         set net [[$driver findITerm A] getNet]
     }
+    # The ungated handshake registers have their own branches above
+    if {[dict exists $ungated_port_pins [$inst getName]]} continue
     set register_arrival [clock_arrival [get_pins "[$inst getName]/CLK"]]
     if {$register_arrival eq ""} continue
     dict lappend handles $handle $register_arrival

@@ -200,14 +200,15 @@ module jember_warp #(
     assign fill_rsp_valid = fetch_rsp_valid && !rst_px_q;
 
     // The handshake outputs come from registers at the pins (port_req_valid and
-    // port_rsp_ready in the fill engine), which take rst_px_n ahead of the reset input
-    // register, so each equals its inner register masked with rst_px_q in every cycle.
-    // Both registers load at the same edge of the gated clock, so the equality holds after
-    // any edge of it, from any starting state; it is checked from the second edge on. While
-    // the root gate is closed neither register changes, and the gate opens in the cycle after
-    // rst_px_q rises, so the next edge samples the masked value.
-    a_fetch_req_valid: assert property (@(posedge clk) 1 |=> fetch_req_valid == (fill_req_valid && !rst_px_q));
-    a_fetch_rsp_ready: assert property (@(posedge clk) 1 |=> fetch_rsp_ready == (fill_rsp_ready && !rst_px_q));
+    // port_rsp_ready in the fill engine), on the ungated clk_px, which take rst_px_n ahead of
+    // the reset input register, so each equals its inner register masked with rst_px_q in
+    // every cycle. At an edge where the root gate is open both registers load together. At an
+    // edge where it is closed the inner register holds and the pin's register loads the inner
+    // register's next value, which is then the held value (0, as the engine is idle). Both
+    // are checked at every clk_px edge from the second on, the root gate's closed cycles
+    // included.
+    a_fetch_req_valid: assert property (@(posedge clk_px) 1 |=> fetch_req_valid == (fill_req_valid && !rst_px_q));
+    a_fetch_rsp_ready: assert property (@(posedge clk_px) 1 |=> fetch_rsp_ready == (fill_rsp_ready && !rst_px_q));
 
     // Register block (pclk)
     jw_apb_regs #(
@@ -452,6 +453,7 @@ module jember_warp #(
     // Fill engine
     jw_fill_engine u_fill_engine (
         .clk                  (clk),
+        .clk_px               (clk_px),
         .rst                  (rst),
         .cfg_src_base         (cfg_src_base),
         .cfg_src_stride       (cfg_src_stride),
@@ -572,6 +574,7 @@ module jember_warp #(
     // Output FIFO and stream slice
     jw_output u_output (
         .clk           (clk),
+        .clk_px        (clk_px),
         .rst           (rst),
         .rst_px_q      (rst_px_q),
         .port_open_next (rst_px_n),

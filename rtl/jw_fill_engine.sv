@@ -6,6 +6,7 @@
 // in-flight fill to tell whether its tiles are pending.
 module jw_fill_engine (
   input  logic        clk,
+  input  logic        clk_px,
   input  logic        rst,
 
   // active settings
@@ -37,8 +38,9 @@ module jw_fill_engine (
 
   // fetch port
   // fetch_req_valid and fetch_rsp_ready are the inner handshake registers; port_req_valid
-  // and port_rsp_ready are their copies at the pins, which also take the port's reset term
-  // (port_open_next is rst_px_n, sampled at the same edge as the reset input register).
+  // and port_rsp_ready are their copies at the pins, on the ungated clk_px, which also take
+  // the port's reset term (port_open_next is rst_px_n, sampled at the same edge as the reset
+  // input register).
   output logic        fetch_req_valid,
   input  logic        fetch_req_ready,
   output logic [31:0] fetch_req_addr,
@@ -260,8 +262,11 @@ module jw_fill_engine (
 
   // The pin's copy is 0 in the cycle after rst_px_n is sampled low, as the reset input
   // register's output is then 1, so the port shows no request while the logic behind it is
-  // in reset, and it equals fetch_req_valid in every other cycle.
-  always_ff @(posedge clk) begin
+  // in reset, and it equals fetch_req_valid in every other cycle. It is clocked on the
+  // ungated clk_px, so that the first edge that samples rst_px_n low reaches it even when
+  // the root gate is closed at power up. While the gate is closed the engine is idle and
+  // req_valid_next is 0, so the copy stays 0.
+  always_ff @(posedge clk_px) begin
     port_req_valid <= req_valid_next && port_open_next;
   end
 
@@ -352,6 +357,10 @@ module jw_fill_engine (
 
   always_ff @(posedge clk) begin
     fetch_rsp_ready <= rsp_ready_next;
+  end
+
+  // The pin's copy, on the ungated clk_px like port_req_valid
+  always_ff @(posedge clk_px) begin
     port_rsp_ready <= rsp_ready_next && port_open_next;
   end
 

@@ -4,6 +4,7 @@
 // The stepper may issue while fewer than 16 pixels are between issue and the slice.
 module jw_output (
   input  logic        clk,
+  input  logic        clk_px,
   input  logic        rst,
   input  logic        rst_px_q,
   input  logic        port_open_next,
@@ -143,12 +144,15 @@ module jw_output (
 
   // m_axis_tvalid comes from its own register at the pin. It takes the reset term ahead of
   // the reset input register (port_open_next is rst_px_n), so it equals beat_valid in every
-  // cycle: 0 in the cycle after rst_px_n is sampled low, out_valid otherwise.
-  always_ff @(posedge clk) begin
+  // cycle: 0 in the cycle after rst_px_n is sampled low, out_valid otherwise. It is clocked
+  // on the ungated clk_px, so that the first edge that samples rst_px_n low reaches it even
+  // when the root gate is closed at power up. While the gate is closed the output is empty
+  // and out_valid_next is 0, so the register stays 0.
+  always_ff @(posedge clk_px) begin
     port_valid <= out_valid_next && port_open_next;
   end
 
-  a_port_valid: assert property (@(posedge clk) 1 |=> m_axis_tvalid == beat_valid);
+  a_port_valid: assert property (@(posedge clk_px) 1 |=> m_axis_tvalid == beat_valid);
 
   always_ff @(posedge clk) begin
     if (move & ~out_free) begin
