@@ -310,16 +310,18 @@ assertion or flow check that covers the fault.
        abutting blender could not rely on it.
      - Each of the three outputs comes from a register of its own at its pin, which
        takes its inner register's next value ANDed with ``rst_px_n``, so the cycle
-       behaviour is unchanged (Resets). The placement stage puts these registers in the
-       first column beside their pins.
-     - ``a_fetch_req_valid``, ``a_fetch_rsp_ready`` and ``a_port_valid``, each seen to
-       fail on a seeded fault (``scripts/port_register_faults``); the bench's checks of
-       the three outputs after each ``rst_px_n`` in ``+test=resets``;
+       behaviour is unchanged (Resets). These registers run on the ungated ``clk_px``,
+       so the first edge that samples ``rst_px_n`` low reaches them with the root gate
+       closed (R1). The placement stage puts them in the first column beside their
+       pins, and the tree stage gives each side's registers a branch of the ungated
+       tree timed to the mean register arrival.
+     - ``a_fetch_req_valid``, ``a_fetch_rsp_ready`` and ``a_port_valid`` at every
+       ``clk_px`` edge, each seen to fail on a seeded fault
+       (``scripts/port_register_faults``); the bench's checks of the three outputs
+       after each ``rst_px_n`` in ``+test=resets``; the four-state reset run, which
+       fails with the port registers on the gated clock and passes with them ungated;
        ``make port-outputs`` (register and port buffer alone) and
-       ``make port-clock-to-output`` on the views, in ``make signoff``. The fix is
-       not complete: the four-state simulation of run route-09 fails on it (the port
-       registers, on the gated clock, hold their power-up values for the first cycle
-       of a reset with the root gate closed, as in R1).
+       ``make port-clock-to-output`` on the views, in ``make signoff``.
 
 R16 changes only how the predictor steps, not the protocol's rules (one request a
 cycle, no request while a tile is pending, at most one fill pending per slot, and a
@@ -345,4 +347,5 @@ Run route-09 (commit a529318, not a release) covers R23 and R24: the sign-off co
 gives SIGNOFF PASS with ``scan_en`` free in the shift mode, ``make scan-enable-report``
 passes at every corner (8,730 scan-enable and 372 test-enable pins timed), and ``make
 port-outputs`` passes once its own fault was fixed (2f0d736). Its four-state simulation
-fails on the power-up cycle named under R24, which stays open.
+failed on the power-up cycle of the port registers, then on the gated clock; with them on
+the ungated clock (99cc82f) the simulation passes on the synthesized netlist.

@@ -275,16 +275,14 @@ its pin at least its budget before the next edge, which leaves the budget to the
 partner. The minimum delays are 0, so a partner's output must not change before the
 edge and its input must need no hold time after it.
 Every port is modelled with an ``sg13g2_buf_4`` driver and a 10 fF load, and every
-functional port is registered next to its pins inside the macro. In release 1.2 the
-handshake outputs ``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` also
-pass a gate with the clock control's reset register, which holds them low in reset;
-that register sits near the south pins, so these outputs have the longest
-clock-to-output arcs of their ports (Views). The RTL after release 1.2 (commit
-5508501, run route-09, not a release) drives each of them from a register of its own
-at its pin, through the port buffer alone, and route-09's models put them within
-0.1 ns of their ports' other outputs; that RTL leaves the three outputs at their
-power-up values for one cycle of the first reset, so it is not released (Jember-WARP
-specification, Resets).
+functional port is registered next to its pins inside the macro. The handshake
+outputs ``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` each come from
+a register of its own at its pin, on the ungated ``clk_px``, through the port buffer
+alone, and are low in every cycle after an edge that sampled ``rst_px_n`` low, the first
+edge of a power-up with the root clock gate closed included (Jember-WARP
+specification, Resets). In release 1.2 they passed a gate with the clock control's
+reset register near the south pins instead, which gave them the longest
+clock-to-output arcs of their ports (Views).
 
 .. list-table::
    :header-rows: 1

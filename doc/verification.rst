@@ -73,18 +73,21 @@ fault in a copy of the RTL (commits 46de389 to 6d2281c):
      - request-register room one entry too large
      - ``+test=workload``
 
-These assertions start at the second edge of the gated clock, because the command's
-bench run starts from random values. None of them, nor the bench's own reset checks,
-nor the command's gate-level runs, covers the first cycle of a power-up reset with the
-root gate closed, where the port registers still hold their power-up values; the
-four-state simulation (``make fourstate``) found that miss on run route-09's netlist,
-and it is listed as open (specification, Resets).
+These assertions start at the second edge of their clock, because the command's
+bench run starts from random values. ``a_fetch_req_valid``, ``a_fetch_rsp_ready`` and
+``a_port_valid`` are checked at every edge of the ungated ``clk_px``, the cycles with
+the root gate closed included. The first cycle of a power-up reset with the root gate
+closed is covered by the four-state simulation (``make fourstate``), which starts with
+every flop and the root gate's latch unknown and checks the three handshake outputs
+from the first edge that samples ``rst_px_n`` low; on the synthesized netlist it fails
+with the port registers on the gated clock (commit 222c140) and passes with them on
+the ungated clock (commit 99cc82f).
 
 The assertions on the handshake output registers (specification, Resets) are seeded by
 ``scripts/port_register_faults`` (``make port-register-faults``), which copies the
 project into ``build/port_faults/``, edits one line and runs ``make bench``, and fails
-unless the bench fails on the named assertion. On commit 5508501 each of the four
-faults below was caught, and a fifth that changes nothing was reported as not caught:
+unless the bench fails on the named assertion. On commit 99cc82f each of the four
+faults below was caught:
 
 .. list-table::
    :header-rows: 1
