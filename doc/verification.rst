@@ -87,7 +87,7 @@ The assertions on the handshake output registers (specification, Resets) are see
 ``scripts/port_register_faults`` (``make port-register-faults``), which copies the
 project into ``build/port_faults/``, edits one line and runs ``make bench``, and fails
 unless the bench fails on the named assertion. On commit 99cc82f each of the four
-faults below was caught:
+faults below was caught, and a fifth that changes nothing was reported as not caught:
 
 .. list-table::
    :header-rows: 1
