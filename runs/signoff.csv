@@ -24,13 +24,13 @@ jember_warp,cell_area_um2,1.16157e+06
 jember_warp,core_area_um2,3.15457e+06
 jember_warp,die_area_um2,3.23734e+06
 jember_warp,die_aspect,1.60013
-jember_warp,excepted_endpoints,20984
+jember_warp,excepted_endpoints,20982
 jember_warp,exceptions,5
-jember_warp,hold_slack_ns,0.047345
+jember_warp,hold_slack_ns,0.05036
 jember_warp,max_delays_ns,47.52
 jember_warp,period_ns,7.52
-jember_warp,power_mw,122.203
-jember_warp,setup_slack_ns,0.045575
-jember_warp,synth_cells,114039
-jember_warp,timed_endpoints,46134
-jember_warp,wire_length_um,4.56177e+06
+jember_warp,power_mw,122.573
+jember_warp,setup_slack_ns,0.081377
+jember_warp,synth_cells,113799
+jember_warp,timed_endpoints,46131
+jember_warp,wire_length_um,4.5908e+06
