@@ -207,3 +207,27 @@ cells and SRAMs over the core. Each run has a record in this folder.
      - 0
      - 54,337
      - 60.5% (final)
+   * - `route-10 <route_10.rst>`_
+     - 99cc82f
+     - GDS, whole sign-off run from a clean checkout (99cc82f): the handshake port
+       registers on the ungated clock with their own tree branches; SIGNOFF PASS, every
+       own step passes, release run SIGNOFF PASS; release 1.3. The handshake registers
+       stood 128 to 518 um from their pins (a placement rule; see closure round 7)
+     - +0.081
+     - 0
+     - +0.050 fast
+     - 0
+     - 0
+     - 54,284
+     - 60.5% (final)
+   * - `closure round 7 <closure_round7.rst>`_, trial t2
+     - 99cc82f
+     - clock tree; the handshake registers held beside their pins in placement (not
+       kept: two clock control registers moved to the west edge, 0.93 ns clock slew)
+     - +0.071 at the tree (-0.720 placed)
+     - 0
+     - +0.002 fast at the tree
+     - not routed
+     - not routed
+     - not counted
+     - not measured
