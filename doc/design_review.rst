@@ -347,5 +347,10 @@ Run route-09 (commit a529318, not a release) covers R23 and R24: the sign-off co
 gives SIGNOFF PASS with ``scan_en`` free in the shift mode, ``make scan-enable-report``
 passes at every corner (8,730 scan-enable and 372 test-enable pins timed), and ``make
 port-outputs`` passes once its own fault was fixed (2f0d736). Its four-state simulation
-failed on the power-up cycle of the port registers, then on the gated clock; with them on
-the ungated clock (99cc82f) the simulation passes on the synthesized netlist.
+failed on the power-up cycle of the port registers, then on the gated clock. Release 1.3
+(run route-10, commit 99cc82f, SIGNOFF PASS, release run SIGNOFF PASS) has them on the
+ungated clock and covers R23 and R24: the four-state simulation passes on its final
+database, ``make scan-enable-report`` passes at every corner (8,730 scan-enable and 371
+test-enable pins timed), and ``make port-outputs`` and ``make port-clock-to-output``
+pass, the latter with its goal missed (the registers stand 128 to 518 um from their pins
+in that run; runs/route_10.rst).

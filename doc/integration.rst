@@ -4,18 +4,19 @@ Jember-WARP integration notes
 
 Jember-WARP is the window warper of the video wall splicer, one instance per panel
 output and four in the processor. Each instance is the same flat macro on IHP SG13G2,
-2,276.00 x 1,422.38 um (1.6:1, run route-08). It takes two asynchronous clocks with a
+2,276.00 x 1,422.38 um (1.6:1, run route-10). It takes two asynchronous clocks with a
 synchronous reset each, fetches source tiles from the frame-buffer controller on its
 west edge, sends the resampled window to the window blender on its east edge, and
 takes its settings over APB4 on the south edge. The ports, registers and protocols are
 specified in the interface document (Jember-WARP interface), and the function, resets
 and floorplan in the specification (Jember-WARP specification).
 
-Release 1.2 of the macro (run route-08, commit e4914ec) is signed off: the sign-off
-command gives SIGNOFF PASS on its database. It has the RTL, pins, budgets and outline
-of release 1.1 (run route-07, commit 9253726), with fewer hold cells, a clock tree within
-its own slew limit and less power. Every figure below names the run it comes
-from, and the items left for the next job are listed at the end.
+Release 1.3 of the macro (run route-10, commit 99cc82f) is signed off: the sign-off
+command gives SIGNOFF PASS on its database. It has the pins, budgets and outline of
+release 1.2 (run route-08, commit e4914ec); the shift mode is the scan mode with
+``scan_en`` free, and the handshake outputs come from registers of their own at the
+pins (Port budgets, Scan). Every figure below names the run it comes from, and the
+items left for the next job are listed at the end.
 
 
 Views
@@ -70,7 +71,7 @@ fall from slow to fast. It then times the netlist with each corner's SPEF and ea
 mode's SDC, one corner a session, and compares the worst setup and hold slack with the
 sign-off run's, failing on a difference over 5 ps. A SPEF of the wrong corner moves the
 slack by about 100 ps, while the same parasitics give the same figures to a fraction of
-a picosecond. On the views of run route-08, release 1.2:
+a picosecond. On the views of run route-10, release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -83,43 +84,43 @@ a picosecond. On the views of run route-08, release 1.2:
      - Difference (ps)
    * - func, slow
      - setup
-     - 0.086767
-     - 0.086766
+     - 0.081378
+     - 0.081377
      - 0.00
    * - func, slow
      - hold
-     - 0.109043
-     - 0.109043
+     - 0.103073
+     - 0.103073
      - 0.00
    * - func, fast
      - setup
-     - 2.197375
-     - 2.197375
+     - 2.278386
+     - 2.278387
      - 0.00
    * - func, fast
      - hold
-     - 0.048752
-     - 0.048751
+     - 0.050360
+     - 0.050360
      - 0.00
    * - shift, slow
      - setup
-     - 18.276005
-     - 18.276010
+     - 13.688311
+     - 13.688307
      - 0.00
    * - shift, slow
      - hold
-     - 0.109024
-     - 0.109024
+     - 0.103052
+     - 0.103052
      - 0.00
    * - shift, fast
      - setup
-     - 19.121432
-     - 19.121432
+     - 17.291502
+     - 17.291502
      - 0.00
    * - shift, fast
      - hold
-     - 0.048758
-     - 0.048758
+     - 0.050360
+     - 0.050360
      - 0.00
 
 The timer reports some drivers without parasitics in the SPEF, and none of them has a
@@ -148,11 +149,13 @@ slow, the sign-off run's worst output path (route-07: 1.116 ns, on ``fetch_rsp_r
 10 fF. On route-08's views it gives 6.769 / 4.051 / 2.603 ns for ``m_axis_tvalid`` and
 5.41 / 3.31 / 2.17 ns for ``fetch_req_valid`` and ``fetch_rsp_ready``, against 4.10 to
 4.20 ns at slow for the fetch address and 4.03 to 4.80 ns for the stream's other
-outputs. On the views of run route-09 (RTL after release 1.2, not a release) the three
-come at 4.247, 4.166 and 4.276 ns at slow, against 4.19 to 4.51 ns (fetch address) and
-4.22 to 4.82 ns (stream); ``fetch_rsp_ready`` is 25 to 36 ps earlier than every fetch
-address bit at each corner, the others lie within their ports' spread but
-``fetch_req_valid`` at fast (8 ps early).
+outputs. On the views of release 1.3 (run route-10) ``fetch_req_valid``,
+``fetch_rsp_ready`` and ``m_axis_tvalid`` come at 4.306 / 2.732 / 1.892, 5.207 / 3.213 /
+2.139 and 4.898 / 3.063 / 2.082 ns (slow / typ / fast), against 4.16 to 4.31 ns at slow
+for the fetch port's other outputs and 4.06 to 4.81 ns for the stream's. Their registers
+stand 169, 128 and 518 um from the pins in that run, so ``fetch_rsp_ready`` and
+``m_axis_tvalid`` come after every other output of their ports (release notes, Open
+items); the output budgets hold, with +1.475 ns at slow on ``fetch_rsp_ready``.
 On the route-02 views, with the slow SPEF in place of the fast one, the fast figures moved by -103 ps
 (setup) and -129 ps (hold) and the target failed, as it did on an abstract with a pin
 moved to Metal4 and an obstruction added on TopMetal2.
@@ -226,7 +229,7 @@ on it there.
 Static IR drop adds along the supply path, so the limit is shared between the levels.
 The macro keeps 3% of the supply on each rail from its TopMetal1 pins to every cell and
 SRAM supply pin, and the chip's grid must bring the supply to those pins within what its
-own budget leaves after that. Run route-08 gives 0.105% on VDD and 0.118% on VSS with
+own budget leaves after that. Run route-10 gives 0.126% on VDD and 0.124% on VSS with
 ideal supplies at the pins. These figures are estimates, because the SRAM currents come
 from the SRAM's Liberty model.
 
@@ -241,7 +244,7 @@ port, and ``clk_px`` drives the clock control ahead of the macro's root clock ga
 
 The chip's clock tree must reach the registers that face the macro at the same time as
 the macro's own registers, that is at the macro pin's arrival plus the macro's insertion
-delay. The mean insertion delays at the registers, from the sign-off run of route-08,
+delay. The mean insertion delays at the registers, from the sign-off run of route-10,
 are:
 
 .. list-table::
@@ -253,16 +256,16 @@ are:
      - typ (ns)
      - fast (ns)
    * - ``clk_px``
-     - 3.570
-     - 2.253
-     - 1.525
+     - 3.599
+     - 2.274
+     - 1.541
    * - ``pclk``
-     - 1.428
-     - 0.906
-     - 0.612
+     - 1.414
+     - 0.898
+     - 0.605
 
-These are the figures of the release run; route-07's were 3.387, 2.142 and 1.448 ns
-for ``clk_px`` and 1.479, 0.926 and 0.612 ns for ``pclk``. The timing
+These are the figures of the release run; route-08's (release 1.2) were 3.570, 2.253
+and 1.525 ns for ``clk_px`` and 1.428, 0.906 and 0.612 ns for ``pclk``. The timing
 models carry the same insertion delays as their clock tree paths.
 
 
@@ -302,9 +305,9 @@ clock-to-output arcs of their ports (Views).
      - The processor's APB fabric
    * - ``rst_px_n``
      - 3.76 ns, half a ``clk_px`` period
-     - It feeds one register at the south pins (release 1.2). After release 1.2 it
-       also feeds, through an AND each, the three handshake output registers at the
-       west and east pins; the wire to the farthest takes the other half
+     - It feeds the reset input register at the south pins and, through an AND each,
+       the three handshake output registers at the west and east pins; the wire to the
+       farthest takes the other half
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - a quarter of the chain's clock period (10 ns while shifting)
      - The tester reaches them through the chip's test multiplexers
@@ -365,17 +368,16 @@ The macro has full scan with eight chains, each in one clock domain. They shift 
 25 MHz with both clocks at 40 ns and ``scan_en`` at 1, and capture at 25 MHz with
 ``scan_en`` at 0. ``scan_en`` is also the test enable of every clock gate, so every
 clock of the macro runs while shifting, and no other test signal is needed. ``scan_en``
-must be 0 in operation, where every ``scan_out`` is held at 0. In release 1.2 the
-shift mode's constraints hold ``scan_en`` at 1, so its change is not timed in the
-views' SDC. From commit b014585 (run route-09, not a release) the shift mode is the scan
-mode: it leaves ``scan_en`` free, so the shift paths, the capture paths and the change
-of ``scan_en`` into every scan-enable pin and every clock gate's test enable are all
-timed at 40 ns, with 10 ns of ``scan_en``'s budget outside on each clock; route-09
-times 8,730 scan-enable and 372 test-enable pins, worst hold +0.269 and +0.496 ns at
-fast. The functional mode holds ``scan_en`` at 0 in both. There ``scan_en`` runs from a
-port buffer and an ``sg13g2_buf_16`` at its pin through a buffer tree built by
-position, eight loads to a buffer. The lengths are those of the final database of run route-08,
-checked by its scan shift simulation.
+must be 0 in operation, where every ``scan_out`` is held at 0. The shift mode is the
+scan mode: it leaves ``scan_en`` free, so the shift paths, the capture paths and the
+change of ``scan_en`` into every scan-enable pin and every clock gate's test enable are
+all timed at 40 ns, with 10 ns of ``scan_en``'s budget outside on each clock; release
+1.3 (route-10) times 8,730 scan-enable and 371 test-enable pins, worst hold +0.182 and
++0.341 ns at fast. In release 1.2 the shift mode's constraints held ``scan_en`` at 1,
+so its change was not timed in those views' SDC. The functional mode holds ``scan_en``
+at 0. ``scan_en`` runs from a port buffer and an ``sg13g2_buf_16`` at its pin through a
+buffer tree built by position, eight loads to a buffer. The lengths are those of the
+final database of run route-10, checked by its scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +395,7 @@ checked by its scan shift simulation.
      - ``scan_out[0]``
    * - 1 to 7
      - ``clk_px``
-     - 1,142 each
+     - 1,142 or 1,143
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
 
@@ -460,33 +462,30 @@ Software disables a window by clearing CTRL.ENABLE. The window finishes its curr
 frame, which the blender must take whole, and drains. Once the last beat is taken and
 the fill engine and pipeline are empty, the root clock gate closes and STATUS.ACTIVE
 falls, within three ``pclk`` cycles on the APB side. With both clocks running, only the
-clock control, the synchronizers, the reset registers and the APB interface are then
-clocked. In run
-route-08 the idle run gives 1.42 mW of standard-cell power at the typical corner against
-71.1 mW in the sustained workload, a ratio of 1.99% against a limit of 15% (route-07:
-2.08 mW against 74.6 mW, 2.78%). The SRAMs are left out of both figures. The workload's
-total of 121.7 mW, 50.6 mW of it in the SRAMs,
+clock control, the synchronizers, the reset registers, the three handshake output
+registers with their clock branches and the APB interface are then clocked. In run
+route-10 the idle run gives 2.21 mW of standard-cell power at the typical corner against
+72.0 mW in the sustained workload, a ratio of 3.07% against a limit of 15% (route-08:
+1.42 mW against 71.1 mW, 1.99%); the two branches to the handshake registers draw
+0.33 mW of it. The SRAMs are left out of both figures. The workload's total of
+122.6 mW, 50.6 mW of it in the SRAMs,
 is an estimate, because the SRAM power comes from the SRAM's Liberty model.
 
 
 Known limits and open items
 ===========================
 
-Release 1.2 (run route-08) is signed off; nothing is open in the sign-off command or in
-the project's checks. Setup is met at every corner in both modes (+0.087 ns at slow), hold
-too (+0.049 ns at fast), and the port-register skew (0.144 ns for ``clk_px`` and 0.196 ns
+Release 1.3 (run route-10) is signed off; nothing is open in the sign-off command or in
+the project's checks. Setup is met at every corner in both modes (+0.081 ns at slow), hold
+too (+0.050 ns at fast), and the port-register skew (0.235 ns for ``clk_px`` and 0.159 ns
 for ``pclk`` at slow, against 0.5 and 0.6 ns) keeps the port budgets above as stated.
-Against release 1.1 (route-07) the macro has 326 hold cells on its final database in
-place of 1,617 (975 planned), no clock-tree pin above 200 ps of slew (168 ps at slow, in
-place of 333 ps at the ``pclk`` root), no cell output without a load (366), and
-71.11 mW and 1,153,169 um2 of standard cells in place of 74.56 mW and 1,209,142 um2.
-These items are left for later and change nothing at the macro's boundary:
+``scan_en`` is timed in the scan mode into every scan-enable and test-enable pin. These
+items are left for later and change nothing at the macro's boundary:
 
-- ``scan_en`` is held constant in both sign-off modes, so its own transition into the
-  flops' scan-enable pins and the clock gates' test-enable pins is not timed in any
-  mode; its settling before the next clock edge after a change is left to the tester.
-- The clock band's spread (0.93 ns at slow on placement estimates after the tree stage,
-  0.75 ns in route-07) causes most of the 326 remaining hold cells.
+- The handshake output registers stand 169, 128 and 518 um from their pins in release
+  1.3, so the clock to ``fetch_rsp_ready`` and ``m_axis_tvalid`` comes after every
+  other output of their ports (Views); the output budgets hold.
+- The clock band's spread causes most of the 411 hold cells of route-10.
 
 The design also has these limits:
 
@@ -495,5 +494,5 @@ The design also has these limits:
 - The fast corner times the SRAM with the kit's model at -55 C beside standard cells at
   -40 C, the only fast models the kit has. Paths into and out of the SRAMs rest on the
   kit's Liberty models of the SRAM at every corner, so their slack is an estimate. The
-  worst setup path of run route-08 does not touch an SRAM; its worst hold at slow ends
-  at an SRAM data input (+0.109 ns).
+  worst setup path of run route-10 does not touch an SRAM; its worst hold at slow ends
+  at an SRAM data input (+0.103 ns).

@@ -1,6 +1,372 @@
 ===========================
-Jember-WARP release 1.2
+Jember-WARP release 1.3
 ===========================
+
+Release 1.3 hands one Jember-WARP macro to chip integration: the RTL, the routed
+database that ``make signoff`` builds from it on a clean checkout, and the hand-off
+views written from that database. How the chip team uses the views is described in the
+integration notes (Jember-WARP integration notes). It replaces release 1.2, with the same
+function, outline, pins, SRAMs and targets. What changed is at the ports: the shift mode
+is the scan mode with ``scan_en`` free, so the change of ``scan_en`` into every
+scan-enable and test-enable pin is timed, and the handshake outputs
+``fetch_req_valid``, ``fetch_rsp_ready`` and ``m_axis_tvalid`` come from registers of
+their own on the ungated ``clk_px``, through the port buffer alone (Changes since release
+1.2).
+
+Every figure on this page, unless it names another run, comes from run route-10, the
+``make signoff`` run from a clean checkout of commit 99cc82f that built the release
+database, and from the release run of the sign-off command on that database. Release
+1.3 is signed off: the sign-off command gives SIGNOFF PASS.
+
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.3
+   * - RTL
+     - ``PHASES`` = 16; frozen at commit f1a83a4, with the changes listed under RTL
+       changes since the freeze (last RTL change 99cc82f)
+   * - Repository commit
+     - 99cc82f for the database and views; the records of the run were committed
+       after it
+   * - Database
+     - ``build/flow/results/ihp-sg13g2/jember_warp/base/6_final.odb``, variant
+       ``base``, from ``make signoff``
+   * - Views
+     - ``make views``, in ``build/flow/results/ihp-sg13g2/jember_warp/base/views``
+
+The views are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - View
+   * - ``jember_warp.gds``
+     - Layout, with the SRAM layouts merged in
+   * - ``jember_warp.lef``
+     - Abstract
+   * - ``jember_warp.v``
+     - Netlist with scan
+   * - ``jember_warp_func_CORNER.sdc``, ``jember_warp_shift_CORNER.sdc``
+     - Constraints of the two modes at slow, typ and fast
+   * - ``jember_warp_slow.lib``, ``jember_warp_typ.lib``, ``jember_warp_fast.lib``
+     - Timing models
+   * - ``jember_warp_slow.spef``, ``jember_warp_typ.spef``, ``jember_warp_fast.spef``
+     - Parasitics
+
+The release does not commit the database, the views or any report. They are rebuilt
+from the repository commit above (Rebuilding a release).
+
+
+Sign-off run
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Release run
+   * - Run
+     - route-10, 12:09 to 15:12 UTC on one make call, build folder empty at the start,
+       six flow threads; make's exit status 0
+   * - Command
+     - ``make signoff`` (the flow, the sign-off command with ``--record``, four-state,
+       scan shift, idle ratio, ``make views`` and ``make views-readback``, tree slew,
+       SRAM hold and hold cells, power by class, outputs without a load, the
+       ``scan_en`` report, the port outputs and their clock to output)
+   * - Verdict of the sign-off command
+     - SIGNOFF PASS with ``--record`` (29 checks pass; frozen, rebuilt, levels, faults
+       and record not applicable); SIGNOFF PASS with ``--release`` on the same
+       database (30 checks pass, lock and record among them), run in a work tree of
+       e29c4ef, whose sources, flow, constraints and configuration equal 99cc82f's
+       (runs/route_10.rst)
+   * - Setup slack, func, slow / typ / fast
+     - +0.081 / +1.794 / +2.278 ns
+   * - Hold slack, func, slow / typ / fast
+     - +0.103 / +0.072 / +0.050 ns
+   * - Setup and hold slack, shift (scan mode, ``scan_en`` free)
+     - setup +13.688 / +15.997 / +17.292 ns, hold +0.103 / +0.072 / +0.050 ns
+   * - ``scan_en`` into the scan-enable and test-enable pins (``make
+       scan-enable-report``)
+     - all 8,730 and 371 pins timed at every corner; worst setup +23.329 ns (slow),
+       worst hold +0.182 ns (flops) and +0.341 ns (gates) at fast; 1,316 buffers, 10
+       levels; worst slew at such a pin 813.8 ps at slow
+   * - Clock insertion delay, ``clk_px`` and ``pclk``, each corner
+     - ``clk_px`` 3.599 / 2.274 / 1.541 ns, ``pclk`` 1.414 / 0.898 / 0.605 ns (mean
+       register arrival, slow / typ / fast)
+   * - Port-register skew and clock-pin slew
+     - ``clk_px`` 0.235 / 0.158 / 0.150 ns against 0.5 ns, ``pclk`` 0.159 / 0.097 /
+       0.060 ns against 0.6 ns (func); slew 83.9 ps at typical on 8,730 pins against
+       150 ps
+   * - Clock tree's own pins (``make check-tree-slew``)
+     - worst 167.3 / 112.7 / 93.6 ps at slow / typ / fast against 200 ps, none over,
+       on 15,676 pins in each mode
+   * - Slew, capacitance and fanout
+     - worst capacitance 51.67 fF against 64 fF on an SRAM output at slow; fanout at
+       most 8 against 8; worst slew 0.411 ns against 0.595 ns at slow
+   * - Hold cells (``make check-sram-hold``)
+     - 411 on the final database against 975 (one in front of an SRAM input); hold at
+       the 600 SRAM data inputs +0.103 ns slow, +0.050 ns fast
+   * - Cell outputs without a load (``make unloaded-outputs``)
+     - 0 of 64,361
+   * - Handshake outputs (``make port-outputs``, ``make port-clock-to-output``)
+     - each from its register through the port buffer alone, 169, 128 and 518 um from
+       the pins; clock to output at 10 fF, slow, 4.306 / 5.207 / 4.898 ns
+       (``fetch_req_valid`` / ``fetch_rsp_ready`` / ``m_axis_tvalid``), the goal of
+       lying within the port's spread missed (Open items)
+   * - DRC, LVS, antennas
+     - clean, pass, pass (the SRAMs are the kit's black boxes; density not checked)
+   * - Static IR drop, VDD and VSS
+     - 0.126% and 0.124% (estimate, with the SRAM current from its Liberty)
+   * - Power on the workload, typical
+     - 122.6 mW, 50.6 mW of it in the SRAMs (estimate); standard cells 71.96 mW
+   * - Area
+     - die 2,276.00 x 1,422.38 um (1.600:1); standard cells 1,161,568 um2, 60.5% of the
+       core with the SRAMs; 54,284 logic cells, 8,730 registers
+   * - Sustained throughput, hit latency, idle ratio
+     - 949 pixels per 1000 cycles, 11 cycles (testbench on the RTL), 3.07% (estimate)
+   * - Four-state and scan shift simulations
+     - pass, on the final netlist; all eight chains shift (733 and 7 x 1,142 or 1,143
+       flops)
+   * - Views read back against sign-off
+     - within 0.01 ps in func and shift at slow and fast
+
+
+Changes since release 1.2
+=========================
+
+The function, outline, pins, SRAMs, floorplan, power grid and targets are those of
+release 1.2. Each change has its reason in a report of route-08, the run of release 1.2,
+or of route-09, the clean run that failed (runs/closure_round6.rst has the trials of the
+first two, runs/route_09.rst and runs/route_10.rst the rest).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Change (commit)
+     - The report line that called for it
+     - Effect in route-10
+   * - The shift mode is the scan mode: ``scan_en`` free at 25 MHz, so shift, capture
+       and the change of ``scan_en`` are timed in one mode; func keeps it at 0
+       (b014585). ``make scan-enable-report`` gives the figures.
+     - ``constraints/jember_warp.sdc``: ``set_case_analysis $scan_enable [get_ports
+       scan_en]`` in both modes (0 and 1); read with ``scan_en`` free on route-08:
+       ``worst slew at a load: 1224.9 ps at _207853__clone2/SCE``
+     - 8,730 scan-enable and 371 test-enable pins timed at every corner; 46,131 timed
+       endpoints (route-08: 37,018); shift port skew 0.603 ns against 1.2 ns
+   * - The tree stage builds ``scan_en``'s distribution by position, eight loads to a
+       buffer, from an ``sg13g2_buf_16`` at the pin (a20af2f, 286efe3)
+     - ``distribution: 1674 buffers and inverters, 17 levels at most`` (route-08)
+     - 1,316 buffers and inverters, 10 levels at most; worst slew at a scan-enable or
+       test-enable pin 813.8 ps at slow (route-08: 1,224.9 ps)
+   * - The handshake outputs come from port registers at their pins, which take
+       ``rst_px_n`` ahead of the reset input register (5508501), on the ungated
+       ``clk_px`` (99cc82f); the tree stage gives each side's registers a branch of the
+       ungated tree timed to the mean register arrival (99cc82f)
+     - ``clock to m_axis_tvalid, slow model: 6.758 ns`` (route-08); ``MISS 7.52 ns: in
+       rst_px_n: fetch_req_valid x fetch_rsp_ready x m_axis_tvalid x`` (four-state
+       simulation of route-09, registers on the gated clock)
+     - register and port buffer alone; clock to output 4.306 / 5.207 / 4.898 ns at
+       slow; four-state simulation passes
+   * - ``make signoff`` also runs ``scan-enable-report``, ``port-outputs`` and
+       ``port-clock-to-output`` (a20af2f, 286efe3, b8d96ba); the SRAM hold and port
+       output checks were corrected (2f0d736)
+     - the checks that found the lines above
+     - each passes on route-10
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-08 (release 1.2)
+     - route-10 (release 1.3)
+   * - Setup, func, slow
+     - +0.087 ns
+     - +0.081 ns
+   * - Hold, func, slow / typ / fast
+     - +0.109 / +0.076 / +0.049 ns
+     - +0.103 / +0.072 / +0.050 ns
+   * - Timed endpoints
+     - 37,018
+     - 46,131
+   * - Hold cells, final database (budget 975)
+     - 326
+     - 411
+   * - Clock to ``fetch_req_valid`` / ``fetch_rsp_ready`` / ``m_axis_tvalid``, slow
+       (models at 10 fF)
+     - 5.412 / 5.421 / 6.769 ns
+     - 4.306 / 5.207 / 4.898 ns
+   * - Port-register skew, slow, ``clk_px`` / ``pclk``
+     - 0.144 / 0.196 ns
+     - 0.235 / 0.159 ns
+   * - Clock-pin slew, typical (limit 150 ps)
+     - 82.1 ps
+     - 83.9 ps
+   * - Worst clock-tree pin slew, slow / typ / fast (limit 200 ps)
+     - 168 / 128 / 105 ps
+     - 167 / 113 / 94 ps
+   * - Standard-cell power, workload at typical
+     - 71.11 mW
+     - 71.96 mW
+   * - of it clock tree / registers / hold cells / other logic
+     - 26.43 / 27.49 / 0.24 / 16.95 mW
+     - 27.36 / 27.64 / 0.23 / 16.72 mW
+   * - Standard-cell area
+     - 1,153,169 um2
+     - 1,161,568 um2
+   * - Power, design (SRAMs from their Liberty)
+     - 121.72 mW
+     - 122.57 mW
+   * - Idle ratio
+     - 1.99%
+     - 3.07%
+   * - Static IR drop, VDD / VSS
+     - 0.105% / 0.118%
+     - 0.126% / 0.124%
+   * - Logic cells (the command's count), registers
+     - 54,340, 8,727
+     - 54,284, 8,730
+   * - Wire length
+     - 4.563 m
+     - 4.591 m
+   * - Throughput, 30 / 0 / 45 / 60 / 90 degrees; hit latency
+     - 949 / 954 / 944 / 939 / 906; 11
+     - 949 / 954 / 944 / 939 / 906; 11
+
+The idle ratio rose by a point: the two ungated branches to the handshake registers
+toggle at idle and draw 0.33 mW there (route-10, ``report_power`` with the idle run's
+activity); 0.37 mW of the rise was not traced to a cell. The hold cells rose by 85; not
+traced.
+
+
+Open items and known limits
+===========================
+
+Nothing is open in the sign-off command, and every check of the project passes on the
+release database. These items are left for later jobs:
+
+- The handshake registers stand 169, 128 and 518 um from their pins: the placement stage
+  of 99cc82f holds every port register beside its pins except those on the clock pin's
+  net, a rule for the clock control's registers that now also caught the handshake
+  registers. So ``fetch_rsp_ready`` and ``m_axis_tvalid`` lie 0.9 and 0.1 ns beyond
+  their ports' slowest other output at slow, and ``fetch_req_valid`` beyond the spread
+  at typ and fast (goal of lying within the spread missed; the output budgets hold, the
+  worst output setup slack being +1.475 ns). Holding them at their pins in a trial
+  moved two of the clock control's registers to the west edge (0.93 ns of clock slew at
+  the tree stage), so that change was not kept (runs/closure_round7.rst).
+- The idle ratio is 3.07% against release 1.2's 1.99% (above); the bar is 15%.
+- The control-logic mutant on the reset value of ``u_fill_engine.fill_beat_valid``
+  survives in route-10 and in the release run (19 of 20, bar 70%); the command proved
+  it equivalent in route-09, and no test was added.
+- A full-panel window is fetch-bound at about 574 pixels per 1000 cycles (testbench,
+  sign-off run of route-10), below the 780 of 1080p50, because one 1920-pixel line
+  needs more tiles than the 128-tile cache holds.
+- The spread of the clock band causes most of the 411 hold cells.
+
+These limits of the design hold for the release:
+
+- Timing of paths into and out of the SRAMs and the SRAM power rest on the kit's
+  Liberty models of the SRAM and are estimates. At the fast corner that model is
+  characterized at -55 C, beside standard cells at -40 C.
+- The logic is 1.7 times the planned size (54,284 logic cells against about 32,000).
+
+
+Rebuilding a release
+====================
+
+Each release is rebuilt from a fresh clone, with an empty build folder and six flow
+threads (the flow's setting), by one make call at its commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - Run
+     - Command
+   * - 1.3
+     - route-10
+     - ``git checkout 99cc82f; make signoff``
+   * - 1.2
+     - route-08
+     - ``git checkout e4914ec; make signoff``
+   * - 1.1
+     - route-07
+     - ``git checkout 9253726; make signoff``
+
+route-10's synthesized netlist, placed database and tree database before the tree stage's
+steps (``4_1_tree.odb``) are byte-identical to those of the trial on the same commit,
+built in another folder (runs/route_10.rst).
+
+
+Runs between release 1.2 and release 1.3
+========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Run
+     - Commit
+     - Result
+   * - closure round 6, t1
+     - 5508501 RTL, flow of 286efe3
+     - Tree-stage trial of the scan mode and the handshake port registers
+       (runs/closure_round6.rst)
+   * - route-09
+     - a529318
+     - SIGNOFF PASS from the sign-off command, but make's exit status 2: the four-state
+       simulation found the outputs at their power-up values for one cycle (port
+       registers on the gated clock), and two own checks failed on faults of their own
+       (fixed in 2f0d736); not a release
+   * - route-10
+     - 99cc82f
+     - SIGNOFF PASS from a clean checkout, every own step passes; release 1.3
+
+
+RTL changes since the freeze
+============================
+
+The RTL was frozen at commit f1a83a4. Each later change has its reason from a report,
+named in its commit message; none changed the hit latency, and the bench figures at 60
+and 90 degrees fell by 2 pixels per 1000 cycles with the heads' lookups.
+
+- 0a68e87: fetch response register at the port (route-03's setup report).
+- 522d1ff: carry-select sums in the walkers (a trial's setup report), replaced by the
+  prefix adders below.
+- 628049f, 46de389, 4f9f9ff, 9096385, b03db40, 6d2281c: each walker's lookups a cycle
+  ahead, kept in registers, and the predictor's candidate copied into registers
+  (route-05's setup report on the head loop, then trials t6 to t12).
+- fc9b974: the walkers' sums as prefix adders with kept levels (trial t10).
+- 0df2a78: each pixel's next tile column and row registered in the first stage
+  (route-06's setup report on the window queue).
+- 5508501: the handshake outputs from port registers at their pins (route-08's timing
+  model, clock to ``m_axis_tvalid`` 6.758 ns at slow), on the gated clock.
+- 99cc82f: those port registers on the ungated ``clk_px`` (route-09's four-state
+  simulation: the outputs at their power-up values for one cycle of the first reset
+  with the root gate closed). Release 1.3 has both.
+
+
+Release 1.2
+===========
+
+Release 1.2 was the macro of run route-08, the ``make signoff`` run from a clean
+checkout of commit e4914ec. It was signed off: the sign-off command gave SIGNOFF PASS on
+its database and on its release run. It stays buildable (Rebuilding a release). Its page
+follows as it stood.
 
 Release 1.2 hands one Jember-WARP macro to chip integration: the RTL, the routed
 database that ``make signoff`` builds from it on a clean checkout, and the hand-off
@@ -8,8 +374,8 @@ views written from that database. How the chip team uses the views is described 
 integration notes (Jember-WARP integration notes). It replaces release 1.1, with the
 same RTL, function, outline, pins, modes, SRAMs and targets. What changed is the
 implementation: fewer hold cells, a clock tree within its own slew limit, no cell
-output without a load, and less standard-cell power and area (Changes since release
-1.1).
+output without a load, and less standard-cell power and area (Changes from release 1.1
+to release 1.2).
 
 Every figure on this page, unless it names another run, comes from run route-08, the
 ``make signoff`` run from a clean checkout of commit e4914ec that built the release
@@ -17,8 +383,8 @@ database, and from the release run of the sign-off command on that database. Rel
 1.2 is signed off: the sign-off command gives SIGNOFF PASS.
 
 
-Contents
-========
+Contents of release 1.2
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +429,8 @@ The release does not commit the database, the views or any report. They are rebu
 from the repository commit above (Rebuilding a release).
 
 
-Sign-off run
-============
+Sign-off run of release 1.2
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +491,8 @@ Sign-off run
      - within 0.01 ps in func and shift at slow and fast
 
 
-Changes since release 1.1
-=========================
+Changes from release 1.1 to release 1.2
+---------------------------------------
 
 The RTL, the constraints' clocks, budgets and modes, the floorplan, the power grid and
 the sign-off configuration are those of release 1.1. The changes are in the synthesis
@@ -177,8 +543,8 @@ the trials that judged them).
      - the checks that found the lines above
      - each passes on route-08
 
-Before and after
-----------------
+Before and after, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -250,82 +616,8 @@ rose, and each stays inside its bar. The clock-pin slew follows the leaf buffers
 were sized down. The rise of the other two was not traced to a cell.
 
 
-After release 1.2
-=================
-
-The head of the repository changes two things at the ports of release 1.2. Release 1.3
-was to be cut from them and was not: its clean run, route-09, failed one of the
-project's checks on a defect of the design. Release 1.2 stays the hand-off, and the
-commands under Rebuilding a release still rebuild it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - Change (commit)
-     - Release 1.2's report line
-     - Effect in route-09
-   * - The shift mode is the scan mode: ``scan_en`` free at 25 MHz, so shift, capture
-       and the change of ``scan_en`` are timed in one mode; func keeps it at 0
-       (b014585). ``make scan-enable-report`` gives the figures.
-     - ``constraints/jember_warp.sdc``: ``set_case_analysis $scan_enable [get_ports
-       scan_en]`` in both modes (0 and 1); read with ``scan_en`` free on route-08:
-       ``worst slew at a load: 1224.9 ps at _207853__clone2/SCE``
-     - 8,730 scan-enable and 372 test-enable pins timed at every corner; worst setup
-       +23.0 ns, worst hold +0.269 ns (flops) and +0.496 ns (gates) at fast; 46,134
-       timed endpoints (37,018); shift port skew 0.744 ns against 1.2 ns
-   * - The tree stage builds ``scan_en``'s distribution by position, eight loads to a
-       buffer, from an ``sg13g2_buf_16`` at the pin (a20af2f, 286efe3)
-     - ``distribution: 1674 buffers and inverters, 17 levels at most`` (route-08)
-     - 1,324 buffers and inverters, 10 levels at most; worst slew at a scan-enable or
-       test-enable pin 675.3 ps at slow (route-08: 1,224.9 ps), 964.5 ps on an antenna
-       diode
-   * - The handshake outputs come from port registers at their pins, which take
-       ``rst_px_n`` ahead of the reset input register (5508501); the placement stage
-       gives them the first column of their rows (a20af2f)
-     - ``clock to m_axis_tvalid, slow model: 6.758 ns`` (route-08, own step);
-       ``MISS m_axis_tvalid: no register found behind output201 (sg13g2_buf_4),
-       _184396_ (sg13g2_nor2b_1)`` (``make port-outputs`` on route-08)
-     - 4.266 ns; register and port buffer alone, 87, 59 and 16 um from the pins; but
-       one cycle of the first reset at power-up leaves the outputs at their power-up
-       values (four-state simulation)
-
-route-09 against route-08, the figures that matter for the hand-off (runs/route_09.rst
-has every figure and the reason for each that moved, as far as it was traced):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - route-08 (release 1.2)
-     - route-09 (not a release)
-   * - Sign-off command, ``--record`` / ``--release``
-     - SIGNOFF PASS / SIGNOFF PASS
-     - SIGNOFF PASS / SIGNOFF PASS
-   * - Own steps of ``make signoff``
-     - all pass
-     - four-state fails (design), SRAM hold and port outputs fail (checks, fixed and
-       rechecked)
-   * - Setup, func, slow; hold, fast
-     - +0.087; +0.049 ns
-     - +0.046; +0.047 ns
-   * - Hold cells (budget 975)
-     - 326
-     - 358
-   * - Clock to ``m_axis_tvalid`` / ``fetch_req_valid`` / ``fetch_rsp_ready``, slow
-       (models at 10 fF)
-     - 6.769 / 5.412 / 5.421 ns
-     - 4.276 / 4.247 / 4.166 ns
-   * - Standard-cell power and area
-     - 71.11 mW, 1,153,169 um2
-     - 71.60 mW, 1,161,566 um2
-   * - Throughput at 30 degrees, hit latency
-     - 949, 11
-     - 949, 11
-
-Open items and known limits
-===========================
+Open items of release 1.2
+-------------------------
 
 Nothing is open in the sign-off command, and every check of the project passes on the
 release database. These items are left for later jobs:
@@ -335,8 +627,7 @@ release database. These items are left for later jobs:
   needs more tiles than the 128-tile cache holds.
 - ``scan_en`` is held constant in both sign-off modes (0 in func, 1 in shift), so its
   own transition into the scan-enable pins of the flops and the test-enable pins of the
-  clock gates is not timed in any mode. The head times it in the scan mode (After
-  release 1.2). The flow's constraints leave it free, and there
+  clock gates is not timed in any mode. Release 1.3 times it in the scan mode. The flow's constraints leave it free, and there
   its path into the root gate's test enable is negative at the tree stage (route-07 and
   trial t22).
 - The spread of the clock band, 0.93 ns at slow on placement estimates after the tree
@@ -351,33 +642,8 @@ These limits of the design hold for the release:
 - The logic is 1.7 times the planned size (54,340 logic cells against about 32,000).
 
 
-Rebuilding a release
-====================
-
-Each release is rebuilt from a fresh clone, with an empty build folder and six flow
-threads (the flow's setting), by one make call at its commit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - Release
-     - Run
-     - Command
-   * - 1.2
-     - route-08
-     - ``git checkout e4914ec; make signoff``
-   * - 1.1
-     - route-07
-     - ``git checkout 9253726; make signoff``
-
-route-08's synthesized netlist, placed and tree databases and final DEF are
-byte-identical to those of trial t22, built in another folder (runs/route_08.rst), so
-the flow of e4914ec repeats at six threads.
-
-
 Runs between release 1.1 and release 1.2
-========================================
+----------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -398,28 +664,6 @@ Runs between release 1.1 and release 1.2
    * - route-08
      - e4914ec
      - SIGNOFF PASS from a clean checkout; release 1.2
-
-
-RTL changes since the freeze
-============================
-
-The RTL was frozen at commit f1a83a4. Each later change has its reason from a report,
-named in its commit message; none changed the hit latency, and the bench figures at 60
-and 90 degrees fell by 2 pixels per 1000 cycles with the heads' lookups.
-
-- 0a68e87: fetch response register at the port (route-03's setup report).
-- 522d1ff: carry-select sums in the walkers (a trial's setup report), replaced by the
-  prefix adders below.
-- 628049f, 46de389, 4f9f9ff, 9096385, b03db40, 6d2281c: each walker's lookups a cycle
-  ahead, kept in registers, and the predictor's candidate copied into registers
-  (route-05's setup report on the head loop, then trials t6 to t12).
-- fc9b974: the walkers' sums as prefix adders with kept levels (trial t10).
-- 0df2a78: each pixel's next tile column and row registered in the first stage
-  (route-06's setup report on the window queue).
-- 5508501, after release 1.2 and in no release: the handshake outputs from port
-  registers at their pins (route-08's timing model, clock to ``m_axis_tvalid`` 6.758 ns
-  at slow). Run route-09 found that it leaves the outputs at their power-up values for
-  one cycle of the first reset (After release 1.2).
 
 
 Release 1.1

@@ -9,47 +9,52 @@ controller, so the main pipeline issues one pixel a cycle. The result leaves as 
 4:2:2 YCbCr on AXI4-Stream. The block is one flat macro on IHP SG13G2, with `clk_px` at
 133 MHz and an APB4 register block on `pclk` at 50 MHz.
 
-![Routed macro, release 1.2, run route-08](runs/route_08.png)
+![Routed macro, release 1.3, run route-10](runs/route_10.png)
 
-**Release 1.2, signed off.** Release 1.2 is the macro that `make signoff` builds from a
-clean checkout of commit e4914ec (run route-08): the sign-off command gives SIGNOFF PASS
+**Release 1.3, signed off.** Release 1.3 is the macro that `make signoff` builds from a
+clean checkout of commit 99cc82f (run route-10): the sign-off command gives SIGNOFF PASS
 on every check, in both modes at every corner, with the die goals passing, and the
 release run (`signoff run signoff/jember_warp.toml --release`) on the same database gives
 SIGNOFF PASS, with the locked limits compared. Every check of the project in `make
 signoff` passes on that database: four-state reset simulation, scan shift through all
 eight chains, the idle ratio, the clock tree's own slew, the SRAM hold and hold-cell
-count, cell outputs without a load, and the hand-off views read back within 0.01 ps of
-the sign-off timing. Against release 1.1 (route-07, commit 9253726) it has the same RTL
-and targets, 326 hold cells in place of 1,617, no clock-tree pin over 200 ps, no cell
-output without a load, and 4.6% less standard-cell power and area. doc/release.rst
-describes the release and how to rebuild it and release 1.1, and runs/route_08.rst the
-run.
+count, cell outputs without a load, the hand-off views read back within 0.01 ps of the
+sign-off timing, the `scan_en` report at every corner, and the handshake outputs traced
+to a register and the port buffer alone. Against release 1.2 (route-08, commit e4914ec)
+it changes two things at the ports: the shift mode is the scan mode with `scan_en` free,
+so the change of `scan_en` into every scan-enable and test-enable pin is timed; and
+`fetch_req_valid`, `fetch_rsp_ready` and `m_axis_tvalid` come from registers of their
+own on the ungated `clk_px`, through the port buffer alone, low from the first edge that
+samples `rst_px_n` low. doc/release.rst describes the release and how to rebuild it and
+releases 1.2 and 1.1, and runs/route_10.rst the run.
 
 ## Targets and results
 
-Run route-08, commit e4914ec; the last column gives route-07's figure (release 1.1)
+Run route-10, commit 99cc82f; the last column gives route-08's figure (release 1.2)
 where it differs. Power and IR drop include the SRAMs' current from the kit's SRAM
 Liberty and are estimates.
 
-| Target | Requirement | route-08 | route-07 |
+| Target | Requirement | route-10 | route-08 |
 |---|---|---|---|
 | Sustained throughput, 192x192 at 30 degrees | at least 850 pixels per 1000 cycles | 949 | |
 | Hit latency | at most 12 cycles | 11 | |
 | Throughput at 0, 45, 60, 90 degrees (design review R4) | at least 850 | 954, 944, 939, 906 | |
-| Setup, both modes, every corner, extracted, 5% OCV | met | +0.087 ns at slow (func) | +0.092 ns |
-| Hold, both modes, slow, typical and fast | met | +0.109, +0.076, +0.049 ns | +0.092, +0.075, +0.049 ns |
-| Clock skew at port registers | within 0.5 ns (`clk_px`), 0.6 ns (`pclk`) | 0.144 and 0.196 ns at slow | 0.153 and 0.115 ns |
-| Clock-pin slew | at most 150 ps at typical | 82.1 ps | 70.1 ps |
-| Clock tree's own pins (`make check-tree-slew`) | at most 200 ps at every corner and mode | 168 ps at slow | 333 ps (missed) |
-| Slew, capacitance, fanout | the kit's limits | worst capacitance 54.97 of 64 fF (SRAM output); fanout at most 8 of 8; slew 0.354 of 0.595 ns at slow | 56.38 fF; 8; 0.417 ns |
-| Hold cells (`make check-sram-hold`) | at most 975 | 326 | 1,617 (missed) |
-| Cell outputs without a load (`make unloaded-outputs`) | none | 0 | 366 (missed) |
-| Standard-cell power and area, workload at typical | below release 1.1's | 71.11 mW (26.43 in the clock tree), 1,153,169 um2 | 74.56 mW (29.71), 1,209,142 um2 |
-| Idle power | at most 15% of the workload's standard-cell power | 1.99% | 2.78% |
-| Static IR drop | at most 3% per rail | 0.105% VDD, 0.118% VSS | 0.138%, 0.133% |
+| Setup, both modes, every corner, extracted, 5% OCV | met | +0.081 ns at slow (func) | +0.087 ns |
+| Hold, both modes, slow, typical and fast | met | +0.103, +0.072, +0.050 ns | +0.109, +0.076, +0.049 ns |
+| `scan_en` timed into every scan-enable and test-enable pin (scan mode) | met | 8,730 and 371 pins at every corner; setup +23.3 ns, hold +0.182 ns at fast | not timed |
+| Handshake outputs low from the first edge that samples `rst_px_n` low | met | four-state simulation passes | passes |
+| Clock skew at port registers | within 0.5 ns (`clk_px`), 0.6 ns (`pclk`) | 0.235 and 0.159 ns at slow | 0.144 and 0.196 ns |
+| Clock-pin slew | at most 150 ps at typical | 83.9 ps | 82.1 ps |
+| Clock tree's own pins (`make check-tree-slew`) | at most 200 ps at every corner and mode | 167 ps at slow | 168 ps |
+| Slew, capacitance, fanout | the kit's limits | worst capacitance 51.67 of 64 fF (SRAM output); fanout at most 8 of 8; slew 0.411 of 0.595 ns at slow | 54.97 fF; 8; 0.354 ns |
+| Hold cells (`make check-sram-hold`) | at most 975 | 411 | 326 |
+| Cell outputs without a load (`make unloaded-outputs`) | none | 0 | |
+| Standard-cell power and area, workload at typical | below release 1.1's (74.56 mW, 1,209,142 um2) | 71.96 mW (27.36 in the clock tree), 1,161,568 um2 | 71.11 mW (26.43), 1,153,169 um2 |
+| Idle power | at most 15% of the workload's standard-cell power | 3.07% | 1.99% |
+| Static IR drop | at most 3% per rail | 0.126% VDD, 0.124% VSS | 0.105%, 0.118% |
 | DRC, LVS | clean | clean, pass (SRAMs as the kit's black boxes) | |
-| Size | about 32,000 cells | 54,340 logic cells at PHASES 16 | 54,923 |
-| Outline | 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 60.2% final | 62.0% |
+| Size | about 32,000 cells | 54,284 logic cells at PHASES 16 | 54,340 |
+| Outline | 1.6:1, die fixed at RTL freeze | die 2,276.00 x 1,422.38 um (1.600:1), 60.5% final | 60.2% |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS | |
 
 The logic is 1.7 times the planned size. The filter's multipliers, built without a full
@@ -58,52 +63,40 @@ adder cell in the kit, and the front end's tag array and pending search take mos
 frozen at commit f1a83a4; the changes since, each with its reason, are listed in
 doc/release.rst.
 
-## After release 1.2: run route-09, not a release
-
-The repository's head changes two things at the ports of release 1.2 (doc/release.rst,
-After release 1.2). The shift mode is now the scan mode at 25 MHz with `scan_en` free,
-so the change of `scan_en` into all 8,730 scan-enable and 372 test-enable pins is timed,
-and the tree stage builds `scan_en`'s buffer tree by position. The handshake outputs
-`fetch_req_valid`, `fetch_rsp_ready` and `m_axis_tvalid` come from registers at their
-pins, and the clock to `m_axis_tvalid` at slow fell from 6.77 to 4.28 ns (timing models
-at 10 fF).
-
-Run route-09, `make signoff` from a clean checkout of commit a529318, gives SIGNOFF PASS
-from the sign-off command (setup +0.046 ns, hold +0.047 ns, 358 hold cells), but make
-ended with status 2, so it is not signed off and release 1.3 was not cut:
-
-- The four-state reset simulation found a defect: at power-up, with the root clock gate
-  closed, the three new port registers on the gated clock take their first edge one
-  cycle into the reset, and for that cycle the outputs keep their power-up values, where
-  release 1.2 drove them low. Not fixed; keeping the outputs straight from registers
-  then needs port registers on the ungated clock at the west and east pins
-  (runs/route_09.rst).
-- `make check-sram-hold` and `make port-outputs` failed on faults of their own (a tie
-  cell behind a buffer counted as data; a name compared with the buffer pattern). Both
-  are fixed in 2f0d736, and the fixed checks pass on route-09's database.
-
-![Routed macro, run route-09 (not a release)](runs/route_09.png)
+The clock to output of the handshake outputs in the release's timing models, slow
+corner at 10 fF, is 4.306 ns (`fetch_req_valid`), 5.207 ns (`fetch_rsp_ready`) and 4.898
+ns (`m_axis_tvalid`), against 5.412, 5.421 and 6.769 ns in release 1.2. Only
+`fetch_req_valid` at slow lies within its port's spread: the placement stage left the
+three registers 128 to 518 um from their pins, since they are on the clock pin's net and
+a rule leaves such registers where global placement puts them (runs/route_10.rst).
+Holding them at their pins (trial t2, runs/closure_round7.rst) moved two of the clock
+control's registers to the west edge, with 0.93 ns of clock slew at the tree stage, so
+that change is not in the repository.
 
 ## Open items
 
-Nothing is open in the sign-off command on release 1.2 or on route-09. Left for later:
+Nothing is open in the sign-off command on release 1.3, and `signoff/pending` holds no
+row. Left for later:
 
-- The power-up cycle of the handshake port registers above, which keeps the head's RTL
-  from a release.
-- `fetch_rsp_ready` comes 25 to 36 ps before every fetch address bit in route-09's
-  models (goal: within the port's spread); `fetch_req_valid` 8 ps before them at fast.
-- In release 1.2, `scan_en` is held constant in both sign-off modes, so its transition
-  is not timed there; the head times it (route-09).
+- The handshake registers' distance from their pins in release 1.3 (above), with
+  `fetch_rsp_ready` and `m_axis_tvalid` outside their ports' clock-to-output spread; a
+  correction must hold the clock control's registers by the root too, and needs a
+  routed run.
+- The idle ratio rose from 1.99% (release 1.2) to 3.07%: the two ungated clock branches
+  to the handshake registers draw 0.33 mW at idle (route-10); 0.37 mW of the rise was
+  not traced to a cell.
+- The control-logic mutant on `u_fill_engine.fill_beat_valid`'s reset value survives in
+  route-10 (19 of 20, bar 70%); the command proved it equivalent in route-09 and did not
+  here, and no test was added for it.
 - A full-panel window is fetch-bound at 574 pixels per 1000 cycles, below the 780 of
   1080p50, because of the 128-tile cache.
-- The clock band's spread grew to 0.93 ns (0.75 in route-07) and causes most of the
-  remaining hold cells (326 in route-08, 358 in route-09).
-- route-09's tree database after the `scan_en` tree differs in its bytes from the
-  trial's built from the same placed database (the logs are the same); not traced.
+- The clock band's spread causes most of the remaining hold cells (411 in route-10).
+- The tree stage's database after the `scan_en` tree differed in its bytes between two
+  runs on one placed database in route-09 (the logs were the same); not traced.
 - SRAM timing and power rest on the kit's SRAM Liberty models.
 
-Release 1.1 (route-07), release 1.0 (route-03) and the runs between the releases are in
-doc/release.rst and runs/.
+Release 1.2 (route-08), release 1.1 (route-07), release 1.0 (route-03) and the runs
+between the releases are in doc/release.rst and runs/.
 
 ## Using the repository
 
