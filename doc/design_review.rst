@@ -312,9 +312,10 @@ assertion or flow check that covers the fault.
        takes its inner register's next value ANDed with ``rst_px_n``, so the cycle
        behaviour is unchanged (Resets). These registers run on the ungated ``clk_px``,
        so the first edge that samples ``rst_px_n`` low reaches them with the root gate
-       closed (R1). The placement stage puts them in the first column beside their
-       pins, and the tree stage gives each side's registers a branch of the ungated
-       tree timed to the mean register arrival.
+       closed (R1). The tree stage gives each side's registers a branch of the ungated
+       tree timed to the mean register arrival. The placement stage leaves them where
+       global placement puts them, as it does every register on that net (128 to
+       518 um from their pins in release 1.3).
      - ``a_fetch_req_valid``, ``a_fetch_rsp_ready`` and ``a_port_valid`` at every
        ``clk_px`` edge, each seen to fail on a seeded fault
        (``scripts/port_register_faults``); the bench's checks of the three outputs

@@ -1317,12 +1317,12 @@ placement stage puts every register on a path from or to those ports into its bo
 the row of its pin and in columns 25 um apart, and holds it there while global
 placement runs, so that the logic around it is placed with it. In route-03 the
 registers were moved only after global placement, their logic stayed behind, and the
-fetch input paths missed setup by up to 0.372 ns. The registers of the three handshake
-outputs take the first column of their rows, nearest the edge; taken in order of name
-with the rest, they stood 170 to 200 um from their pins in a trial. A register that
-serves both edges
-stays where it is, and so do the clock control's registers on the ungated clock net,
-which belong beside the root gate. The APB registers are not placed, because every
+fetch input paths missed setup by up to 0.372 ns. A register that serves both edges
+stays where it is, and so do the registers on the ungated clock net: the clock
+control's, which belong beside the root gate, and the three handshake output registers,
+which global placement put 169, 128 and 518 um from their pins in route-10. Held in the
+first column of their rows, the handshake registers stood at their pins in a trial, but
+two of the clock control's registers then moved to the west edge. The APB registers are not placed, because every
 configuration register takes ``apb_pwdata``.
 
 The south band keeps room for the clock tree and for buffers that placement adds.

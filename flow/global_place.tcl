@@ -60,9 +60,12 @@ dict for {edge ports} $edge_ports {
         }
     }
 }
-# The registers of the handshake outputs take the first column of their rows, nearest the edge,
-# so that their clock to output matches their ports' other outputs. Taken by name alone, they
-# came out 170 to 200 um from their pins in a trial, against 15 um for the address registers.
+# The registers of the handshake outputs come first, so that on the gated clock they took the
+# first column of their rows, nearest the edge (taken by name alone they came out 170 to 200 um
+# from their pins in a trial). On the ungated clock they are on the clock pin's net, and the rule
+# below leaves them where global placement puts them: 128 to 518 um from their pins in run
+# route-10. Held here regardless, they stood at their pins in trial t2 (closure round 7), but
+# global placement moved two of the clock control's registers to the west edge.
 set handshake_registers {}
 foreach path [find_timing_paths -to [get_ports {fetch_req_valid fetch_rsp_ready m_axis_tvalid}] -path_delay max \
                   -group_path_count 100 -endpoint_path_count 1] {

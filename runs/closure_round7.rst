@@ -37,4 +37,4 @@ records 445 ps on those registers when an earlier trial held them in the west bo
 
 So the correction needs the clock control's registers held by the root as well, and a
 trial of that through routing; it is not in the repository, and the head's placement
-stage is release 1.3's.
+stage does what release 1.3's did (its comments now say so).
