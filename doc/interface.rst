@@ -497,4 +497,6 @@ resource. B is the cycle at whose end the last beat of a tile is taken at the po
    * - A fetch or stream transfer in the first cycle after ``rst_px_n``
      - None takes place. ``fetch_req_valid``, ``fetch_rsp_ready`` and
        ``m_axis_tvalid`` are 0, and stay 0 until a COMMIT has completed and ENABLE is
-       set, because LOADED is 0.
+       set, because LOADED is 0. This holds from any start state, power up included:
+       each of the three comes from a register on the ungated ``clk_px`` (Jember-WARP
+       specification, Resets).
