@@ -7,6 +7,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/jember_warp.toml
 
 include tb/bench.mk
+include tests/phases/phases.mk
 include flow/flow.mk
 include flow/backend.mk
 include murphi/model.mk
@@ -22,9 +23,12 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --phases 32
+	python3 model/gen_cases.py --phases 64
 
-# Quick checks for every change: lint, the model's self-test and every bench run
-test: lint model-test bench
+# Quick checks for every change: lint, the model's self-test, every bench run, and three
+# of them again on the bench built with PHASES 32 and 64
+test: lint model-test bench bench-phases
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

@@ -109,7 +109,9 @@ faults below was caught, and a fifth that changes nothing was reported as not ca
 Runs
 ====
 
-Each run is one Verilator run of the bench, and together they take about 14 s.
+Each run is one Verilator run of the bench. In two ``make test`` runs on the commit
+that added the runs at ``PHASES`` 32 and 64, the twelve runs of the main build took
+8.4 s and 10.0 s together and those six runs 3.2 s and 2.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +149,15 @@ Each run is one Verilator run of the bench, and together they take about 14 s.
      - Random ``m_axis_tready``, request ready, response gaps and latency.
    * - ``+test=apb``
      - Register map, every strobe on every register, every PSLVERR case.
+   * - ``+test=geometry``, ``+test=switch`` and ``+test=apb`` at ``PHASES`` 32 and 64
+     - ``make bench-phases``: the same bench, built on a copy of the top level whose
+       default ``PHASES`` is 32, then 64 (the build fails unless that line alone
+       differs), runs these three on the cases in ``tests/cases/phases32`` and
+       ``phases64``, and fails unless every case there was written for that setting. The phase step of ``edges`` is
+       1/``PHASES``, so every phase of the larger table is read, mirrored and folded;
+       ``switch`` loads both tables in turn; ``apb`` writes every strobe on all
+       ``PHASES``/2 + 1 table rows, reads them back and expects PSLVERR on the row after
+       the last.
    * - ``+test=latency``
      - Hit latency at the ports, the fill order of the protocol models' scenarios, the
        frame-start lead of the predictor and the time of its first issue. Then the three
@@ -227,6 +238,32 @@ The predictor then waits for that tile to land before it passes its lead.
      - 19 of 20
      - 19 of 20
 
+Faults at the other table sizes
+-------------------------------
+
+The command's bench runs the design at its default ``PHASES`` (16) only, since a bench
+it runs may not override a parameter, so its mutants never reach the decodes of
+``PHASES`` 32 and 64. The runs at ``PHASES`` 32 and 64 above were added for this. Each
+fault below was put into a copy of the RTL and ``make bench bench-phases`` run on it. The twelve runs
+at ``PHASES`` 16 pass with each of them, and the runs named fail with stream mismatches
+(200 errors, the run stopped):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Fault (one line)
+     - Failing runs
+   * - ``jw_weights.sv``, the phase width PB taken as 4 for ``PHASES`` 64
+       (``PHASES == 63`` in place of ``PHASES == 64``)
+     - All three at ``PHASES`` 64
+   * - ``jember_warp.sv``, the same change to its PB
+     - All three at ``PHASES`` 64
+   * - ``jw_stepper.sv``, the same change to its PB
+     - All three at ``PHASES`` 64
+   * - ``jw_weights.sv``, PB taken as 4 for ``PHASES`` 32 (``PHASES == 31``)
+     - All three at ``PHASES`` 32
+
 One control mutant survives, and no port behaviour shows it. It is the reset value of
 ``fill_beat_valid`` in ``jw_fill_engine.sv`` stuck at 1, which stages one junk beat
 while the fill engine is in reset. Every landing follows 16 fresh beats that rewrite
@@ -251,5 +288,9 @@ Known weaknesses
   tile) and leave out the filter, the output FIFO, ENABLE and drain, and ``presetn``
   (Tile cache protocol models). The queue and the in-flight table are never full
   together at that size, so that stall is covered only by the bench.
+- At ``PHASES`` 32 and 64 only ``+test=geometry``, ``+test=switch`` and ``+test=apb``
+  run, in Verilator on the RTL. Throughput, latency, resets, drain and random ready are
+  run at 16 only, as are the command's gate-level, coverage and mutant checks, and the
+  flow builds 16 only.
 - The four-state simulation covers both resets together from time 0, not each reset
   alone from a random state. The Verilator bench covers those in two states.

@@ -9,6 +9,7 @@ from pathlib import Path
 
 import jw_model as jw
 
+# The frozen RTL's setting; --phases writes the cases that the bench runs at the others
 PHASES = 16
 MAGIC = 0x4A570001
 END = 0x4A57FFFF
@@ -16,6 +17,27 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 
 CATMULL_ROM = jw.catmull_rom_table(PHASES)
 EDGE = jw.edge_table(PHASES)
+
+# Cases that the bench also runs with PHASES 32 and 64 (test=geometry, test=switch and
+# test=apb), written to tests/cases/phasesN/
+OTHER_PHASES = (32, 64)
+OTHER_PHASES_CASES = (
+    "identity", "rows_y0mod4", "edges", "chroma_edge", "border", "one_pixel", "extreme_steps",
+    "switch", "switch_wait", "angle0",
+)
+
+
+def use_phases(phases):
+    """Write the cases that follow for this PHASES setting: step and weight tables."""
+    global PHASES, CATMULL_ROM, EDGE
+    PHASES = phases
+    CATMULL_ROM = jw.catmull_rom_table(phases)
+    EDGE = jw.edge_table(phases)
+
+
+def case_directory(phases):
+    cases = REPOSITORY / "tests" / "cases"
+    return cases if phases == 16 else cases / f"phases{phases}"
 
 
 @dataclass
@@ -69,7 +91,8 @@ def cache(split, distance=256):
     return [(jw.PREDICT, distance), (jw.CACHE_SPLIT, split)]
 
 
-def full_set(geometry_writes, image, split=4, table=CATMULL_ROM, border_color=(16, 128, 128), distance=256):
+def full_set(geometry_writes, image, split=4, table=None, border_color=(16, 128, 128), distance=256):
+    table = CATMULL_ROM if table is None else table
     return geometry_writes + source(image) + border(*border_color) + cache(split, distance) + jw.table_writes(table)
 
 
@@ -298,12 +321,16 @@ def render_case(name, case):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--phases", type=int, choices=(16, 32, 64), default=16,
+                        help="weight table size; other than 16, only the cases the bench runs there")
+    parser.add_argument("--out", type=Path, help="default tests/cases, or tests/cases/phasesN")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     args = parser.parse_args()
 
-    names = args.names or list(CASES)
+    use_phases(args.phases)
+    args.out = args.out or case_directory(args.phases)
+    names = args.names or (list(CASES) if args.phases == 16 else list(OTHER_PHASES_CASES))
     stale = []
     for name in names:
         case = CASES[name]()
@@ -313,6 +340,7 @@ def main():
             if not path.exists() or path.read_text() != text:
                 stale.append(name)
             continue
+        args.out.mkdir(parents=True, exist_ok=True)
         path.write_text(text)
         print(f"{name:14} frames {len(case.frames):2}  beats {sum(beat_counts):6}  words {len(text.splitlines()):6}")
 

@@ -303,6 +303,21 @@ def test_case_files_are_current():
         assert path.read_text() == text, f"{path} is stale, run model/gen_cases.py"
 
 
+def test_other_phases_case_files_are_current():
+    try:
+        for phases in gen_cases.OTHER_PHASES:
+            gen_cases.use_phases(phases)
+            directory = gen_cases.case_directory(phases)
+            assert sorted(p.stem for p in directory.glob("*.hex")) == sorted(gen_cases.OTHER_PHASES_CASES)
+            for name in gen_cases.OTHER_PHASES_CASES:
+                text, _ = gen_cases.render_case(name, gen_cases.CASES[name]())
+                assert f"PHASES {phases})" in text.splitlines()[0]
+                path = directory / f"{name}.hex"
+                assert path.read_text() == text, f"{path} is stale, run model/gen_cases.py --phases {phases}"
+    finally:
+        gen_cases.use_phases(16)
+
+
 def test_case_file_layout():
     words = [
         int(line, 16)

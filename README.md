@@ -105,11 +105,13 @@ The test command, run by CI, is:
     make test
 
 It lints the RTL, runs the reference model's self-test and builds and runs the twelve
-bench runs in Verilator. Other targets:
+bench runs in Verilator, then (`make bench-phases`) `+test=geometry`, `+test=switch` and
+`+test=apb` again with the design's `PHASES` at 32 and at 64. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make cases` | Rewrites the bench vectors in tests/cases from the reference model |
+| `make bench-phases` | The bench on a copy of the top level whose default `PHASES` is 32, then 64 (made under build/bench), with the cases in tests/cases/phases32 and phases64 |
+| `make cases` | Rewrites the bench vectors in tests/cases, and those for `PHASES` 32 and 64 in tests/cases/phases32 and phases64, from the reference model |
 | `make model` | Runs the two Murphi models of the fill protocol (needs the Debian package rumur; outside CI) |
 | `make synth`, `make floorplan`, `make place` | The flow through detailed placement, under build/flow |
 | `make flow-ci` | The flow through global placement with its checks, as CI runs it |
